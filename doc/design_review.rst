@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each row gives the failing case found, its
+severity, the fix now in the specification, and the bench run, model or flow
+run that covers it. Bench runs are named by their plusargs. Rows 17 onward
+come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 1
+     - A hot bank delays a read for its write-back, so its result meets another
+       bank's result at the egress buffer's single quote write port; one is
+       lost and egress stops for good.
+     - serious
+     - Banks never delay a read. ``merge`` holds a window credit per bank, so
+       bank latency is fixed and results arrive in dispatch order, one a
+       cycle at most.
+     - ``test=hotbank``; bank pipeline model
+   * - 2
+     - The tie rule did not cover watermarks: an event at 100 released after
+       a reference at 100 that a watermark of 100 let go first.
+     - serious
+     - One tie term, ``event_first``, drives the head compare and both
+       watermark compares.
+     - ``test=ties``
+   * - 3
+     - The store is never cleared, so after power-up, scan or a core reset an
+       event matches a stale quote.
+     - serious
+     - Each bank writes valid 0 to all 256 sets after reset and returns its
+       credits only then. Macro enables are off during shift.
+     - ``test=reset_core``; gate simulation from random and all-ones starts
+   * - 4
+     - A watermark beat overtakes its own stream's record in flight, and a
+       reference at 200 leaves before an event at 100.
+     - serious
+     - A watermark counts only while its stream has nothing in flight; a
+       stream with a record in flight and no head holds the other stream.
+     - ``test=ties``; message model
+   * - 5
+     - A 55 um plain channel was too low for merge's 1,090 east-edge pins.
+     - serious
+     - The spine is a logic region of the top, its height derived from pins
+       and bus crossings.
+     - engine placement and global route run
+   * - 6
+     - A window entry leaves after its write while a read issued before the
+       write has still to decide, so that read misses the update.
+     - moderate
+     - A written entry stays visible two more cycles, until every earlier
+       read has decided.
+     - ``test=forwarding``; bank pipeline model
+   * - 7
+     - A reset of one side of the register port mixes words.
+     - moderate
+     - Handshake data registers have no reset and load only while their
+       side's request or acknowledge is low; the core lowers its acknowledge
+       only after the request falls.
+     - ``test=reset_reg``
+   * - 8
+     - An asynchronous reset assertion makes ``tready`` or ``egress_tvalid``
+       metastable toward a neighbour.
+     - moderate
+     - Both reset edges pass a two-flop synchronizer; ports are held idle in
+       reset.
+     - ``test=reset_both``; four-state reset simulation
+   * - 9
+     - A clock gate holds a register through reset, so ``egress_tvalid``
+       leaves reset high.
+     - moderate
+     - Every clock-gate enable is forced open by the local reset.
+     - gate simulation from all ones; four-state reset simulation
+   * - 10
+     - The eviction counter had no source.
+     - moderate
+     - One eviction pulse per bank; the counter adds up to four a cycle.
+     - ``test=registers``
+   * - 11
+     - A credit pool smaller than the credit round trip stalls the arbiter.
+     - moderate
+     - The specification derives the round trip; a window of eight sustains
+       one record a cycle.
+     - ``test=workload`` (``throughput_rpc``)
+   * - 12
+     - Clock insertion delay was feared to eat the port budgets.
+     - minor
+     - Budgets count from the mean clock arrival; insertion is capped at
+       400 ps for hold across levels.
+     - clock tree latency report; flat timing
+   * - 13
+     - A flop driving a macro pin misses the 50 ps macro hold at the fast
+       corner.
+     - minor
+     - Room for hold buffers beside the macro pins.
+     - hold at FF in the first routed run of each level
+   * - 14
+     - Register-port budgets sat on a cut path while ``reg_rdata`` came from
+       ``clk_core``.
+     - minor
+     - ``reg_*`` are registered in ``clk_reg`` at the north pins.
+     - timing of the port budgets
+   * - 15
+     - Without a top-owned margin the ingress pins cannot reach merge.
+     - minor
+     - A margin along the west, east and north edges.
+     - floorplan script
+   * - 16
+     - The top's repeaters were not counted.
+     - minor
+     - They are counted in the top's estimate.
+     - engine synthesis and placement cell counts
+   * - 17
+     - After a core reset an event goes first on a tie and needs only a slot
+       credit, so it reads a bank that is still clearing and finds a quote
+       from before the reset; its read also competes with the clear writes.
+     - serious
+     - ``merge`` releases no record, event or reference, until every bank
+       has returned its first window credit.
+     - ``test=reset_core``; message model

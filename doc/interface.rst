@@ -1,0 +1,284 @@
+As-of join engine interface
+===========================
+
+The engine has two AXI4-Stream ingress ports on the west edge, one
+AXI4-Stream egress port on the east edge, a register port on the north edge,
+and clocks, resets and test ports on the south edge. Record formats, the merge
+order and the join rules are in the specification, section Records and
+section Merge order.
+
+Ports
+-----
+
+.. list-table:: Ingress and egress
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - meaning
+   * - ``ref_tvalid``
+     - in
+     - 1
+     - ``clk_core``
+     - reference beat valid
+   * - ``ref_tready``
+     - out
+     - 1
+     - ``clk_core``
+     - reference beat accepted when high with ``ref_tvalid``
+   * - ``ref_tdata``
+     - in
+     - 256
+     - ``clk_core``
+     - reference record or watermark
+   * - ``ref_tuser``
+     - in
+     - 1
+     - ``clk_core``
+     - 1 for a watermark beat
+   * - ``evt_tvalid``
+     - in
+     - 1
+     - ``clk_core``
+     - event beat valid
+   * - ``evt_tready``
+     - out
+     - 1
+     - ``clk_core``
+     - event beat accepted when high with ``evt_tvalid``
+   * - ``evt_tdata``
+     - in
+     - 256
+     - ``clk_core``
+     - event record or watermark
+   * - ``evt_tuser``
+     - in
+     - 1
+     - ``clk_core``
+     - 1 for a watermark beat
+   * - ``egress_tvalid``
+     - out
+     - 1
+     - ``clk_core``
+     - egress record valid
+   * - ``egress_tready``
+     - in
+     - 1
+     - ``clk_core``
+     - egress record taken when high with ``egress_tvalid``
+   * - ``egress_tdata``
+     - out
+     - 384
+     - ``clk_core``
+     - event record [255:0], matched quote [383:256]
+   * - ``egress_tuser``
+     - out
+     - 8
+     - ``clk_core``
+     - flags: matched, no record, outside tolerance, five spare bits at 0
+
+.. list-table:: Register port
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``reg_req``
+     - in
+     - 1
+     - request, held high until ``reg_ack`` rises
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 16
+     - byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high
+
+All register-port signals are in the ``clk_reg`` domain.
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, 1.176 ns
+   * - ``clk_reg``
+     - in
+     - 1
+     - register-port clock, 10 ns, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - register-port reset, active low, asynchronous
+   * - ``test_mode``
+     - in
+     - 1
+     - 0 in function; 1 in test, resets taken straight from the pins
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs
+
+Streams
+-------
+
+A beat moves at a rising ``clk_core`` edge where both ``tvalid`` and
+``tready`` are high. ``tready`` may fall without a beat; the source holds
+``tvalid`` and the data until the beat moves. ``ref_tready`` and
+``evt_tready`` are low while the core is in reset and for at most 8 cycles
+after ``rst_core_n`` rises. ``egress_tvalid`` is low in reset. Once high,
+``egress_tvalid`` and the egress data hold until the beat moves.
+
+Each event leaves on egress exactly once, in the order the merge emits events,
+which for sorted streams is their arrival order. A reference leaves nothing on
+egress. A watermark moves only the release rules.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake:
+
+1. The requester sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then
+   raises ``reg_req``, holding all of them until ``reg_ack`` rises.
+2. The engine performs the access in ``clk_core`` and raises ``reg_ack``. For
+   a read, ``reg_rdata`` is valid from the edge that raises ``reg_ack`` until
+   ``reg_ack`` falls.
+3. The requester lowers ``reg_req``, and the engine then lowers ``reg_ack``.
+   A new transfer starts only after ``reg_ack`` is low.
+
+A transfer takes about 8 ``clk_reg`` cycles. While ``rst_core_n`` holds the
+core in reset no new acknowledge is raised; the access is made after the core
+leaves reset. While ``rst_reg_n`` holds the register side in reset ``reg_ack``
+is low and requests are ignored; a transfer cut by that reset is either made
+in full or not at all, and the requester starts it again.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Any other address reads as
+zero and ignores writes. Every register is reset by the core reset.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0000
+     - ``ID``
+     - read
+     - 0x414A4501
+     - block identifier and revision
+   * - 0x0004
+     - ``CONTROL``
+     - read, write
+     - 0x00000003
+     - bit 0 ``TOL_EN``, bit 1 ``COUNT_EN``, bit 2 reserved (crossed-quote
+       suppression, reads 0), other bits read 0
+   * - 0x0008
+     - ``TOLERANCE``
+     - read, write
+     - 0xFFFFFFFF
+     - largest accepted event timestamp minus reference timestamp
+   * - 0x000C
+     - ``STATUS``
+     - read
+     - 0x00000000
+     - bit 0 ``READY``: every bank has cleared its store since the last reset
+   * - 0x0010
+     - ``MATCH_COUNT``
+     - read, write to clear
+     - 0
+     - events that left matched
+   * - 0x0014
+     - ``MISS_COUNT``
+     - read, write to clear
+     - 0
+     - events that found no record
+   * - 0x0018
+     - ``REJECT_COUNT``
+     - read, write to clear
+     - 0
+     - events whose record was outside tolerance
+   * - 0x001C
+     - ``EVICT_COUNT``
+     - read, write to clear
+     - 0
+     - records evicted from a bank by a new key
+   * - 0x0020
+     - ``LATE_COUNT``
+     - read, write to clear
+     - 0
+     - records whose timestamp was raised to their stream's floor
+
+``TOL_EN`` applies the tolerance check; with it clear every found record
+matches. ``COUNT_EN`` lets the five counters count.
+
+Where requests meet
+-------------------
+
+.. list-table:: Concurrent requests on one register or resource
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - counter read in the cycle of an increment
+     - the read returns the value before the increment
+   * - counter write (clear) in the cycle of an increment
+     - the counter takes that cycle's increment, so no event is lost
+   * - ``TOLERANCE`` or ``CONTROL`` write while events are in flight
+     - results checked from the cycle after the write use the new value;
+       which event in flight is the first to do so is free
+   * - ``EVICT_COUNT`` with evictions in several banks in one cycle
+     - all are counted in that cycle (up to four)
+   * - ``LATE_COUNT`` with both streams late in one cycle
+     - both are counted
+   * - register access during ``rst_core_n``
+     - no acknowledge until the core leaves reset; a write then lands after
+       the reset's clear, a read returns the reset value or later
+   * - ``rst_reg_n`` during a transfer
+     - ``reg_ack`` falls; the core finishes its side and lowers its
+       acknowledge; the requester repeats the transfer
+   * - reference and event of equal timestamp for one key
+     - the event goes first and does not see the reference
+   * - two references for one key in flight in one bank
+     - the later-dispatched one sees the earlier one through the forwarding
+       window; the one with the later timestamp is kept
+   * - event and reference for one key, dispatched in consecutive cycles
+     - the event sees every reference dispatched before it

@@ -1,0 +1,516 @@
+As-of join engine specification
+===============================
+
+The as-of join engine enriches a stream of trades (events) with the latest
+quote (reference) seen for the same key at or before the trade's timestamp.
+It is one engine of the market-data enrichment accelerator and serves one
+exchange's channel group. It is built in ASAP7 for a 1.176 ns core clock
+(850 MHz) as a two-level hierarchy: the top level ``engine`` holds one
+hardened ``merge`` partition and four hardened ``bank`` partitions
+(``u_bank0`` to ``u_bank3``).
+
+The ports and registers seen by the chip are given in the interface
+specification. This manual covers the function, the pipeline, clocks and
+resets, test, and the physical plan.
+
+Records
+-------
+
+Every ingress beat carries one 256-bit record. Both streams are sorted by
+timestamp. A beat with ``tuser[0]`` high is a watermark: its bits [47:0] give
+a timestamp below which its stream will send nothing more, and its other bits
+are ignored.
+
+.. list-table:: Record fields
+   :header-rows: 1
+
+   * - bits
+     - reference record
+     - event record
+   * - [47:0]
+     - timestamp
+     - timestamp
+   * - [71:48]
+     - key
+     - key
+   * - [103:72]
+     - bid price
+     - payload
+   * - [135:104]
+     - bid size
+     - payload
+   * - [167:136]
+     - ask price
+     - payload
+   * - [199:168]
+     - ask size
+     - payload
+   * - [255:200]
+     - reserved, written as zero
+     - payload
+
+The quote of a reference is its bits [199:72] (128 bits). Reserved bits of a
+reference are carried nowhere.
+
+Stream order
+~~~~~~~~~~~~
+
+Each stream keeps a floor: the latest timestamp of any record or watermark it
+has accepted since reset (zero after reset). A record whose timestamp is
+below its stream's floor breaks the stream's order. Its timestamp field is
+replaced by the floor at the ingress stage, and ``LATE_COUNT`` counts it. The
+record is otherwise processed as usual, so every event still leaves on egress,
+and the engine's order stays a function of the two input sequences alone. An
+event whose timestamp was raised leaves with the raised timestamp in its
+egress record. A watermark below the floor has no effect.
+
+Every later record of the stream will carry a timestamp at or above the floor,
+so the floor serves as the stream's watermark in the release rules below. A
+watermark beat therefore only raises the floor and is not stored.
+
+Merge order
+-----------
+
+The ``merge`` partition emits at most one record per cycle in timestamp
+order. All release decisions come from one tie term,
+``event_first(event_ts, reference_ts)``, which is true when an event at
+``event_ts`` must leave before a reference at ``reference_ts``. In the base
+design it is ``event_ts <= reference_ts`` (on equal timestamps the event goes
+first).
+
+* A reference at T leaves only when the event stream shows a head E with
+  ``!event_first(E, T)``, or shows no head, has no record in flight and its
+  watermark W gives ``!event_first(W, T)``.
+* An event at T leaves only when the reference stream shows a head R with
+  ``event_first(T, R)``, or shows no head, has no record in flight and its
+  watermark W gives ``event_first(T, W)``.
+
+A watermark counts only while its stream has no record between its port
+register and its head. A stream with a record in flight but no visible head
+holds the other stream. With both rules, the merged order of two well-ordered
+streams is unique: it is the stable merge of the two sequences with events
+first on ties, and does not depend on arrival timing.
+
+A record also needs its credits to leave: an event needs a slot credit, a
+reference needs a window credit of its bank. A record that waits for a credit
+holds its stream. After a core reset ``merge`` releases no record, event or
+reference, until every bank has returned its first window credit, which a bank
+does only after it has cleared its store.
+
+Key hash
+~~~~~~~~
+
+The 24-bit key is hashed by an invertible function. With all arithmetic
+modulo 2\ :sup:`24`:
+
+.. code-block:: text
+
+   x1 = key ^ (key >> 12)
+   x2 = x1 * 0x9E3779
+   h  = x2 ^ (x2 >> 12)
+
+The bank is ``h[1:0]``, the set ``h[9:2]`` and the tag ``h[23:10]``. Each step
+is invertible (a shift of half the width or more, and a product with an odd
+constant), so two different keys never share a bank, set and tag.
+
+Slots and credits
+~~~~~~~~~~~~~~~~~
+
+Each event takes the next egress slot, a 6-bit count in event order starting
+from 0 after reset. ``merge`` holds 64 slot credits; ``engine`` returns one
+(``credit_slot``) for each record that leaves on egress.
+
+``merge`` holds a window credit counter for each bank, zero after reset. A
+reference takes a credit of its bank when it is dispatched. A bank returns a
+credit (``credit_window``, one pulse a cycle at most) when a window entry
+retires, when an update loses, and, after reset, once for each window entry as
+soon as the store is clear.
+
+Bank store
+----------
+
+Each bank holds a two-way, 256-set store. A way holds a valid bit, the 14-bit
+tag, the reference's 48-bit timestamp and its 128-bit quote.
+
+.. list-table:: Store words
+   :header-rows: 1
+
+   * - macro
+     - word
+   * - ``fakeram_256x64`` (one per way)
+     - bit 62 valid, bits [61:48] tag, bits [47:0] timestamp, bit 63 zero
+   * - ``fakeram_256x128`` (one per way)
+     - quote
+
+Update rule
+~~~~~~~~~~~
+
+For a reference with tag G and timestamp T in set S, the current contents of
+set S (the macros merged with the forwarding window) decide:
+
+* If a way holds G, the reference replaces it only when the named term
+  ``update_wins(T, stored_ts)`` is true. In the base design it is
+  ``T > stored_ts``. A losing reference changes nothing.
+* Otherwise the reference takes an invalid way (way 0 first), or, when both
+  ways are valid, evicts the way with the older timestamp (way 0 on equal
+  timestamps). An eviction sends one ``evict`` pulse to ``engine``.
+
+An event with tag G in set S finds the way holding G, if any, and returns its
+timestamp and quote.
+
+Pipeline
+~~~~~~~~
+
+A bank's latency is fixed: a record on its dispatch bus in cycle t gives, for
+an event, a result on its result bus in cycle t+6. A bank never delays a read,
+so results reach ``engine`` in dispatch order, at most one in a cycle across
+all four banks.
+
+.. list-table:: Bank pipeline
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - t
+     - dispatch bus (``merge``'s dispatch register)
+   * - t+1
+     - dispatch port register
+   * - t+2
+     - read request beside the macros; all four macros read set S at the edge
+       that ends this cycle
+   * - t+3
+     - read data register beside the macros (384 bits: two metadata words and
+       two quotes)
+   * - t+4
+     - forwarding decision, in one cycle
+   * - t+5
+     - result staging
+   * - t+6
+     - result port register (the result bus)
+
+Forwarding window
+~~~~~~~~~~~~~~~~~
+
+A winning reference enters the forwarding window (``WINDOW_DEPTH`` entries,
+8, accepted range 6 to 10) at the end of its decision cycle. An entry holds
+the set, the way and the new way contents. The window writes its oldest
+unwritten entry to the way's two macros in a cycle with no read. After its
+write an entry stays in the window, still visible, for two more cycles, until
+every read issued before the write has passed its decision. It then retires
+and returns its window credit.
+
+The decision for a record in set S takes, for each way, the newest window
+entry for (S, way) if there is one, otherwise the read data. When a new entry
+enters for (S, way), every older entry for the same (S, way) stops being
+visible, and one that is not yet written is dropped without a write and
+returns its credit. At most one visible entry therefore exists for each set
+and way, and the decision made in cycle u is seen by the decision in cycle
+u+1. This loop (window match, selection, update rule and way choice) is the
+bank's critical path and is not pipelined.
+
+Store clear
+~~~~~~~~~~~
+
+After every core reset a bank writes an all-zero word to both metadata macros
+for each of the 256 sets, one set a cycle, and then returns ``WINDOW_DEPTH``
+window credits. No record reaches a bank while it clears, because ``merge``
+holds every dispatch until all four banks have returned credits. Macro chip
+and write enables are held off while ``scan_en`` is 1.
+
+Egress
+------
+
+``engine`` writes each event's record into its slot of the egress buffer when
+it is dispatched, and the event's result into the same slot when it returns.
+The tolerance check is
+
+.. code-block:: text
+
+   difference = event_ts - reference_ts            (48 bits, modulo 2^48)
+   matched    = found && (!TOL_EN || difference <= TOLERANCE)
+
+The merge order places every reference ahead of any later event, so
+``event_ts >= reference_ts`` holds for every found record. Slots leave in slot
+order as soon as the head slot is complete.
+
+.. list-table:: Egress record
+   :header-rows: 1
+
+   * - field
+     - content
+   * - ``egress_tdata[255:0]``
+     - the event record (timestamp as ordered)
+   * - ``egress_tdata[383:256]``
+     - the matched quote, zero when not matched
+   * - ``egress_tuser[0]``
+     - matched
+   * - ``egress_tuser[1]``
+     - no record for the key
+   * - ``egress_tuser[2]``
+     - record found, outside tolerance
+   * - ``egress_tuser[7:3]``
+     - spare, zero
+
+Exactly one of ``egress_tuser[2:0]`` is set in every egress record.
+
+Counters
+~~~~~~~~
+
+``MATCH_COUNT``, ``MISS_COUNT`` and ``REJECT_COUNT`` count egress outcomes
+(flags 0, 1 and 2) when the result is checked. ``EVICT_COUNT`` counts
+eviction pulses and can add four in one cycle. ``LATE_COUNT`` counts records
+whose timestamp was raised to the floor, and can add two in one cycle.
+Counters count only while ``COUNT_EN`` is set, and wrap at 2\ :sup:`32`.
+
+Level interfaces
+----------------
+
+Every signal between levels leaves a register and enters a register, so a
+level crossing costs no extra cycle of logic and no partition depends on
+another's combinational timing.
+
+.. list-table:: ``merge`` to each ``bank`` (dispatch bus, names of ``bank``)
+   :header-rows: 1
+
+   * - signal
+     - bits
+     - meaning
+   * - ``dispatch_valid``
+     - 1
+     - a record in this cycle
+   * - ``dispatch_op``
+     - 1
+     - 1 for a reference, 0 for an event
+   * - ``dispatch_set``
+     - 8
+     - ``h[9:2]``
+   * - ``dispatch_tag``
+     - 14
+     - ``h[23:10]``
+   * - ``dispatch_ts``
+     - 48
+     - timestamp (as ordered)
+   * - ``dispatch_quote``
+     - 128
+     - quote of a reference, zero for an event
+   * - ``dispatch_slot``
+     - 6
+     - egress slot of an event, zero for a reference
+
+.. list-table:: Each ``bank`` to ``engine`` (result bus)
+   :header-rows: 1
+
+   * - signal
+     - bits
+     - meaning
+   * - ``result_valid``
+     - 1
+     - an event's result in this cycle
+   * - ``result_slot``
+     - 6
+     - the event's slot
+   * - ``result_found``
+     - 1
+     - a way held the key
+   * - ``result_ref_ts``
+     - 48
+     - stored timestamp, zero when not found
+   * - ``result_quote``
+     - 128
+     - stored quote, zero when not found
+   * - ``result_evt_ts``
+     - 48
+     - the event's timestamp
+   * - ``evict``
+     - 1
+     - pulse: a reference evicted a valid way
+   * - ``credit_window``
+     - 1
+     - pulse: one window credit back to ``merge``
+
+.. list-table:: ``merge`` to ``engine`` and back
+   :header-rows: 1
+
+   * - signal
+     - bits
+     - meaning
+   * - ``event_valid``
+     - 1
+     - an event dispatched in this cycle
+   * - ``event_slot``
+     - 6
+     - its slot
+   * - ``event_record``
+     - 256
+     - its record, with the timestamp as ordered
+   * - ``late``
+     - 2
+     - pulses: a reference (bit 0) or an event (bit 1) was raised to the
+       floor
+   * - ``ready``
+     - 1
+     - every bank has cleared its store since the last reset
+   * - ``credit_slot``
+     - 1
+     - pulse from ``engine``: one slot left on egress
+
+On ``merge`` the dispatch buses are named ``dispatch0_*`` to ``dispatch3_*``
+and the window credits ``credit_window[3:0]``. The event record reaches
+``engine`` in the same cycle as its dispatch reaches the bank, six cycles
+before its result, so a slot's record half is always written before its
+quote half.
+
+Latency and throughput
+----------------------
+
+.. list-table:: Latency budget (clk_core cycles)
+   :header-rows: 1
+
+   * - section
+     - from, to
+     - budget
+   * - ``merge``
+     - event beat accepted to dispatch register
+     - 8
+   * - ``bank``
+     - dispatch register to result register
+     - 6
+   * - ``engine``
+     - result register to ``egress_tvalid``
+     - 6
+   * - margin
+     -
+     - 1
+
+The limit is 21 cycles from the edge that accepts an event's beat to the edge
+that presents its egress record, with the reference watermark already past the
+event, no bank conflict and egress ready.
+
+``merge`` emits one record a cycle when both streams hold records and credits
+are available. A bank sees a quarter of the records on average and uses at
+most two macro cycles for each (a read, and a write for a winning update).
+
+The window credit round trip of a losing update is the time from its release
+in ``merge`` to the credit's return: one cycle to the dispatch register, six
+to the decision and pulse in the bank, and two to the credit counter, nine in
+all. A winning update adds its wait for a read-free cycle and the two cycles
+of retention, about twelve cycles with keys spread over the banks. With half
+the records references spread over four banks, a bank receives one reference
+every eight cycles, so fewer than two credits are in use on average and a
+window of eight does not stall the arbiter. A run of references to one bank
+stalls the reference stream after eight, until that bank writes back.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk_core``
+     - 1.176 ns
+     - everything but the register-port interface
+   * - ``clk_reg``
+     - 10 ns
+     - register-port interface, asynchronous to ``clk_core``
+
+The register port is a four-phase request and acknowledge handshake. The
+``reg_*`` inputs are registered in ``clk_reg`` at the pins; ``reg_ack`` and
+``reg_rdata`` leave ``clk_reg`` registers. The request crosses into
+``clk_core`` through a two-flop synchronizer while address and write data are
+held, and the acknowledge and read data return the same way. The handshake
+data registers have no reset and load only while their own side's request or
+acknowledge is low. The core lowers its acknowledge only after its
+synchronized request has fallen, even in reset, and raises no new acknowledge
+while in reset.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous at the pins.
+Each passes a two-flop synchronizer in its own domain, so both edges act
+synchronously, and all flip-flops reset synchronously. The synchronized core
+reset reaches each partition as ``reset_n`` through one register stage in the
+top, and each partition registers it once more. Clocks run while a reset is
+asserted. Every clock-gate enable is forced open by its local reset.
+
+.. list-table:: Reset lengths and timing
+   :header-rows: 1
+
+   * - item
+     - value
+   * - minimum ``rst_core_n`` low time
+     - 16 ``clk_core`` cycles
+   * - minimum ``rst_reg_n`` low time
+     - 8 ``clk_reg`` cycles
+   * - ``rst_core_n`` rise to the first ingress ``tready``
+     - at most 8 ``clk_core`` cycles
+   * - ``rst_core_n`` rise to the first dispatch
+     - at most 300 ``clk_core`` cycles (256 of them clear the stores)
+
+A core reset alone empties every FIFO, window and pipeline, clears the stores,
+the slot tracking, the counters, ``CONTROL`` and ``TOLERANCE``, and leaves the
+register-port crossing to finish any transfer in progress after the reset. A
+register-port reset alone clears ``reg_ack`` and the ``clk_reg`` side of the
+handshake and leaves all core state as it was. Ingress ``tready``,
+``egress_tvalid`` and ``reg_ack`` are low while the logic behind them is in
+reset.
+
+The core reset length covers its synchronizer (two cycles), the two register
+stages, one cycle for gated registers and the partitions' pipelines, with
+margin. The register-port reset length covers its synchronizer, the request's
+crossing into ``clk_core`` (up to three core cycles), the core's acknowledge
+falling and its crossing back (three ``clk_reg`` cycles), so a stale
+acknowledge never meets a new request.
+
+Modes and test
+--------------
+
+The block has two modes. In ``func`` ``test_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1 and both clocks run at 10 ns. ``test_mode`` makes every
+reset synchronizer pass its pin straight through, so a tester controls the
+resets. ``scan_en`` enables every clock gate and holds the macros' chip and
+write enables off.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - ports
+     - level
+     - chains
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - ``u_bank0``
+     - 3
+   * - ``scan_in[5:3]``, ``scan_out[5:3]``
+     - ``u_bank1``
+     - 3
+   * - ``scan_in[8:6]``, ``scan_out[8:6]``
+     - ``u_bank2``
+     - 3
+   * - ``scan_in[11:9]``, ``scan_out[11:9]``
+     - ``u_bank3``
+     - 3
+   * - ``scan_in[13:12]``, ``scan_out[13:12]``
+     - ``u_merge``
+     - 2
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - ``engine``, ``clk_core`` registers
+     - 1
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``engine``, ``clk_reg`` registers
+     - 1
+
+Each partition declares its scan ports in its RTL with the outputs tied low.
+The flow swaps every flip-flop for a scan flip-flop and stitches the chains by
+location. No chain ends on a synchronizer's first stage.
+
+Late changes
+------------
+
+Both planned changes are local by construction. The exact-match rule flips
+``event_first`` to ``event_ts < reference_ts`` and ``update_wins`` to
+``T >= stored_ts``. Crossed-quote suppression uses ``CONTROL`` bit 2 (reserved,
+reads zero in the base), a 32-bit compare of bid and ask price in the result
+path of ``engine`` and ``egress_tuser[3]`` (spare, zero in the base).
