@@ -180,7 +180,7 @@ A transfer is a four-phase handshake:
 3. The requester lowers ``reg_req``, and the engine then lowers ``reg_ack``.
    A new transfer starts only after ``reg_ack`` is low.
 
-A transfer takes about 8 ``clk_reg`` cycles. While ``rst_core_n`` holds the
+A transfer takes about 11 ``clk_reg`` cycles with a requester that answers at once. While ``rst_core_n`` holds the
 core in reset no new acknowledge is raised; the access is made after the core
 leaves reset. While ``rst_reg_n`` holds the register side in reset ``reg_ack``
 is low and requests are ignored; a transfer cut by that reset is either made

@@ -192,7 +192,7 @@ Forwarding window
 ~~~~~~~~~~~~~~~~~
 
 A winning reference enters the forwarding window (``WINDOW_DEPTH`` entries,
-8, accepted range 6 to 10) at the end of its decision cycle. An entry holds
+10, within the accepted range of 6 to 10) at the end of its decision cycle. An entry holds
 the set, the way and the new way contents. The window writes its oldest
 unwritten entry to the way's two macros in a cycle with no read. After its
 write an entry stays in the window, still visible, for two more cycles, until
@@ -396,9 +396,15 @@ to the decision and pulse in the bank, and two to the credit counter, nine in
 all. A winning update adds its wait for a read-free cycle and the two cycles
 of retention, about twelve cycles with keys spread over the banks. With half
 the records references spread over four banks, a bank receives one reference
-every eight cycles, so fewer than two credits are in use on average and a
-window of eight does not stall the arbiter. A run of references to one bank
-stalls the reference stream after eight, until that bank writes back.
+every eight cycles, so fewer than two credits are in use on average and the
+window does not stall the arbiter. A run of references to one bank stalls the
+reference stream after ``WINDOW_DEPTH`` of them, until that bank writes back.
+
+The depth was set at the first synthesis. Each entry costs about 225
+flip-flops and 500 to 900 cells; at depths 6, 8 and 10 the bank's logic
+synthesized to 8,776, 10,561 and 11,617 cells, all below the estimate of
+25,000, so the deepest accepted window was chosen (first synthesis with Yosys
+and the SS LVT library, ideal clocks).
 
 Clocks
 ------

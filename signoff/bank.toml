@@ -1,0 +1,29 @@
+include = "signoff/bank.limits.toml"
+design = "designs/bank.json"
+
+[files]
+synth = "build/flow/bank/results/asap7/bank/base/1_2_yosys.v"
+odb = "build/flow/bank/results/asap7/bank/base/6_final.odb"
+gds = "build/flow/bank/results/asap7/bank/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bank/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"

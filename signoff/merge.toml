@@ -1,0 +1,25 @@
+include = "signoff/merge.limits.toml"
+design = "designs/merge.json"
+
+[files]
+synth = "build/flow/merge/results/asap7/merge/base/1_2_yosys.v"
+odb = "build/flow/merge/results/asap7/merge/base/6_final.odb"
+gds = "build/flow/merge/results/asap7/merge/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/merge/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/merge/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
