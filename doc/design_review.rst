@@ -126,3 +126,12 @@ come from a second reading of the plan.
      - ``merge`` releases no record, event or reference, until every bank
        has returned its first window credit.
      - ``test=reset_core``; message model
+   * - 18
+     - Both resets applied together from power-up at a core reset of 16
+       cycles: the core leaves reset before the register side's request
+       register is reset, so it can act on a request nobody made and write a
+       register with unknown data.
+     - moderate
+     - The minimum ``rst_core_n`` length is 40 cycles, which covers the
+       register side's synchronizer, its request register and the crossing.
+     - four-state reset simulation (``reset_xcheck``); ``test=resets``

@@ -406,6 +406,74 @@ synthesized to 8,776, 10,561 and 11,617 cells, all below the estimate of
 25,000, so the deepest accepted window was chosen (first synthesis with Yosys
 and the SS LVT library, ideal clocks).
 
+Protocol models
+---------------
+
+The bank pipeline and the exchange between ``merge``, the banks and
+``engine`` were model-checked in Murphi with Rumur before the bank RTL was
+written. ``make model`` runs both models outside CI, each within five minutes.
+
+.. list-table:: Models
+   :header-rows: 1
+
+   * - model
+     - size
+     - checks
+     - result
+   * - bank pipeline
+     - one bank, 1 set, 2 ways, 3 tags, timestamps 0 to 3, window depth 2,
+       retention 2, any store content before reset, a reset at any time
+     - each event's result and each decision equal a store updated in
+       dispatch order; one tag per set; one visible entry per set and way; no
+       write in a read cycle; credits conserved; every credit back within 8
+       cycles of an idle merge
+     - pass, 3,846,372 states, about 90 s
+   * - message exchange
+     - merge, 2 banks and engine, 2 slots, window depth 1, bank latency 2,
+       timestamps 0 and 1, streams closed by a watermark
+     - unexpected messages (a dispatch to a clearing bank, a result without
+       its record, credit overflow); slot and window credits conserved; merge
+       order, results in dispatch order, egress in slot order; drain within 32
+       cycles
+     - pass, 3,372,107 states, about 90 s
+   * - message exchange, watermark rule removed
+     - as above
+     - merge order
+     - fails as it must: a reference leaves while an event of equal
+       timestamp is in flight
+
+The bank model leaves out the dispatch bus and port register (a released
+record reads in the next cycle, which allows every read sequence the design
+can produce), the result staging stages and event timestamps. With the two
+front stages it passes at 2 tags but does not finish in five minutes at full
+size, and 2 sets pass only in 12 minutes. The exchange model treats credit
+return delays and evictions inside a bank as free choices.
+
+The models settled these points:
+
+* A window entry's write is driven in a read-free cycle and lands at the end
+  of it. With that timing one cycle of retention is enough and none fails;
+  the design keeps two. The bank RTL chooses the entry to write one cycle
+  ahead, because the macro inputs come from registers, so its writes can land
+  a cycle later than the model's. Stored data and results are unchanged by
+  this; it was simulated but not model-checked.
+* An entry whose write lands at the edge where a newer entry for the same set
+  and way enters counts as written: it is hidden, not dropped, and returns its
+  credit when it retires.
+* A dropped entry returns its credit at once, so its place in the window is
+  reusable at once.
+* Up to two credits can come due in one cycle (a loss or a drop, and a
+  retirement); the bank keeps a count and sends one pulse a cycle.
+* The clear leaves old quotes in the quote macros, so a miss forces
+  ``result_quote`` to zero.
+* With ``merge`` idle, every window credit is back within 10 cycles of the
+  last release.
+
+Each counterexample met while building the models is a bench case: the
+watermark rule (``test=ties``), retention, forwarding, write against read and
+dropped entries (``test=forwarding``), and the long credit drain of a run of
+references to one bank (``test=hot_bank``).
+
 Clocks
 ------
 
@@ -448,7 +516,7 @@ asserted. Every clock-gate enable is forced open by its local reset.
    * - item
      - value
    * - minimum ``rst_core_n`` low time
-     - 16 ``clk_core`` cycles
+     - 40 ``clk_core`` cycles (47 ns)
    * - minimum ``rst_reg_n`` low time
      - 8 ``clk_reg`` cycles
    * - ``rst_core_n`` rise to the first ingress ``tready``
@@ -465,8 +533,14 @@ handshake and leaves all core state as it was. Ingress ``tready``,
 reset.
 
 The core reset length covers its synchronizer (two cycles), the two register
-stages, one cycle for gated registers and the partitions' pipelines, with
-margin. The register-port reset length covers its synchronizer, the request's
+stages, one cycle for gated registers and the partitions' pipelines. It also
+covers the register port's request register, which at power-up holds an
+unknown value until the register-port reset has passed its synchronizer and
+reached it: that takes up to three ``clk_reg`` edges (30 ns), and the request
+then needs three ``clk_core`` cycles to cross. A core that left reset earlier
+could act on a request that was never made. 40 cycles (47 ns) leave about
+13 ns of margin. The case was found by the four-state reset simulation with
+both resets applied together at 16 cycles. The register-port reset length covers its synchronizer, the request's
 crossing into ``clk_core`` (up to three core cycles), the core's acknowledge
 falling and its crossing back (three ``clk_reg`` cycles), so a stale
 acknowledge never meets a new request.
