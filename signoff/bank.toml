@@ -6,6 +6,16 @@ synth = "build/flow/bank/results/asap7/bank/base/1_2_yosys.v"
 odb = "build/flow/bank/results/asap7/bank/base/6_final.odb"
 gds = "build/flow/bank/results/asap7/bank/base/6_final.gds"
 
+# Level crossings are register to register: the partition keeps 40% of the
+# period on its side of each port, the top's wire and registers the rest.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bank/func.sdc"]

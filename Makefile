@@ -1,0 +1,48 @@
+SHELL := /bin/bash
+SIGNOFF_JOBS ?= 4
+LEVELS := bank merge engine
+
+include flow/Makefile.partition
+include flow/Makefile.engine
+
+BANK_BASE := build/flow/bank/results/asap7/bank/base
+MERGE_BASE := build/flow/merge/results/asap7/merge/base
+ENGINE_BASE := build/flow/engine/results/asap7/engine/base
+
+.PHONY: test ci model model-test function early placement-check design-files signoff
+
+# continuous integration
+test: ci
+
+ci: model-test design-files
+	$(MAKE) --no-print-directory -j 4 function-bank function-merge function-engine ci-flow
+	$(MAKE) --no-print-directory early
+
+model-test:
+	python3 -m pytest -q model
+
+design-files:
+	python3 scripts/design_files.py
+	git diff --exit-code designs
+
+# bench, coverage and mutants of each level
+function: $(addprefix function-,$(LEVELS))
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
+
+# the main partition through placement, held to its floorplan and scan targets
+ci-flow: bank-place merge-synth engine-synth
+	python3 scripts/checks/floorplan_check.py bank --odb $(BANK_BASE)/3_place.odb
+
+# constraints of every level before routing
+early: early-bank early-merge early-engine
+early-bank: bank-place
+	signoff run signoff/bank.toml --early $(BANK_BASE)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/bank.early
+early-merge: merge-synth
+	signoff run signoff/merge.toml --early $(MERGE_BASE)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/merge.early
+early-engine: engine-synth
+	signoff run signoff/engine.toml --early $(ENGINE_BASE)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/engine.early
+
+# protocol models, outside CI
+model:
+	bash formal/run_models.sh
