@@ -1,0 +1,39 @@
+# times in ps, loads in fF
+
+# clock
+if {![info exists clock_period]} {
+    set clock_period 1176
+}
+create_clock -name clk_core -period $clock_period [get_ports clk_core]
+set_clock_uncertainty -setup 35 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The macros have a typical view only, so their own delays take twice the kit's derate.
+set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -cell_delay -early 0.90 $macro_cells
+set_timing_derate -cell_delay -late 1.10 $macro_cells
+
+# drivers and loads
+# The clock port has a driver too, which sign-off asks for. The timing views
+# for the top must be written without it, or every arc carries its delay.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# Every port is a register-to-register crossing with the top. The bank
+# keeps 40% of the period on its side of each port, and the other 60%
+# covers the register in the top, its wire and the skew between levels.
+set port_delay [expr {0.6 * $clock_period}]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_input_delay {*}$outside -max $port_delay $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $port_delay $outputs
+set_output_delay {*}$outside -min 0 $outputs

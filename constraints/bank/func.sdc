@@ -1,0 +1,4 @@
+# scan_en is held low in function, which takes the scan muxes out of the paths
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] bank.sdc]

@@ -1,0 +1,113 @@
+global macro_clocks
+set block [ord::get_db_block]
+
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# leaves of the register trees, which the builder names after their root
+# net (clk_core_regs beside the partitions' clk_core tree)
+proc register_leaves {net_name} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match "clknet_leaf_*_${net_name}*" [$net getName]]} {
+            continue
+        }
+        set registers 0
+        foreach sink [$net getITerms] {
+            if {[[[$sink getInst] getMaster] isBlock]} {
+                set registers 0
+                break
+            }
+            incr registers
+        }
+        if {$registers} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+
+# Each egress macro gets a clock buffer of its own beside its clock pins, a
+# twin of a leaf buffer on the same input net. Of the six leaves nearest to
+# the macro, the twin copies the one whose output comes closest to the
+# registers' mean arrival, so the macro sits at the registers' depth. The
+# leaves of the gated and free trees differ widely in arrival, so the
+# nearest leaf alone can leave a macro far off its registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set macros [dict create]
+foreach entry $macro_clocks {
+    lassign $entry inst_name pin net_name
+    dict lappend macros $inst_name [list $pin $net_name]
+}
+set count 0
+dict for {inst_name pins} $macros {
+    set inst [$block findInst $inst_name]
+    lassign [lindex $pins 0] pin net_name
+    lassign [centre [$inst findITerm $pin]] x y
+
+    set drivers {}
+    set sinks {}
+    foreach net [register_leaves $net_name] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [centre $iterm] driver_x driver_y
+                lappend drivers [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $iterm]
+            } else {
+                lappend sinks [arrival $iterm]
+            }
+        }
+    }
+    if {![llength $drivers]} {
+        error "no leaf of $net_name's tree for $inst_name"
+    }
+    set target [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
+    set chosen ""
+    foreach entry [lrange [lsort -real -index 0 $drivers] 0 5] {
+        set output [lindex $entry 1]
+        set miss [expr {abs([arrival $output] - $target)}]
+        if {$chosen eq "" || $miss < $best} {
+            set chosen [$output getInst]
+            set best $miss
+        }
+    }
+
+    incr count
+    set twin [odb::dbInst_create $block [$chosen getMaster] "clkbuf_egress_$count"]
+    set leaf [odb::dbNet_create $block "clknet_egress_$count"]
+    $leaf setSigType CLOCK
+    foreach iterm [$chosen getITerms] {
+        if {[$iterm isInputSignal]} {
+            [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+        if {[$iterm isOutputSignal]} {
+            [$twin findITerm [[$iterm getMTerm] getName]] connect $leaf
+        }
+    }
+    $twin setLocation [expr {$x + [$block getDbUnitsPerMicron]}] $y
+    $twin setPlacementStatus PLACED
+    foreach entry $pins {
+        [$inst findITerm [lindex $entry 0]] connect $leaf
+    }
+    puts "$inst_name on [$twin getName], twin of [$chosen getName]"
+}
+
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(ENGINE_SDC)
+estimate_parasitics -placement
+report_clock_latency -clock clk_core
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# supplies of the macros' clock buffers and the repair's new cells
+global_connect

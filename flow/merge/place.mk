@@ -1,0 +1,1 @@
+export PLACE_DENSITY = 0.60

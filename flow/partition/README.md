@@ -1,0 +1,109 @@
+# Partition flow
+
+The partitions `bank` and `merge` are hardened with OpenROAD-flow-scripts on
+the asap7 platform. Each level has its settings in `flow/LEVEL/` and its
+constraints in `constraints/LEVEL/`, and shares the scripts in this folder.
+The lead's Makefile includes `flow/Makefile.partition`.
+
+## Running
+
+| target | ORFS steps | result |
+| --- | --- | --- |
+| `LEVEL-synth` | canonicalize, yosys, 1_synth | `1_synth.odb` |
+| `LEVEL-floorplan` | 2_1 to 2_4 | `2_floorplan.odb` |
+| `LEVEL-place` | 3_1 to 3_5 | `3_place.odb` |
+| `LEVEL-cts` | 4_1 | `4_cts.odb` |
+| `LEVEL-report` | report and picture of `PARTITION_REPORT_STAGE` (default `3_place`) | `reports/.../STAGE.summary.txt`, `STAGE.timing.txt`, `STAGE.png` |
+| `LEVEL-clean` | | removes the level's build folder |
+
+Results, logs and reports are written to `build/flow/LEVEL/` (the ORFS
+`WORK_HOME`). Each stage depends on the database of the stage before it and
+on the files that feed it, so an edit restarts the flow at the stage it
+touches. Editing `partition.mk` or `Makefile.partition` restarts from
+synthesis. Each run uses `PARTITION_CORES` threads (3 by default), so two
+levels can run side by side within six threads.
+
+`DONT_USE_CELLS` is passed on the make command line because the platform
+assigns it and only the command line can override it. `DFFHQx4` is added to
+the platform's list because it has no scan twin.
+
+## Settings
+
+Synthesis maps to LVT, RVT and SLVT cells with LVT first, so flip-flops and
+clock buffers are LVT. The adder map is left empty and ABC runs after a
+`synth -noabc`, which gives faster logic at some cost in area. The SLVT
+share must stay at or below 32% of the cells; the report target prints it.
+
+From the floorplan onwards both corners are loaded (`CORNERS = slow fast`)
+with the macros' typical views in each, so repair sees setup at SS and hold
+at FF. Signal routing uses M2 to M6 and the supply pins are on M6.
+
+| setting | value |
+| --- | --- |
+| `CORNER` (synthesis) | WC |
+| `HOLD_SLACK_MARGIN` | 15 ps |
+| `MACRO_ROWS_HALO_X`, `_Y` | 2 um |
+| `MAX_ROUTING_LAYER` | M6 |
+| `GDS_ALLOW_EMPTY` | `fake.*` |
+
+## Hooks
+
+| hook | script | work |
+| --- | --- | --- |
+| `IO_CONSTRAINTS` | `flow/LEVEL/pins.tcl` | places every pin |
+| `POST_FLOORPLAN_TCL` | `scan_swap.tcl` | swaps each `DFFHQN` for the `SDFH` of the same drive and threshold |
+| `MACRO_PLACEMENT_TCL` | `flow/LEVEL/macros.tcl` | places the macros, found by master |
+| `PDN_TCL` | `pdn.tcl` | supply grid up to M6 |
+| `POST_GLOBAL_PLACE_TCL` | `scan_stitch.tcl` | stitches the scan chains |
+| `POST_CTS_TCL` | `post_cts.tcl` | reads the SDC again and repairs timing |
+
+The pins are placed in the floorplan, so ORFS skips its global placement
+without pins and the pin placer at step 3_2 finds nothing left to place.
+`rtl_macro_placer` still runs after `macros.tcl`. It finds every macro fixed
+and places nothing, but it first checks that each macro with
+`MACRO_PLACE_HALO` around it fits the core, which is why that halo is zero.
+
+## Scan
+
+Every flip-flop becomes an `SDFH` with `SE` on `scan_en`. `SDFH` has only a
+`QN` output, so each stage of a chain inverts. Until the chains are stitched,
+every `SI` is held low by one tie cell.
+
+After global placement the flip-flops are ordered along a serpentine through
+bands of 20 rows, west to east on even bands and east to west on odd ones,
+and the order is cut into as many chains as the level has `scan_in` bits
+(bank 3, merge 2). Chain k runs from `scan_in[k]` to `scan_out[k]`, and the
+chain lengths differ by one at most. The tie cell that the RTL puts on each
+`scan_out` bit is removed. A chain that would end on a synchronizer's first
+stage (an instance matching `*.stage1*`) has its last two flip-flops
+swapped, and the script stops if one still does. The script then walks every
+chain from its port and stops on a fork, a break or a wrong length.
+
+The order is written to `results/asap7/LEVEL/base/scan_chains.tsv`, one
+flip-flop a line with its chain and its position counted from `scan_in`.
+
+## Constraints
+
+`constraints/LEVEL/LEVEL.sdc` is the flow's SDC. It leaves `scan_en` free,
+so the shift paths between flip-flops get hold repair in the flow. The
+sign-off modes read `func.sdc` and `shift.sdc`, which hold `scan_en` by case
+analysis and then read the flow's SDC. `shift.sdc` sets the clock to 10 ns.
+
+Every port of a partition meets a register in the top. Each side of a
+crossing gets 40% of the period, and the input and output delays of 60%
+(705.6 ps) leave the remaining 20% for the wire and the skew between
+levels. The delays count from the mean clock arrival of the partition
+(`at_mean_arrival`), which is the clock itself before the tree is built.
+After clock tree synthesis `post_cts.tcl` sets `::clock_tree_built`, reads the
+SDC named by `PARTITION_SDC` again and repairs timing, as ORFS no longer has
+`SDC_FILE` at that point.
+
+| constraint | value |
+| --- | --- |
+| `clk_core` period | 1176 ps (10 000 ps in `shift`) |
+| uncertainty | 35 ps setup, 8 ps hold |
+| derates | 0.95 early, 1.05 late on cells and nets |
+| macro cell derates | 0.90 early, 1.10 late |
+| input and output delay | 705.6 ps max, 0 min |
+| input driver | `BUFx4_ASAP7_75t_L` |
+| output load | 5 fF |
