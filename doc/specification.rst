@@ -594,3 +594,77 @@ Both planned changes are local by construction. The exact-match rule flips
 ``T >= stored_ts``. Crossed-quote suppression uses ``CONTROL`` bit 2 (reserved,
 reads zero in the base), a 32-bit compare of bid and ask price in the result
 path of ``engine`` and ``egress_tuser[3]`` (spare, zero in the base).
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle. ``merge`` is a full-height strip on the
+west edge, the four banks stand in two rows of two east of it, and the top's
+own logic fills the spine between the bank rows and the east strip beside the
+egress pins. North banks are placed R0 and south banks MX, so every bank's
+port edge faces the spine. Ingress pins are on the west edge, egress on the
+east, the register port on the north, and clocks, resets, test and scan on
+the south, with ``clk_core`` at the south end of the channel between the bank
+columns.
+
+Partition sizes follow from the utilization targets, counted as standard-cell
+area over the core area less the macro footprints at the routed database, and
+from a growth of about 10% in cell area from placement to routing.
+
+.. list-table:: Partition sizes (first placement, commit 6e67336)
+   :header-rows: 1
+
+   * - level
+     - placed cell area
+     - macros
+     - die
+     - utilization placed
+   * - ``bank``
+     - 2,634 um2
+     - 4,213 um2
+     - 127.656 x 88.000 um
+     - 40.1%
+   * - ``merge``
+     - 2,933 um2
+     - 1,873 um2
+     - 37.260 x 246.240 um
+     - 43.8%
+
+The bank's height is set by its 84 um quote macros. Its width follows from
+46% at routing: 2,634 um2 x 1.1 / 0.46 + 4,213 um2 is about 10,500 um2 of core,
+or about 122 um at 86 um of core height.
+
+The spine's height is the larger of two figures. Merge's 1,102 east-edge pins
+on half of the M4 (48 nm) and M6 (64 nm) tracks need
+1,102 / (0.5 x (1/0.048 + 1/0.064)) = 60.5 um. The widest bus crossing, about
+1,200 wires on 70% of the M2, M4 and M6 tracks, needs 26.7 um. The die height
+is then at least two bank rows, the spine and the margins:
+2 x 88 + 60.5 + 4 = 240.5 um, and the die width 1.6 times that, 385 um.
+
+The first plan of the top was drawn with 150 x 88 um bank stand-ins, which
+gives a die of 400.032 x 250.020 um (1.6000:1), a spine of 70.2 um, channels
+of 6.2, 10.7 and 6.0 um and an east strip of 29.7 um. With banks of 128 um the
+same die leaves about 45 extra microns of width, which go to the east strip,
+since the channels may not exceed 12 um. The outline is fixed at RTL freeze
+from the routed partition sizes.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route M2 to M6 and bring their supply up as M6 straps. The top
+routes M2 to M7; over the partitions only M7 is free, and every third M7 track
+over the whole outline is left out of the top's track grid for the chip's
+buses. The top's mesh is on M8 and M9 (1.6 um straps at a 10.8 um pitch) and
+reaches the partitions' M6 straps through via stacks placed on free M7
+tracks. The static drop limit of 3% per rail is shared as 2.0% for the top's
+grid and 1.0% for each partition.
+
+Clock tree
+~~~~~~~~~~
+
+Each partition builds its own tree. The top's tree drives the five partition
+clock pins, its own registers and the six egress macros, and balances the
+partition pins by their insertion delay. Insertion delay at SS is capped at
+400 ps at every level's registers, because hold across levels grows with it.
+Macro clock pins are taken off the tree before it is built and hung on
+buffers matched to the registers' mean arrival afterwards.

@@ -32,6 +32,11 @@ model = ["rtl/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
 
+# simulated in the bench, outside this partition
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -28,6 +28,16 @@ sdc = ["constraints/merge/shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# simulated in the bench, outside this partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+# simulated in the bench, outside this partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

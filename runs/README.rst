@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that reached a stage. Slack at SS with 5% OCV unless noted;
+hold at FF. Figures before the clock tree use ideal clocks and placement
+parasitics. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - p1
+     - 6e67336
+     - bank
+     - detailed placement
+     - 0
+     - 0
+     - -11.6 (placement estimate)
+     - not run
+     - not run
+     - 2,634
+   * - p1
+     - 6e67336
+     - merge
+     - detailed placement
+     - 0
+     - 0
+     - -
+     - not run
+     - not run
+     - 2,933
+   * - p1
+     - 6e67336
+     - engine (partition stand-ins)
+     - clock tree
+     - -90.7
+     - -4,735
+     - repaired, 3,537 buffers
+     - not run
+     - not run
+     - -
+   * - c1
+     - 6e67336
+     - bank
+     - clock tree, failed
+     - -
+     - -
+     - -19.2 after 3,326 buffers
+     - -
+     - -
+     - -
+   * - c1
+     - 6e67336
+     - merge
+     - clock tree, failed
+     - -
+     - -
+     - -91.7 after 1,932 buffers
+     - -
+     - -
+     - -
+
+Records of the runs that decided something are in this folder:
+
+* ``c1_partition_cts.rst``: hold repair after the partitions' clock trees ran
+  out of buffers.
+* ``rtl_reset_length.rst``: the four-state reset simulation that lengthened
+  the core reset.
