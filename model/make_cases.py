@@ -163,6 +163,28 @@ def forwarding():
         case.event(ts, key_for(index % 4, 100 + index, 55))
     ts += 2
 
+    # winning updates back to back, so unwritten entries are dropped
+    key = key_for(1, 120, 40)
+    neighbour = key_for(1, 120, 41)
+    for offset in range(6):
+        case.reference(ts + offset, key)
+        case.reference(ts + offset, neighbour)
+    ts += 6
+    case.event(ts, key)
+    case.event(ts, neighbour)
+    ts += 1
+
+    # reads in every cycle hold the window's write back
+    key = key_for(3, 90, 12)
+    case.reference(ts, key)
+    for offset in range(1, 25):
+        if offset in (8, 16):
+            case.reference(ts + offset, key)
+        case.event(ts + offset, key if offset % 5 == 0 else key_for(3, offset, 500 + offset))
+    ts += 25
+    case.event(ts, key)
+    ts += 1
+
     # late references and events, raised to their floors
     raised = key_for(0, 77, 9)
     case.reference(ts, raised)

@@ -25,5 +25,5 @@ margin. The simulation then passed:
    reset_xcheck: unknown samples ref_tready 0, evt_tready 0, egress_tvalid 0, egress data 0, reg_ack 0, reg_rdata 0
    reset_xcheck: PASS on rtl/, rst_core_n falling at 0.1 ns
 
-The bench's reset runs still apply the core reset at 16 cycles while the
-register side is out of reset, which the new minimum covers.
+The bench's reset runs apply the core reset at the new minimum of 40
+cycles.
