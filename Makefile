@@ -4,6 +4,7 @@ LEVELS := bank merge engine
 
 include flow/Makefile.partition
 include flow/Makefile.engine
+include flow/Makefile.route
 
 BANK_BASE := build/flow/bank/results/asap7/bank/base
 MERGE_BASE := build/flow/merge/results/asap7/merge/base

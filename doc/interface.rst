@@ -186,6 +186,25 @@ leaves reset. While ``rst_reg_n`` holds the register side in reset ``reg_ack``
 is low and requests are ignored; a transfer cut by that reset is either made
 in full or not at all, and the requester starts it again.
 
+.. list-table:: Reset timing at the ports
+   :header-rows: 1
+
+   * - event
+     - bound
+   * - ``rst_core_n`` falls to ``ref_tready``, ``evt_tready`` and
+       ``egress_tvalid`` low
+     - by the 8th ``clk_core`` edge
+   * - ``rst_reg_n`` falls to ``reg_ack`` low
+     - by the 4th ``clk_reg`` edge
+   * - ``rst_core_n`` rises to ``STATUS.READY``
+     - 0 for at least 256 cycles, 1 from 310 cycles on
+   * - ``rst_core_n`` rises to the first egress record, with an event offered
+       at once
+     - at least 256 and at most 313 cycles
+
+Unaligned addresses (0x0002, 0x0005) count as any other address: they read
+zero and ignore writes.
+
 Registers
 ---------
 
