@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
-    if {[$master isSequential]} {
+    if {[regexp {^(SDFH|DFF)} [$master getName]]} {
         incr flops
     }
     if {[string match *_SL [$master getName]]} {
@@ -79,4 +79,4 @@ close $out
 
 # congestion estimate from a global route that is not saved
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$stage.congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/$stage.congestion.rpt

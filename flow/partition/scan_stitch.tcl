@@ -1,5 +1,3 @@
-# Stitch the scan flip-flops into chains by location: chain k runs from
-# scan_in[k] to scan_out[k], and the chains differ in length by one at most.
 set block [ord::get_db_block]
 
 set flops {}
@@ -16,22 +14,47 @@ if {![[lindex $flops 0] isPlaced]} {
     error "the scan flip-flops are not placed yet"
 }
 
-# serpentine order over bands of 20 rows, west to east on even bands
+# The tree builder balances the gated clock branches only coarsely, so a link
+# between flip-flops of different branches needs hold buffers. The chains
+# therefore take the flip-flops of one clock net together, each net along a
+# serpentine through bands of 20 rows, and the nets in the order of their
+# centres along the same serpentine.
 set units [$block getDbUnitsPerMicron]
 set core_bottom [[$block getCoreArea] yMin]
 set band_height [expr {20 * 0.27 * $units}]
-set keyed {}
+
+proc serpentine_key {x y} {
+    upvar 1 core_bottom core_bottom band_height band_height
+    set band [expr {int(($y - $core_bottom) / $band_height)}]
+    return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
+set members {}
 foreach flop $flops {
     set box [$flop getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set band [expr {int(($y - $core_bottom) / $band_height)}]
-    if {$band % 2} {
-        set x [expr {-$x}]
-    }
-    lappend keyed [list $band $x [$flop getName] $flop]
+    set clock [[$flop findITerm CLK] getNet]
+    dict lappend members [$clock getName] [list {*}[serpentine_key $x $y] $x $y $flop]
 }
-set ordered [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $entry 3}]
+
+set groups {}
+dict for {clock entries} $members {
+    set x 0
+    set y 0
+    foreach entry $entries {
+        set x [expr {$x + [lindex $entry 2]}]
+        set y [expr {$y + [lindex $entry 3]}]
+    }
+    set count [llength $entries]
+    set ordered_entries [lsort -index 0 -integer [lsort -index 1 -integer $entries]]
+    lappend groups [list {*}[serpentine_key [expr {$x / $count}] [expr {$y / $count}]] \
+        [lmap entry $ordered_entries {lindex $entry 4}]]
+}
+set ordered {}
+foreach group [lsort -index 0 -integer [lsort -index 1 -integer $groups]] {
+    lappend ordered {*}[lindex $group 2]
+}
 
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
@@ -41,6 +64,7 @@ if {$chain_count == 0} {
     error "no scan_in ports"
 }
 
+# chain k runs from scan_in[k] to scan_out[k], lengths within one
 set total [llength $ordered]
 set chains {}
 for {set k 0} {$k < $chain_count} {incr k} {
@@ -155,4 +179,4 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
 }
 close $order
-puts "scan: $total flip-flops in $chain_count chains of [join [lmap chain $chains {llength $chain}] {, }]"
+puts "scan: $total flip-flops on [dict size $members] clock nets in $chain_count chains of [join [lmap chain $chains {llength $chain}] {, }]"

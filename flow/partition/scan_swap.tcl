@@ -1,6 +1,3 @@
-# Swap every DFFHQN for the SDFH of the same drive and threshold, keeping the
-# instance name. SDFH has QN only, like DFFHQN, so the chains will invert at
-# every stage. scan_replace is not used because it fails on this kit.
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -16,6 +13,9 @@ set tie [odb::dbInst_create $block [$db findMaster $tie_cell] scan_tie]
 set tie_net [odb::dbNet_create $block scan_tie]
 [$tie findITerm $tie_pin] connect $tie_net
 
+# Each DFFHQN becomes the SDFH of the same drive and threshold under the same
+# name. SDFH has QN only, like DFFHQN, so the chains invert at every stage.
+# scan_replace is not used because it fails on this kit.
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]

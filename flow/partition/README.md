@@ -3,7 +3,7 @@
 The partitions `bank` and `merge` are hardened with OpenROAD-flow-scripts on
 the asap7 platform. Each level has its settings in `flow/LEVEL/` and its
 constraints in `constraints/LEVEL/`, and shares the scripts in this folder.
-The lead's Makefile includes `flow/Makefile.partition`.
+The top Makefile includes `flow/Makefile.partition`.
 
 ## Running
 
@@ -13,7 +13,7 @@ The lead's Makefile includes `flow/Makefile.partition`.
 | `LEVEL-floorplan` | 2_1 to 2_4 | `2_floorplan.odb` |
 | `LEVEL-place` | 3_1 to 3_5 | `3_place.odb` |
 | `LEVEL-cts` | 4_1 | `4_cts.odb` |
-| `LEVEL-report` | report and picture of `PARTITION_REPORT_STAGE` (default `3_place`) | `reports/.../STAGE.summary.txt`, `STAGE.timing.txt`, `STAGE.png` |
+| `LEVEL-report` | report and picture of `PARTITION_REPORT_STAGE` (default `3_place`) | `reports/.../STAGE.summary.txt`, `STAGE.timing.txt`, `STAGE.png`, and the global-route congestion table in `logs/.../STAGE_report.log` |
 | `LEVEL-clean` | | removes the level's build folder |
 
 Results, logs and reports are written to `build/flow/LEVEL/` (the ORFS
@@ -32,7 +32,8 @@ the platform's list because it has no scan twin.
 Synthesis maps to LVT, RVT and SLVT cells with LVT first, so flip-flops and
 clock buffers are LVT. The adder map is left empty and ABC runs after a
 `synth -noabc`, which gives faster logic at some cost in area. The SLVT
-share must stay at or below 32% of the cells; the report target prints it.
+share must stay at or below 32% of the cells, and the report target prints
+it.
 
 From the floorplan onwards both corners are loaded (`CORNERS = slow fast`)
 with the macros' typical views in each, so repair sees setup at SS and hold
@@ -66,18 +67,28 @@ and places nothing, but it first checks that each macro with
 ## Scan
 
 Every flip-flop becomes an `SDFH` with `SE` on `scan_en`. `SDFH` has only a
-`QN` output, so each stage of a chain inverts. Until the chains are stitched,
-every `SI` is held low by one tie cell.
+`QN` output, so each stage of a chain inverts. Until the chains are
+stitched, every `SI` is held low by one tie cell.
 
-After global placement the flip-flops are ordered along a serpentine through
-bands of 20 rows, west to east on even bands and east to west on odd ones,
-and the order is cut into as many chains as the level has `scan_in` bits
-(bank 3, merge 2). Chain k runs from `scan_in[k]` to `scan_out[k]`, and the
-chain lengths differ by one at most. The tie cell that the RTL puts on each
-`scan_out` bit is removed. A chain that would end on a synchronizer's first
-stage (an instance matching `*.stage1*`) has its last two flip-flops
-swapped, and the script stops if one still does. The script then walks every
-chain from its port and stops on a fork, a break or a wrong length.
+After global placement the flip-flops are gathered by the clock net at their
+`CLK` pin, which is the root clock or the output of one clock gate. Within a
+net they are ordered along a serpentine through bands of 20 rows, west to
+east on even bands and east to west on odd ones, and the nets follow each
+other in the order of their centres along the same serpentine. The order is
+cut into as many chains as the level has `scan_in` bits (bank 3, merge 2).
+Chain k runs from `scan_in[k]` to `scan_out[k]`, and the chain lengths
+differ by one at most. Keeping a clock net's flip-flops together matters
+because the tree builder balances the gated branches only coarsely, up to 80
+ps apart. Ordered by location alone, hold repair after the tree had 3,971
+endpoints to fix in bank and 4,950 in merge and ran out of buffers
+(RSZ-0060). Grouped by clock net, 574 and 1,311 endpoints fail hold at FF
+within the 15 ps margin before repair, of which 62 and 158 are scan inputs.
+
+The tie cell that the RTL puts on each `scan_out` bit is removed. A chain
+that would end on a synchronizer's first stage (an instance matching
+`*.stage1*`) has its last two flip-flops swapped, and the script stops if
+one still does. The script then walks every chain from its port and stops on
+a fork, a break or a wrong length.
 
 The order is written to `results/asap7/LEVEL/base/scan_chains.tsv`, one
 flip-flop a line with its chain and its position counted from `scan_in`.
@@ -90,13 +101,17 @@ sign-off modes read `func.sdc` and `shift.sdc`, which hold `scan_en` by case
 analysis and then read the flow's SDC. `shift.sdc` sets the clock to 10 ns.
 
 Every port of a partition meets a register in the top. Each side of a
-crossing gets 40% of the period, and the input and output delays of 60%
-(705.6 ps) leave the remaining 20% for the wire and the skew between
-levels. The delays count from the mean clock arrival of the partition
+crossing gets 40% of the period, so the input and output delays of 60%
+(705.6 ps) cover the other side's 40% and leave 20% for the wire and the
+skew between levels. The delays count from the mean clock arrival of the partition
 (`at_mean_arrival`), which is the clock itself before the tree is built.
-After clock tree synthesis `post_cts.tcl` sets `::clock_tree_built`, reads the
-SDC named by `PARTITION_SDC` again and repairs timing, as ORFS no longer has
-`SDC_FILE` at that point.
+After clock tree synthesis `post_cts.tcl` sets `::clock_tree_built`, reads
+the SDC named by `PARTITION_SDC` again and repairs timing, as ORFS no longer
+has `SDC_FILE` at that point.
+
+In `shift` a clock gate's `SE` is held at 1, and OpenSTA then passes no
+clock edge through the gate, so a check of that mode in OpenROAD leaves the
+gated registers unclocked. signoff times them.
 
 | constraint | value |
 | --- | --- |
@@ -105,5 +120,6 @@ SDC named by `PARTITION_SDC` again and repairs timing, as ORFS no longer has
 | derates | 0.95 early, 1.05 late on cells and nets |
 | macro cell derates | 0.90 early, 1.10 late |
 | input and output delay | 705.6 ps max, 0 min |
-| input driver | `BUFx4_ASAP7_75t_L` |
+| driver of every input, clock included | `BUFx4_ASAP7_75t_L` |
 | output load | 5 fF |
+
