@@ -10,7 +10,7 @@ BANK_BASE := build/flow/bank/results/asap7/bank/base
 MERGE_BASE := build/flow/merge/results/asap7/merge/base
 ENGINE_BASE := build/flow/engine/results/asap7/engine/base
 
-.PHONY: test ci model model-test function early placement-check design-files signoff
+.PHONY: test ci model model-test function early design-files provisional-views engine-synth-early
 
 # continuous integration
 test: ci
@@ -31,8 +31,17 @@ function: $(addprefix function-,$(LEVELS))
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
 
+# provisional partition views, sized as placed, until the partitions are routed
+PROVISIONAL_VIEWS := $(CURDIR)/build/views/provisional
+provisional-views:
+	mkdir -p $(PROVISIONAL_VIEWS)
+	cd $(PROVISIONAL_VIEWS) && python3 $(CURDIR)/flow/engine/provisional_views.py 127.656 88.0 37.584 246.24
+
+engine-synth-early: provisional-views
+	$(MAKE) --no-print-directory engine-synth BANK_VIEWS=$(PROVISIONAL_VIEWS) MERGE_VIEWS=$(PROVISIONAL_VIEWS)
+
 # the main partition through placement, held to its floorplan and scan targets
-ci-flow: bank-place merge-synth engine-synth
+ci-flow: bank-place merge-synth engine-synth-early
 	python3 scripts/checks/floorplan_check.py bank --odb $(BANK_BASE)/3_place.odb
 
 # constraints of every level before routing
@@ -41,7 +50,7 @@ early-bank: bank-place
 	signoff run signoff/bank.toml --early $(BANK_BASE)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/bank.early
 early-merge: merge-synth
 	signoff run signoff/merge.toml --early $(MERGE_BASE)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/merge.early
-early-engine: engine-synth
+early-engine: engine-synth-early
 	signoff run signoff/engine.toml --early $(ENGINE_BASE)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/engine.early
 
 # protocol models, outside CI
