@@ -69,6 +69,37 @@ parasitics. A dash means the stage did not produce the figure.
      - -
      - -
 
+   * - c2
+     - d59eeea
+     - bank
+     - clock tree, passed (chains grouped by clock branch)
+     - 0
+     - 0
+     - +14.9
+     - -
+     - -
+     - 3,079 (46.9%)
+   * - c2
+     - d59eeea
+     - merge
+     - clock tree, failed
+     - -
+     - -
+     - not met after 4,165 buffers
+     - -
+     - -
+     - -
+   * - r1
+     - d59eeea
+     - bank
+     - detailed routing, not finished in this pass
+     - -
+     - -
+     - -
+     - 0 (global route, 29.9% of resources)
+     - 6,907 in the third pass
+     - -
+
 Records of the runs that decided something are in this folder:
 
 * ``c1_partition_cts.rst``: hold repair after the partitions' clock trees ran

@@ -34,3 +34,42 @@ hold margin on the scan links by timing them with the ``shift`` mode's
 matches the top's wire from the pins (the top puts the pins beside merge's
 port pins, so the true minimum is the top's buffer and wire delay). These
 changes were not yet run at the end of this pass.
+
+Second attempt
+--------------
+
+The stitch script was changed to keep each clock branch's flip-flops together
+before ordering them by location (commit d59eeea). Before the tree, 62 scan
+inputs in ``bank`` and 158 in ``merge`` were left inside the 15 ps margin,
+against about 4,000 before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold buffers
+     - hold after the tree
+     - utilization after the tree
+   * - ``bank``
+     - 1,837
+     - +14.9 ps, setup met
+     - 46.9%
+   * - ``merge`` (35.1 um wide)
+     - about 1,800
+     - -59.9 ps, setup -2.1 ps
+     - 54.9%
+   * - ``merge`` (37.6 um wide)
+     - 4,165, then RSZ-0060
+     - not met
+     - -
+
+``bank`` went on to routing: global route without overflow (29.9% of the
+resources), and detailed routing was still in its third pass with 6,907
+violations when this pass ended.
+
+In ``merge`` the ingress port registers stand along the 246 um strip and are
+clocked about 123 ps after the mean arrival, while their inputs carry a
+minimum delay of zero from that mean, so each of the 516 ingress bits needs
+about 120 ps of hold delay. That is a clock-tree problem, not a hold-repair
+one: the next run balances the port registers' branch to the mean arrival (or
+builds the strip's tree from a trunk along its height) before hold repair.
