@@ -24,7 +24,7 @@ come from a second reading of the plan.
      - Banks never delay a read. ``merge`` holds a window credit per bank, so
        bank latency is fixed and results arrive in dispatch order, one a
        cycle at most.
-     - ``test=hotbank``; bank pipeline model
+     - ``test=hot_bank``; bank pipeline model
    * - 2
      - The tie rule did not cover watermarks: an event at 100 released after
        a reference at 100 that a watermark of 100 let go first.
@@ -38,7 +38,7 @@ come from a second reading of the plan.
      - serious
      - Each bank writes valid 0 to all 256 sets after reset and returns its
        credits only then. Macro enables are off during shift.
-     - ``test=reset_core``; gate simulation from random and all-ones starts
+     - ``test=core_reset``; gate simulation from random and all-ones starts
    * - 4
      - A watermark beat overtakes its own stream's record in flight, and a
        reference at 200 leaves before an event at 100.
@@ -65,14 +65,14 @@ come from a second reading of the plan.
      - Handshake data registers have no reset and load only while their
        side's request or acknowledge is low; the core lowers its acknowledge
        only after the request falls.
-     - ``test=reset_reg``
+     - ``test=reg_reset``
    * - 8
      - An asynchronous reset assertion makes ``tready`` or ``egress_tvalid``
        metastable toward a neighbour.
      - moderate
      - Both reset edges pass a two-flop synchronizer; ports are held idle in
        reset.
-     - ``test=reset_both``; four-state reset simulation
+     - ``test=resets``; four-state reset simulation
    * - 9
      - A clock gate holds a register through reset, so ``egress_tvalid``
        leaves reset high.
@@ -125,7 +125,7 @@ come from a second reading of the plan.
      - serious
      - ``merge`` releases no record, event or reference, until every bank
        has returned its first window credit.
-     - ``test=reset_core``; message model
+     - ``test=core_reset``; message model
    * - 18
      - Both resets applied together from power-up at a core reset of 16
        cycles: the core leaves reset before the register side's request

@@ -177,7 +177,8 @@ A transfer is a four-phase handshake:
 2. The engine performs the access in ``clk_core`` and raises ``reg_ack``. For
    a read, ``reg_rdata`` is valid from the edge that raises ``reg_ack`` until
    ``reg_ack`` falls.
-3. The requester lowers ``reg_req``, and the engine then lowers ``reg_ack``.
+3. The requester lowers ``reg_req``, and the engine then lowers ``reg_ack``;
+   ``reg_ack`` stays high for as long as ``reg_req`` is held.
    A new transfer starts only after ``reg_ack`` is low.
 
 A transfer takes about 11 ``clk_reg`` cycles with a requester that answers at once. While ``rst_core_n`` holds the
@@ -196,6 +197,8 @@ in full or not at all, and the requester starts it again.
      - by the 8th ``clk_core`` edge
    * - ``rst_reg_n`` falls to ``reg_ack`` low
      - by the 4th ``clk_reg`` edge
+   * - the same with ``test_mode`` at 1 (synchronizers passed by)
+     - two edges sooner than in function
    * - ``rst_core_n`` rises to ``STATUS.READY``
      - 0 for at least 256 cycles, 1 from 310 cycles on
    * - ``rst_core_n`` rises to the first egress record, with an event offered

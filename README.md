@@ -15,9 +15,11 @@ The picture shows one `bank` after detailed placement: the two quote macros at
 the sides, the two metadata macros at the top, and the read-data registers and
 forwarding decision between their pin edges (run of commit 6e67336).
 
-**Status: not signed off.** Every level is placed at 1.176 ns. No level is
-routed yet, so sign-off has run only on the RTL (bench, coverage, mutants) and
-on the constraints (early checks). `signoff/pending` lists each open item.
+**Status: not signed off.** Every level is placed at 1.176 ns. The bank's
+clock tree is built and its routing was started; merge's clock tree misses
+hold (see `runs/c1_partition_cts.rst`). No level has a routed database, so
+sign-off has run only on the RTL (bench, coverage, mutants) and on the
+constraints (early checks). `signoff/pending` lists each open item.
 
 ## Targets and results
 
@@ -28,7 +30,7 @@ on the constraints (early checks). `signoff/pending` lists each open item.
 | throughput | 1.0 record/cycle | 1.0 | `signoff run signoff/engine.toml --only bench`, commit 7256892 |
 | latency, event beat to egress | 21 cycles | 19 | same run |
 | coverage, lines and branches | 90% | 100% lines, 99.5% branches | `--only coverage`, commit 7256892 |
-| mutants | 26 of 30, 14 of 20 control | 24 of 30 (engine) | `--only mutants`, commit 7256892; open |
+| mutants | 26 of 30, 14 of 20 control | engine 30 and 19, bank 26 and 20, merge passes | `--only mutants`, commit 537f88b |
 | outline | 1.6:1 | 400.032 x 250.020 um, 1.6000:1 (top plan on partition stand-ins) | `scripts/checks/targets.py`, engine floorplan |
 | plain channels | <= 12 um | 6.210, 10.692, 6.048 um | same |
 | bank utilization (routed) | 46% | 40.1% placed, about 44% with 10% growth | `scripts/checks/floorplan_check.py bank` |
@@ -80,7 +82,6 @@ the other stages of each level (`flow/Makefile.partition`,
 ## Open
 
 - Clock tree, routing, GDS and sign-off of every level.
-- Mutants at the top: six survivors, listed in `signoff/pending`.
 - The top's floorplan was sized on 150 um bank stand-ins; the banks place at
   127.7 um. The outline is not frozen; `doc/specification.rst` section
   Floorplan gives the derivation that fixes it.
