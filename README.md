@@ -13,7 +13,9 @@ forwarding window. The top checks the tolerance and restores event order in a
 
 The picture shows one `bank` after detailed placement: the two quote macros at
 the sides, the two metadata macros at the top, and the read-data registers and
-forwarding decision between their pin edges (run of commit 6e67336).
+forwarding decision between their pin edges (run of commit 6e67336). The
+top placed on provisional partition views is in `doc/images/engine_placed.png`
+and merge in `doc/images/merge_placed.png`.
 
 **Status: not signed off.** Every level is placed at 1.176 ns. The bank's
 clock tree is built and its routing was started; merge's clock tree misses
