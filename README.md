@@ -83,9 +83,12 @@ the other stages of each level (`flow/Makefile.partition`,
 
 ## Open
 
-- Clock tree, routing, GDS and sign-off of every level.
+- Clock trees of merge and the top, routing, GDS, partition views and sign-off
+  of every level. merge's tree misses hold at its ingress registers
+  (`runs/c1_partition_cts.rst`); bank's routing was started.
 - The top's floorplan was sized on 150 um bank stand-ins; the banks place at
-  127.7 um. The outline is not frozen; `doc/specification.rst` section
-  Floorplan gives the derivation that fixes it.
+  127.7 um. The outline is not frozen; the specification's Floorplan section
+  gives the derivation that fixes it.
 - Flat timing, scan shift at the top, IR drop and clock latency rows of the
   own checks wait for routed databases.
+- `signoff/pending` lists every open sign-off item with its reason.
