@@ -400,6 +400,28 @@ every eight cycles, so fewer than two credits are in use on average and the
 window does not stall the arbiter. A run of references to one bank stalls the
 reference stream after ``WINDOW_DEPTH`` of them, until that bank writes back.
 
+The cell counts of the first synthesis, against the estimates, are:
+
+.. list-table:: Cell counts at first synthesis
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - flow synthesis (ORFS, SS)
+     - flip-flops
+   * - ``bank``
+     - 25,000
+     - 14,152
+     - 4,231
+   * - ``merge``
+     - 18,000
+     - 15,785
+     - 5,111
+   * - ``engine``, own logic
+     - 10,000
+     - 11,662
+     - 3,972
+
 The depth was set at the first synthesis. Each entry costs about 225
 flip-flops and 500 to 900 cells; at depths 6, 8 and 10 the bank's logic
 synthesized to 8,776, 10,561 and 11,617 cells, all below the estimate of
