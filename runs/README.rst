@@ -106,3 +106,8 @@ Records of the runs that decided something are in this folder:
   out of buffers.
 * ``rtl_reset_length.rst``: the four-state reset simulation that lengthened
   the core reset.
+
+The test command (`bash .ci/run` with an empty HOME, on a clean clone of
+commit f8bfb57) passed in 17 min 56 s: bench, coverage and mutants of every
+level pass, the bank places and passes its floorplan check, and the early
+check of every level ends PARTIAL with every judged item passed.
