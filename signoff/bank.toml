@@ -3,8 +3,8 @@ design = "designs/bank.json"
 
 [files]
 synth = "build/flow/bank/results/asap7/bank/base/1_2_yosys.v"
-odb = "build/flow/bank/results/asap7/bank/base/6_final.odb"
-gds = "build/flow/bank/results/asap7/bank/base/6_final.gds"
+odb = "build/flow/bank/results/asap7/bank/eco/6_final.odb"
+gds = "build/flow/bank/results/asap7/bank/eco/6_final.gds"
 
 # Level crossings are register to register: the partition keeps 40% of the
 # period on its side of each port, the top's wire and registers the rest.

@@ -30,13 +30,13 @@ model = ["rtl/models/fakeram_256x128.v"]
 [[macro]]
 name = "merge"
 lef = "build/views/merge/merge.lef"
-gds = "build/flow/merge/results/asap7/merge/base/6_final.gds"
+gds = "build/views/merge/merge.gds"
 lib = { slow = "build/views/merge/merge_slow.lib", fast = "build/views/merge/merge_fast.lib", typical = "build/views/merge/merge_typical.lib" }
 
 [[macro]]
 name = "bank"
 lef = "build/views/bank/bank.lef"
-gds = "build/flow/bank/results/asap7/bank/base/6_final.gds"
+gds = "build/views/bank/bank.gds"
 lib = { slow = "build/views/bank/bank_slow.lib", fast = "build/views/bank/bank_fast.lib", typical = "build/views/bank/bank_typical.lib" }
 
 [[inserted]]

@@ -3,8 +3,8 @@ design = "designs/merge.json"
 
 [files]
 synth = "build/flow/merge/results/asap7/merge/base/1_2_yosys.v"
-odb = "build/flow/merge/results/asap7/merge/base/6_final.odb"
-gds = "build/flow/merge/results/asap7/merge/base/6_final.gds"
+odb = "build/flow/merge/results/asap7/merge/eco/6_final.odb"
+gds = "build/flow/merge/results/asap7/merge/eco/6_final.gds"
 
 # Level crossings are register to register: the partition keeps 40% of the
 # period on its side of each port, the top's wire and registers the rest.

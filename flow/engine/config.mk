@@ -7,9 +7,9 @@ export ENGINE_DIR
 export DESIGN_NAME = engine
 export DESIGN_NICKNAME = engine
 
-# partitions' abstracts, from their own runs unless pointed elsewhere
-BANK_VIEWS ?= $(PROJECT_ROOT)/build/flow/bank/results/asap7/bank/base
-MERGE_VIEWS ?= $(PROJECT_ROOT)/build/flow/merge/results/asap7/merge/base
+# partitions' hand-off views (make bank-views merge-views), unless pointed elsewhere
+BANK_VIEWS ?= $(PROJECT_ROOT)/build/views/bank
+MERGE_VIEWS ?= $(PROJECT_ROOT)/build/views/merge
 MACRO_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # synthesis
@@ -53,11 +53,14 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(ENGINE_DIR)/pdn.tcl
 export LAYER_PARASITICS_FILE = $(ENGINE_DIR)/layer_rc.tcl
+# scan flip-flops in place of the plain ones, stitched after global placement
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/partition/scan_swap.tcl
 
 # placement and routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_DIR)/scan_stitch.tcl
 
 # clock tree, repaired in the hook once the port budgets follow the tree
 export PRE_CTS_TCL = $(ENGINE_DIR)/cts_pre.tcl
@@ -67,5 +70,5 @@ export ENGINE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 
-export ADDITIONAL_GDS = $(BANK_VIEWS)/6_final.gds $(MERGE_VIEWS)/6_final.gds
+export ADDITIONAL_GDS = $(BANK_VIEWS)/bank.gds $(MERGE_VIEWS)/merge.gds
 export GDS_ALLOW_EMPTY = fake.*

@@ -14,3 +14,4 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 include $(LEVEL_DIR)/floorplan.mk
 include $(LEVEL_DIR)/place.mk
+include $(LEVEL_DIR)/cts.mk
