@@ -11,6 +11,7 @@ MERGE_BASE := build/flow/merge/results/asap7/merge/base
 ENGINE_BASE := build/flow/engine/results/asap7/engine/base
 
 .PHONY: test ci model model-test function early design-files provisional-views engine-synth-early
+.PHONY: signoff signoff-bank signoff-merge signoff-engine engine-build checks
 
 # continuous integration
 test: ci
@@ -56,3 +57,32 @@ early-engine: engine-synth-early
 # protocol models, outside CI
 model:
 	bash formal/run_models.sh
+
+# every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+SIGNOFF_FLAGS ?=
+signoff: signoff-bank signoff-merge signoff-engine
+	$(MAKE) --no-print-directory checks
+
+signoff-bank: bank-eco
+	signoff run signoff/bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bank
+signoff-merge: merge-eco
+	signoff run signoff/merge.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/merge
+signoff-engine: engine-build
+	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine
+
+# the top on the routed partitions' views
+engine-build: bank-views merge-views
+	$(MAKE) --no-print-directory engine-finish
+
+# Every check runs, and the target fails if any of them missed.
+checks:
+	status=0; \
+	for level in $(LEVELS); do \
+	    python3 scripts/checks/floorplan_check.py $$level || status=1; \
+	    python3 scripts/checks/scan_shift.py $$level || status=1; \
+	done; \
+	python3 scripts/checks/reset_xcheck.py || status=1; \
+	sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl || status=1; \
+	python3 scripts/checks/targets.py || status=1; \
+	exit $$status

@@ -111,12 +111,16 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] 
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # test pins in the flow
-# The flow leaves scan_en and test_mode free and times them on clk_core,
-# so their paths into the clk_reg registers would fall under the crossing
-# bound. They are mode pins, held for the whole test, and get a clk_reg
-# period instead. In func and shift they are constant and match nothing.
+# scan_en and test_mode are mode pins. Sign-off holds them by case analysis
+# in both modes, and the tester changes them only between shift and capture
+# at the 10 ns shift period. The flow bounds them by that period and drops
+# their hold checks, so that repair neither speeds up nor pads the
+# scan-enable tree to the functional clock. In func and shift they are
+# constant and these lines match nothing.
 if {$sdc_mode eq "flow"} {
-    set_max_delay -ignore_clock_latency $reg_period -from [get_ports {scan_en test_mode}] -to [get_clocks clk_reg]
+    set_max_delay -ignore_clock_latency $reg_period -from [get_ports {scan_en test_mode}]
+    # mode pins, no hold check (see above)
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # reset pins

@@ -12,6 +12,5 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/merge/merge.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
-include $(LEVEL_DIR)/floorplan.mk
-include $(LEVEL_DIR)/place.mk
-include $(LEVEL_DIR)/cts.mk
+# settings by stage, each a stage input of its own
+include $(filter-out %/config.mk,$(sort $(wildcard $(LEVEL_DIR)/*.mk)))

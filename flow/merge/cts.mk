@@ -8,4 +8,3 @@ export PRE_CTS_TCL = $(PARTITION_DIR)/cts_pre.tcl
 export CTS_BUF_DISTANCE = 30
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
-export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_DIR)/route_pre.tcl

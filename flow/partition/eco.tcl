@@ -62,6 +62,38 @@ foreach bterm [$block getBTerms] {
         -buffer_name scan_out_buffer_$index -net_name scan_out_net_$index
 }
 
+# Clock leaves whose sinks lie far from their buffer miss the 60 ps clock
+# slew limit at TT, which the flow does not load. Sinks more than 40 um from
+# the buffer, by Manhattan distance, move to a new buffer at their centre.
+set split 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
+    }
+    if {$driver eq "" || [llength $sinks] < 4} continue
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 40 * $units} {
+            lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+    }
+    if {![llength $far]} continue
+    set centre [list [expr {double($sum_x) / [llength $far] / $units}] [expr {double($sum_y) / [llength $far] / $units}]]
+    insert_buffer -load_pins $far -buffer_cell BUFx12_ASAP7_75t_L -location $centre \
+        -buffer_name clock_split_$split -net_name clock_split_net_$split
+    incr split
+}
+puts "ECO $split clock leaves split"
+
 # Slew and capacitance first (the scan enable tree among them), then setup
 # with the flow's hold margin kept, then hold.
 repair_design
@@ -83,11 +115,9 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Every net on a cell that was added, resized or moved loses its wires, and
-# so do the nets of its neighbours in the same and the adjacent rows. A new
-# cell can take the access point of a neighbour's pin, and the router then
-# stops with DRT-1231 on a net that was not otherwise touched.
+# every net on a cell that was added, resized or moved
 set changed {}
+set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
@@ -95,27 +125,6 @@ foreach inst [$block getInsts] {
         if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
     }
     lappend changed $inst
-}
-set reach [expr {round(1.0 * $units)}]
-set row_height [expr {round(0.27 * $units)}]
-set boxes {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-        dict lappend boxes $near [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-    }
-}
-set touched {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    if {![dict exists $boxes $row]} continue
-    set near 0
-    foreach span [dict get $boxes $row] {
-        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} { set near 1; break }
-    }
-    if {!$near} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -132,6 +141,15 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 estimate_parasitics -global_routing
 eco_slack groute
 
+# Routed incrementally, the router stopped with DRT-1231 on pins next to the
+# new cells, on nets whose wires had been kept, so every signal wire is
+# destroyed and the design is routed again from the global route's guides.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 log_cmd detailed_route {*}$route_args
@@ -143,3 +161,6 @@ check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $source/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+if {[file exists $source/scan_chains.tsv]} {
+    file copy -force $source/scan_chains.tsv $::env(RESULTS_DIR)/scan_chains.tsv
+}

@@ -10,9 +10,9 @@
 # VIEW_LEF     1 in the one session that writes the abstract LEF
 source $::env(SCRIPTS_DIR)/util.tcl
 
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-    error "views.tcl: CORNERS must name one corner, not '$corner'"
+set view_corner $::env(CORNERS)
+if {[llength $view_corner] != 1} {
+    error "views.tcl: CORNERS must name one corner, not '$view_corner'"
 }
 set stem [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
 set level $::env(DESIGN_NAME)
@@ -43,8 +43,8 @@ log_cmd read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-log_cmd write_timing_model -library_name ${level}_$corner -cell_name $level \
-    $out/${level}_$corner.lib
+log_cmd write_timing_model -library_name ${level}_$view_corner -cell_name $level \
+    $out/${level}_$view_corner.lib
 
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF)} {
     log_cmd write_abstract_lef -bloat_occupied_layers $out/$level.lef

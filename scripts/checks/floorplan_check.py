@@ -36,6 +36,9 @@ def shown(path):
 
 def latest_database(level):
     folder = ROOT / "build" / "flow" / level / "results" / "asap7" / level / "base"
+    eco = folder.parent / "eco" / "6_final.odb"
+    if eco.exists():
+        return eco
     for stage in STAGES:
         path = folder / f"{stage}.odb"
         if path.exists():

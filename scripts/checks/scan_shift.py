@@ -469,7 +469,9 @@ class Chains:
         stops = []
         for cell, name, pin, pins in self.loads_of(module).get(net, []):
             if cell in self.modules:
-                stops.append(("block", cell, name, pin, pins, inverted))
+                # Only scan_in pins lead into a partition. The top's reset stages reach other partition inputs.
+                if pin.startswith("scan_in"):
+                    stops.append(("block", cell, name, pin, pins, inverted))
             elif pin == "SI" and cell.startswith("SDF"):
                 stops.append(("flop", cell, name, pin, pins, inverted))
             elif REPEATER.match(cell):
@@ -538,6 +540,9 @@ def read_record(path):
 
 def latest_database(level):
     folder = ROOT / "build" / "flow" / level / "results" / "asap7" / level / "base"
+    eco = folder.parent / "eco" / "6_final.odb"
+    if eco.exists():
+        return eco
     for stage in STAGES:
         if (folder / f"{stage}.odb").exists():
             return folder / f"{stage}.odb"

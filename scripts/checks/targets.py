@@ -56,6 +56,9 @@ class Table:
 
 def database(folder, level):
     results = folder / level / "results" / "asap7" / level / "base"
+    eco = results.parent / "eco" / "6_final.odb"
+    if eco.exists():
+        return eco
     for stage in STAGES:
         if (results / f"{stage}.odb").exists():
             return results / f"{stage}.odb"
