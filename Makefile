@@ -73,7 +73,7 @@ signoff-engine: engine-build
 
 # the top on the routed partitions' views
 engine-build: bank-views merge-views
-	$(MAKE) --no-print-directory engine-finish
+	$(MAKE) --no-print-directory engine-eco
 
 # Every check runs, and the target fails if any of them missed.
 checks:

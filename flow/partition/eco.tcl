@@ -95,9 +95,11 @@ foreach net [$block getNets] {
 puts "ECO $split clock leaves split"
 
 # Slew and capacitance first (the scan enable tree among them), then setup
-# with the flow's hold margin kept, then hold.
+# with the flow's hold margin kept, then hold. The setup margin covers the
+# difference between this extraction and sign-off's: after the first round
+# sign-off still found a 6 ps miss on a path the flow had met.
 repair_design
-repair_timing -setup -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_timing -setup -setup_margin 15 -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 
@@ -160,7 +162,9 @@ global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $source/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+foreach stem {6_1_fill 6_final} {
+    file copy -force $source/6_final.sdc $::env(RESULTS_DIR)/$stem.sdc
+}
 if {[file exists $source/scan_chains.tsv]} {
     file copy -force $source/scan_chains.tsv $::env(RESULTS_DIR)/scan_chains.tsv
 }

@@ -14,14 +14,47 @@ The top Makefile includes `flow/Makefile.partition`.
 | `LEVEL-place` | 3_1 to 3_5 | `3_place.odb` |
 | `LEVEL-cts` | 4_1 | `4_cts.odb` |
 | `LEVEL-report` | report and picture of `PARTITION_REPORT_STAGE` (default `3_place`) | `reports/.../STAGE.summary.txt`, `STAGE.timing.txt`, `STAGE.png`, and the global-route congestion table in `logs/.../STAGE_report.log` |
+| `LEVEL-route` | 5_1 to 5_3 | `5_route.odb` |
+| `LEVEL-finish` | 6_1 and the final report | `6_final.odb`, `6_final.spef` |
+| `LEVEL-eco` | `eco.tcl`, then 6_report and the GDS in the variant `eco` | `eco/6_final.odb`, `eco/6_final.gds` |
+| `LEVEL-views` | `views.tcl` once for each corner | `build/views/LEVEL/` |
+| `LEVEL-views-cts` | `views.tcl` on `4_cts.odb`, placement parasitics | early views in `build/views/LEVEL/` |
 | `LEVEL-clean` | | removes the level's build folder |
 
 Results, logs and reports are written to `build/flow/LEVEL/` (the ORFS
 `WORK_HOME`). Each stage depends on the database of the stage before it and
-on the files that feed it, so an edit restarts the flow at the stage it
-touches. Editing `partition.mk` or `Makefile.partition` restarts from
-synthesis. Each run uses `PARTITION_CORES` threads (3 by default), so two
-levels can run side by side within six threads.
+on a stamp of the files that feed it (`build/flow/LEVEL/stamps/`, written by
+`scripts/stamp.sh`). A stamp changes only when the content of those files
+changes, so an edit restarts the flow at the stage it touches and a fresh
+checkout of unchanged files restarts nothing. A stamp that is written for
+the first time beside an existing result is dated at the epoch, so results
+built before the stamps existed are kept. A level's settings are split by
+stage (`floorplan.mk`, `place.mk`, `cts.mk`, `route.mk`), and each file is
+an input of its own stage only. Each run uses `PARTITION_CORES` threads
+(3 by default).
+
+## ECO and views
+
+Sign-off and the top read the variant `eco`. `eco.tcl` reads the routed
+`6_final.odb` with its SPEF at both corners and, in order, gives each scan
+output a buffer by its pin (the chains are stitched after the flow buffered
+the ports), splits clock leaves whose sinks lie more than 40 um from their
+buffer (the flow does not load TT, where the clock slew limit of 60 ps
+binds), repairs slew and capacitance, setup, and hold with the flow's
+margin, and legalizes with every unchanged cell locked. Incremental
+detailed routing stopped twice with DRT-1231 on a pin beside a new hold
+buffer, on a net that had kept its wires, so the script destroys every
+signal wire after the incremental global route and routes the whole level
+again from its guides.
+
+`views.tcl` writes one Liberty view per corner (slow, fast, typical), each
+in an OpenROAD session that loads only that corner, because with several
+corners loaded the fast view takes the slow clock-to-output and hides hold
+misses at the top. The views are written from `constraints/LEVEL/view.sdc`,
+which holds only the clock: the flow's BUFx4 on the clock port would add its
+delay to every arc, and the top applies its own derates. The slow session
+also writes the abstract LEF. The netlist, SPEF, SDC and GDS are copied
+beside them.
 
 `DONT_USE_CELLS` is passed on the make command line because the platform
 assigns it and only the command line can override it. `DFFHQx4` is added to
