@@ -71,9 +71,10 @@ signoff-merge: merge-eco
 signoff-engine: engine-build
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine
 
-# the top on the routed partitions' views
+# the top on the routed partitions' views; its ECO stage (engine-eco) is
+# not yet in this chain, and sign-off reads the routed top
 engine-build: bank-views merge-views
-	$(MAKE) --no-print-directory engine-eco
+	$(MAKE) --no-print-directory engine-gds
 
 # Every check runs, and the target fails if any of them missed.
 checks:

@@ -663,12 +663,29 @@ on half of the M4 (48 nm) and M6 (64 nm) tracks need
 is then at least two bank rows, the spine and the margins:
 2 x 88 + 60.5 + 4 = 240.5 um, and the die width 1.6 times that, 385 um.
 
-The first plan of the top was drawn with 150 x 88 um bank stand-ins, which
-gives a die of 400.032 x 250.020 um (1.6000:1), a spine of 70.2 um, channels
-of 6.2, 10.7 and 6.0 um and an east strip of 29.7 um. With banks of 128 um the
-same die leaves about 45 extra microns of width, which go to the east strip,
-since the channels may not exceed 12 um. The outline is fixed at RTL freeze
-from the routed partition sizes.
+The first plan of the top was drawn with 150 x 88 um bank stand-ins. With
+the routed banks of 127.656 um the plan script (``flow/engine/plan.tcl``)
+gives the outline below, and the width freed by the banks goes to the east
+strip, since the channels may not exceed 12 um.
+
+Outline at freeze
+~~~~~~~~~~~~~~~~~
+
+The die is 400.464 x 250.290 um (100,232 um2, 1.6000:1). Its height is
+0.540 um of margin, the south bank row (88.000 um), the spine (70.490 um,
+set by merge's 246.240 um height less the two bank rows and snapped to the
+row grid), the north bank row (88.000 um) and 3.240 um of margin. Its width
+is 1.6 times the height. West to east it holds merge (37.584 um), channels of
+6.048, 10.584 and 6.048 um between merge and the two bank columns, the two
+bank columns (127.656 um each) and an east strip of 77.544 um for the top's
+own logic and the egress macros.
+
+The routed partitions are above their utilization targets: bank at 48.2%
+against 46% and merge at 54.8% against 48% (flow reports of the routed
+databases). merge's hold buffers after its clock tree (``runs/c3_merge_tree.rst``)
+account for most of its excess. At their targets the banks would be about
+130.2 um wide and merge about 41.5 um, which takes 8.9 um from the east strip
+and leaves the outline unchanged, so the outline is fixed here.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
