@@ -92,12 +92,92 @@ parasitics. A dash means the stage did not produce the figure.
    * - r1
      - d59eeea
      - bank
-     - detailed routing, not finished in this pass
+     - routed and finished (flow report, SS, flow SPEF)
+     - -23.9
+     - -331.3
+     - +7.4
+     - 0
+     - 0
+     - 48.0% utilization
+   * - s1
+     - 24c451d
+     - bank
+     - sign-off on r1 (base database, before the ECO)
+     - -5.7
+     - -11.0
+     - +10.4
+     - 0
+     - 0 judged
+     - 3,103
+   * - e1
+     - c909a98
+     - bank
+     - routed ECO, sign-off
+     - -6.0
+     - -6.0
+     - +0.3
+     - 0
+     - 0 judged
+     - 3,120 (48.2%)
+   * - c3
+     - 4177e44
+     - merge
+     - clock tree (clusters of 20 within 25 um, M5 estimate)
+     - +11.5
+     - 0
+     - +15.0 after 3,477 buffers
+     - -
+     - -
+     - 59% design utilization
+   * - r2
+     - 224b755
+     - merge
+     - routed without the global route's repair, finished (flow report)
+     - -31.1
+     - -
+     - -0.6
+     - 0
+     - 0
+     - 54.8% utilization
+   * - e2
+     - c909a98
+     - merge
+     - routed ECO, sign-off
+     - +37.9
+     - 0
+     - -39.5 (33 endpoints)
+     - 0
+     - 0 judged
+     - 3,711 (54.8%)
+   * - c4
+     - c909a98
+     - engine
+     - clock tree on routed bank views and merge's tree views
+     - +12.5
+     - 0
+     - +15.0 after 4,068 buffers
+     - -
+     - -
+     - registers at 296 to 868 ps
+   * - e3
+     - c909a98
+     - bank
+     - second routed ECO (15 ps setup margin), sign-off
+     - +7.8
+     - 0
+     - -1.3 (4 endpoints)
+     - 0
+     - 0 judged
+     - 3,121 (48.2%)
+   * - r3
+     - 926710b
+     - engine
+     - detailed routing, stopped at 81 violations
      - -
      - -
      - -
-     - 0 (global route, 29.9% of resources)
-     - 6,907 in the third pass
+     - 0 (global route)
+     - 81 after 6 iterations
      - -
 
 Records of the runs that decided something are in this folder:
@@ -106,6 +186,12 @@ Records of the runs that decided something are in this folder:
   out of buffers.
 * ``rtl_reset_length.rst``: the four-state reset simulation that lengthened
   the core reset.
+* ``c3_merge_tree.rst``: merge's clock tree, trial trees and the settings
+  that closed it.
+* ``c4_top_tree.rst``: the top's tree and why it misses the 400 ps cap.
+* ``e1_partition_eco.rst``: the routed ECO of the partitions.
+* ``r3_top_route.rst``: the top's detailed routing and the M6 shorts at
+  merge's east-edge pins.
 
 The test command (`bash .ci/run` with an empty HOME, on a clean clone of
 commit f8bfb57) passed in 17 min 56 s: bench, coverage and mutants of every

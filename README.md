@@ -9,39 +9,41 @@ partition, which orders the two ingress streams and hashes the keys, and four
 forwarding window. The top checks the tolerance and restores event order in a
 64-entry egress buffer. There are 30 SRAM macros.
 
-![bank partition after placement](doc/images/bank_placed.png)
+![bank partition, routed](doc/images/bank_routed.png)
 
-The picture shows one `bank` after detailed placement: the two quote macros at
-the sides, the two metadata macros at the top, and the read-data registers and
-forwarding decision between their pin edges (run of commit 6e67336). The
-top placed on provisional partition views is in `doc/images/engine_placed.png`
-and merge in `doc/images/merge_placed.png`.
+The picture shows one `bank` after its routed ECO: the two quote macros at
+the sides, the two metadata macros at the top and the logic between their
+pin edges, with the routing drawn over them (the flow's final routing
+picture of the ECO database, resized; commit c909a98). merge routed is in
+`doc/images/merge_routed.png`.
 
-**Status: not signed off.** Every level is placed at 1.176 ns. The bank's
-clock tree is built and its routing was started; merge's clock tree misses
-hold (see `runs/c1_partition_cts.rst`). No level has a routed database, so
-sign-off has run only on the RTL (bench, coverage, mutants) and on the
-constraints (early checks). `signoff/pending` lists each open item.
+**Status: not signed off.** RTL freeze: commit 24c451d (the RTL has not
+changed since; a later RTL change needs a reason from a report, a review or
+a failing test). Both partitions are routed, repaired by ECO on the routed
+database and signed off in full, each with open items. The top is placed and
+its clock tree built on the routed partitions' views; its routing and
+sign-off are listed below. `signoff/pending` lists every open item with its
+figure.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock | 1.176 ns | bank and merge WNS 0 ps at SS after placement, ideal clocks | flow placement, commit 6e67336 |
-| setup and hold at SS and FF, 5% OCV, signed off | slack >= 0 | not run: no routed database | |
-| throughput | 1.0 record/cycle | 1.0 | `signoff run signoff/engine.toml --only bench`, commit 7256892 |
-| latency, event beat to egress | 21 cycles | 19 | same run |
-| coverage, lines and branches | 90% | 100% lines, 99.5% branches | `--only coverage`, commit 7256892 |
-| mutants | 26 of 30, 14 of 20 control | engine 30 and 19, bank 26 and 20, merge passes | `--only mutants`, commit 537f88b |
-| outline | 1.6:1 | 400.032 x 250.020 um, 1.6000:1 (top plan on partition stand-ins) | `scripts/checks/targets.py`, engine floorplan |
-| plain channels | <= 12 um | 6.210, 10.692, 6.048 um | same |
-| bank utilization (routed) | 46% | 40.1% placed, about 44% with 10% growth | `scripts/checks/floorplan_check.py bank` |
-| merge utilization (routed) | 48% | 43.8% placed, about 48% with 10% growth | `scripts/checks/floorplan_check.py merge` |
-| SLVT share | <= 32% of cells | bank 10.4%, merge 9.6%, engine 5.0% | placement reports |
-| reserved M7 tracks | every third empty | clear on the top's floorplan | `flow/engine/check_tracks.tcl` |
-| clock insertion delay at SS | <= 400 ps | 369 to 488 ps at the top on stand-ins | engine clock tree on stand-ins; open |
-| static IR drop | 3% (engine 2.0, partitions 1.0) | not run | |
-| DRC, LVS | no class beyond a stock block's | not run | |
+| core clock, setup at SS | slack >= 0 at 1.176 ns | bank +, merge +37.9 ps | sign-off, commits c909a98 (bank second ECO) and c909a98 (merge) |
+| hold at FF | slack >= 0 | bank -1.3 ps (4 scan links), merge -39.5 ps (33 scan links) | same |
+| throughput | 1.0 record/cycle | 1.0 | bench, every sign-off run |
+| latency, event beat to egress | 21 cycles | 19 | same |
+| coverage, lines and branches | 90% | 100% lines, 99.5% branches | `--only coverage`, commit 7256892; passes in every full run |
+| mutants | 26 of 30, 14 of 20 control | pass at every level | full runs |
+| outline | 1.6:1 | 400.464 x 250.290 um, 1.6000:1 | top floorplan, commit c909a98 |
+| plain channels | <= 12 um | 6.048, 10.584, 6.048 um | same |
+| bank utilization (routed) | 46% | 48.2% | flow report of the ECO database |
+| merge utilization (routed) | 48% | 54.8% | same |
+| clock insertion at SS | <= 400 ps | bank 273 ps, merge 287 ps (mean); top registers 296 to 868 ps after the tree | sign-off; `runs/c4_top_tree.rst` |
+| clock skew | recorded | bank 88 ps, merge 145 ps | sign-off |
+| static IR drop | partitions 1.0%, engine 2.0% | bank 0.58%, merge 0.70% | sign-off |
+| DRC, LVS | no class beyond a stock block's | bank and merge pass | sign-off |
+| scan shift | every chain | merge passes on its ECO database | `scripts/checks/scan_shift.py` |
 
 ## Using the repository
 
@@ -59,9 +61,10 @@ runs the bench, coverage and mutants of every level, takes `bank` through
 placement and holds it to its floorplan and scan targets, and runs the early
 constraint check of every level.
 
-Other targets: `make bank-place`, `make merge-place`, `make engine-place` and
-the other stages of each level (`flow/Makefile.partition`,
-`flow/Makefile.engine`); `make model` for the protocol models.
+`make signoff` builds every level to GDS (partitions through their routed
+ECO and views, then the top), runs the sign-off command on each level and
+then the project's own checks (`make checks`). It takes several hours.
+Each stage runs again only when the content of its inputs changes.
 
 `build/` is where every result goes; it may be a link to a cache folder.
 
@@ -83,12 +86,17 @@ the other stages of each level (`flow/Makefile.partition`,
 
 ## Open
 
-- Clock trees of merge and the top, routing, GDS, partition views and sign-off
-  of every level. merge's tree misses hold at its ingress registers
-  (`runs/c1_partition_cts.rst`); bank's routing was started.
-- The top's floorplan was sized on 150 um bank stand-ins; the banks place at
-  127.7 um. The outline is not frozen; the specification's Floorplan section
-  gives the derivation that fixes it.
-- Flat timing, scan shift at the top, IR drop and clock latency rows of the
-  own checks wait for routed databases.
-- `signoff/pending` lists every open sign-off item with its reason.
+- The top's clock tree misses the 400 ps insertion cap: its registers are
+  clocked at 296 to 868 ps at SS, because the tree builder pads the top's
+  registers and the partition pins to the partitions' own insertion
+  (`runs/c4_top_tree.rst`).
+- Hold after the partitions' routed ECO: the full reroute that the ECO needs
+  (DRT-1231, `runs/e1_partition_eco.rst`) moves hold on short scan links,
+  so bank misses by 1.3 ps and merge by 39.5 ps at FF. merge also has one
+  port register 87.6 ps off the mean arrival and three slow scan-link pins.
+- Both partitions are above their utilization targets. The outline stays,
+  since their growth fits the east strip (specification, Outline at freeze).
+- The partitions' flow SDC leaves `scan_en` timed at the functional period,
+  which costs hold buffers on every scan-enable pin; the top bounds it by
+  the shift period.
+- `signoff/pending` lists every open sign-off item with its figure.
