@@ -680,12 +680,13 @@ is 1.6 times the height. West to east it holds merge (37.584 um), channels of
 bank columns (127.656 um each) and an east strip of 77.544 um for the top's
 own logic and the egress macros.
 
-The routed partitions are above their utilization targets: bank at 48.2%
-against 46% and merge at 54.8% against 48% (flow reports of the routed
-databases). merge's hold buffers after its clock tree (``runs/c3_merge_tree.rst``)
-account for most of its excess. At their targets the banks would be about
-130.2 um wide and merge about 41.5 um, which takes 8.9 um from the east strip
-and leaves the outline unchanged, so the outline is fixed here.
+The routed partitions are above their utilization targets: bank at 47.6%
+against 46% and merge at 54.8% against 48% (``floorplan_check.py`` on the
+routed ECO databases, commit 4f5b4b0). merge's hold buffers after its clock
+tree (``runs/c3_merge_tree.rst``) account for most of its excess. At their
+targets the banks would be about 130.2 um wide and merge about 41.5 um,
+which takes 8.9 um from the east strip and leaves the outline unchanged, so
+the outline is fixed here.
 
 Layers and power
 ~~~~~~~~~~~~~~~~

@@ -21,29 +21,32 @@ picture of the ECO database, resized; commit c909a98). merge routed is in
 changed since; a later RTL change needs a reason from a report, a review or
 a failing test). Both partitions are routed, repaired by ECO on the routed
 database and signed off in full, each with open items. The top is placed and
-its clock tree built on the routed partitions' views; its routing and
-sign-off are listed below. `signoff/pending` lists every open item with its
+its clock tree built on the routed partitions' views, but its detailed
+route stopped at 81 violations at merge's east-edge pins
+(`runs/r3_top_route.rst`), so the top has no routed database and no
+sign-off run, and flat timing across the levels was not run. `signoff/pending` lists every open item with its
 figure.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | slack >= 0 at 1.176 ns | bank +, merge +37.9 ps | sign-off, commits c909a98 (bank second ECO) and c909a98 (merge) |
-| hold at FF | slack >= 0 | bank -1.3 ps (4 scan links), merge -39.5 ps (33 scan links) | same |
+| core clock, setup at SS | slack >= 0 at 1.176 ns | bank +7.8 ps, merge +37.9 ps | full sign-off runs e3 and e2 (`runs/README.rst`), flow of commit c909a98 |
+| hold at FF | slack >= 0 | bank -1.3 ps (4 scan links), merge -39.5 ps (33 scan links) | same runs |
 | throughput | 1.0 record/cycle | 1.0 | bench, every sign-off run |
 | latency, event beat to egress | 21 cycles | 19 | same |
 | coverage, lines and branches | 90% | 100% lines, 99.5% branches | `--only coverage`, commit 7256892; passes in every full run |
 | mutants | 26 of 30, 14 of 20 control | pass at every level | full runs |
 | outline | 1.6:1 | 400.464 x 250.290 um, 1.6000:1 | top floorplan, commit c909a98 |
 | plain channels | <= 12 um | 6.048, 10.584, 6.048 um | same |
-| bank utilization (routed) | 46% | 48.2% | flow report of the ECO database |
-| merge utilization (routed) | 48% | 54.8% | same |
+| bank utilization (routed) | 46% | 47.6% | `scripts/checks/floorplan_check.py bank` on the ECO database |
+| merge utilization (routed) | 48% | 54.8% | `scripts/checks/floorplan_check.py merge` on the ECO database |
 | clock insertion at SS | <= 400 ps | bank 273 ps, merge 287 ps (mean); top registers 296 to 868 ps after the tree | sign-off; `runs/c4_top_tree.rst` |
 | clock skew | recorded | bank 88 ps, merge 145 ps | sign-off |
 | static IR drop | partitions 1.0%, engine 2.0% | bank 0.58%, merge 0.70% | sign-off |
 | DRC, LVS | no class beyond a stock block's | bank and merge pass | sign-off |
-| scan shift | every chain | merge passes on its ECO database | `scripts/checks/scan_shift.py` |
+| scan shift | every chain | bank and merge pass on their ECO databases; all 16 chains pass on the placed top | `scripts/checks/scan_shift.py` |
+| four-state reset | no control output unknown after reset | passes | `scripts/checks/reset_xcheck.py` |
 
 ## Using the repository
 
@@ -86,6 +89,9 @@ Each stage runs again only when the content of its inputs changes.
 
 ## Open
 
+- The top's detailed route stops at M6 shorts where merge's supply straps
+  end beside its east-edge pins (`runs/r3_top_route.rst`). merge's pins or
+  straps must move, which restarts merge at its floorplan.
 - The top's clock tree misses the 400 ps insertion cap: its registers are
   clocked at 296 to 868 ps at SS, because the tree builder pads the top's
   registers and the partition pins to the partitions' own insertion
