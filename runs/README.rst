@@ -193,7 +193,8 @@ Records of the runs that decided something are in this folder:
 * ``r3_top_route.rst``: the top's detailed routing and the M6 shorts at
   merge's east-edge pins.
 
-The test command (`bash .ci/run` with an empty HOME, on a clean clone of
-commit f8bfb57) passed in 17 min 56 s: bench, coverage and mutants of every
-level pass, the bank places and passes its floorplan check, and the early
-check of every level ends PARTIAL with every judged item passed.
+The test command (``bash .ci/run`` with an empty HOME, on a clean clone of
+commit 4f5b4b0) passed in 16 min 43 s: the model's tests, the design files,
+bench, coverage and mutants of every level, the bank through placement and
+its floorplan check, and the early check of every level, which ends PARTIAL
+with every judged item passed.

@@ -17,9 +17,10 @@ pin edges, with the routing drawn over them (the flow's final routing
 picture of the ECO database, resized; commit c909a98). merge routed is in
 `doc/images/merge_routed.png`.
 
-**Status: not signed off.** RTL freeze: commit 24c451d (the RTL has not
-changed since; a later RTL change needs a reason from a report, a review or
-a failing test). Both partitions are routed, repaired by ECO on the routed
+**Status: not signed off.** RTL freeze: declared at commit 24c451d, with
+the RTL as last changed in commit 7256892; the full pass called for no RTL
+change, and a later one needs a reason from a report, a review or a
+failing test. Both partitions are routed, repaired by ECO on the routed
 database and signed off in full, each with open items. The top is placed and
 its clock tree built on the routed partitions' views, but its detailed
 route stopped at 81 violations at merge's east-edge pins

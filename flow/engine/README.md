@@ -15,7 +15,14 @@ make rules in `flow/Makefile.engine`, which the top Makefile includes.
 | `engine-place` | 3_1 to 3_5 | `3_place.odb`, `scan_chains.tsv` |
 | `engine-cts` | 4_1 | `4_cts.odb` |
 | `engine-route`, `engine-finish` | 5 and 6, each followed by the M7 track check | `5_route.odb`, `6_final.odb` |
+| `engine-gds` | GDS with the partitions' current GDS | `6_final.gds` |
+| `engine-eco` | `flow/partition/eco.tcl`, then 6_report and the GDS in the variant `eco` | `eco/6_final.odb`, `eco/6_final.gds` |
 | `engine-clean-STAGE` | clean_STAGE | removes that stage's results |
+
+Each stage depends on the database before it and on a content stamp of its
+inputs (`build/flow/engine/stamps/`), as at the partitions. The partitions'
+LEFs are inputs of the floorplan, and their timing views and GDS inputs of
+the ECO stage, so a partition's later ECO reaches the top there.
 
 Results are written under `ENGINE_WORK` (default `build/flow/engine/`),
 each run uses `ENGINE_THREADS` threads (3 by default), and the partitions'
