@@ -28,8 +28,21 @@ east edge (58 shorts, 23 spacing):
    bbox = (41.7040, 111.4880) - (41.9040, 111.5200) on Layer M6
 
 merge's east-edge pins sit on every second M6 track of a 70 um band, and
-its M6 supply straps (5.4 um pitch) run to the same edge, so where a strap
-ends beside a pin the top's wire into that pin shorts or crowds the strap.
+its M6 supply straps (0.288 um wide, 5.4 um pitch) run east to 36.504 um in
+its own frame. In merge's abstract LEF several pins lie within the y span of
+a strap, 0.82 um east of its end:
+
+.. code-block:: text
+
+   VDD                  (1.08, 93.633) - (36.504, 93.921)   M6
+   dispatch3_quote[41]  (37.328, 93.888) - (37.584, 93.92)  M6
+   dispatch3_quote[44]  (37.328, 93.76) - (37.584, 93.792)  M6
+   dispatch3_quote[45]  (37.328, 93.632) - (37.584, 93.664) M6
+
+The violations are 0.2 um long and as tall as a pin, on the pins
+themselves, so the supply shapes that the top joins to the strap ends and
+the top's wires into those pins meet there. The report was read, but which
+supply shape of the top's grid overlaps each pin was not traced.
 The fix belongs to merge's floorplan: keep the pins off the M6 tracks next
 to each strap, or stop the straps short of the pin band. It was not made in
 this pass, so the top has no routed database, and its sign-off, flat timing
