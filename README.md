@@ -42,6 +42,8 @@ figure.
 | plain channels | <= 12 um | 6.048, 10.584, 6.048 um | same |
 | bank utilization (routed) | 46% | 47.6% | `scripts/checks/floorplan_check.py bank` on the ECO database |
 | merge utilization (routed) | 48% | 54.8% | `scripts/checks/floorplan_check.py merge` on the ECO database |
+| SLVT share | <= 32% of cells | bank 8.6%, merge 6.9%, top 4.0%, all 7.5% | `scripts/checks/targets.py` (`runs/targets.rst`) |
+| reserved M7 tracks | every third free | clear after the top's tree | same |
 | clock insertion at SS | <= 400 ps | bank 273 ps, merge 287 ps (mean); top registers 296 to 868 ps after the tree | sign-off; `runs/c4_top_tree.rst` |
 | clock skew | recorded | bank 88 ps, merge 145 ps | sign-off |
 | static IR drop | partitions 1.0%, engine 2.0% | bank 0.58%, merge 0.70% | sign-off |
