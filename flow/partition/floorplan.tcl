@@ -57,20 +57,32 @@ proc port_bits {pattern} {
 }
 
 # Pins go in the given order onto every step-th track of the layers, between
-# from and to along the edge, spread evenly over the free slots.
+# from and to along the edge, spread evenly over the free slots. A slot
+# whose pin would come within one track pitch of a supply strap pair of its
+# own layer (flow/partition/straps.tcl) is left out: the top extends its own
+# straps of that layer up to the partition's pin edge, and a pin in the
+# strap's span there is shorted to the supply.
+source $::env(PROJECT_ROOT)/flow/partition/straps.tcl
+
 proc place_edge_pins {ports edge layers from to step} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set die [$block getDieArea]
+    lassign [core_box] core_left core_bottom core_right core_top
     set slots {}
+    set skipped 0
     foreach layer_name $layers {
         set layer [$tech findLayer $layer_name]
         set grid [$block findTrackGrid $layer]
+        set width [microns [$layer getWidth]]
         if {$edge in {south north}} {
             set tracks [$grid getGridX]
+            set spans [strap_spans $layer_name $core_left $core_right]
         } else {
             set tracks [$grid getGridY]
+            set spans [strap_spans $layer_name $core_bottom $core_top]
         }
+        set pitch [expr {[microns [lindex $tracks 1]] - [microns [lindex $tracks 0]]}]
         set count 0
         foreach track $tracks {
             set position [microns $track]
@@ -78,11 +90,26 @@ proc place_edge_pins {ports edge layers from to step} {
                 continue
             }
             if {$count % $step == 0} {
-                lappend slots [list $position $layer_name [microns [$layer getWidth]]]
+                set low [expr {$position - $width / 2 - $pitch}]
+                set high [expr {$position + $width / 2 + $pitch}]
+                set clear 1
+                foreach span $spans {
+                    lassign $span span_low span_high
+                    if {$high > $span_low && $low < $span_high} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear} {
+                    lappend slots [list $position $layer_name $width]
+                } else {
+                    incr skipped
+                }
             }
             incr count
         }
     }
+    puts "place_edge_pins: $edge edge, [llength $ports] pins, [llength $slots] slots, $skipped slots left out under supply straps"
     set slots [lsort -real -index 0 $slots]
     set slot_count [llength $slots]
     set port_count [llength $ports]

@@ -29,6 +29,7 @@ export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POST_FLOORPLAN_TCL = $(PARTITION_DIR)/scan_swap.tcl
+export POST_PDN_TCL = $(PARTITION_DIR)/pin_clearance.tcl
 
 # placement
 # The chains are stitched after global placement, where the placement with
