@@ -71,10 +71,19 @@ signoff-merge: merge-eco
 signoff-engine: engine-build
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine
 
-# the top on the routed partitions' views; its ECO stage (engine-eco) is
-# not yet in this chain, and sign-off reads the routed top
+# The top is placed, given its tree and routed on the partitions' views, and
+# its ECO stage (flow/partition/eco.tcl) then times it on the routed
+# partitions' views, repairs it and writes the GDS that sign-off reads.
 engine-build: bank-views merge-views
-	$(MAKE) --no-print-directory engine-gds
+	$(MAKE) --no-print-directory engine-eco
+
+# Early views from the partitions' clock-tree databases let the top be
+# placed and routed while the partitions are routed. Their abstracts equal
+# the routed ones (flow/partition/views.tcl), so the top's floorplan stands
+# when the routed views replace them, and the top's ECO stage, whose inputs
+# are the routed views' Liberty and GDS, runs on those.
+.PHONY: early-views
+early-views: bank-views-cts merge-views-cts
 
 # Every check runs, and the target fails if any of them missed.
 checks:

@@ -38,3 +38,18 @@ set_input_delay {*}$outside -max $port_delay $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $port_delay $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# scan enable in the flow
+# scan_en is a mode pin. Sign-off holds it by case analysis in both modes
+# (func.sdc, shift.sdc, which set scan_en_held), and the tester changes it
+# only between shift and capture, at the 10 ns shift period. The flow reads
+# this file alone and so bounds scan_en by that period and drops its hold
+# checks, as the top does for its own scan_en, so that repair neither speeds
+# up nor pads the scan-enable tree to the functional clock. Timed at the
+# functional period, merge's tree step stopped at the resizer's buffer limit
+# (RSZ-0060) after 4,146 hold buffers.
+if {![info exists scan_en_held]} {
+    set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
+    # mode pin, no hold check (see above)
+    set_false_path -hold -from [get_ports scan_en]
+}

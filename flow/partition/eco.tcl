@@ -97,8 +97,11 @@ puts "ECO $split clock leaves split"
 # Slew and capacitance first (the scan enable tree among them), then setup
 # with the flow's hold margin kept, then hold. The setup margin covers the
 # difference between this extraction and sign-off's: after the first round
-# sign-off still found a 6 ps miss on a path the flow had met.
-repair_design
+# sign-off still found a 6 ps miss on a path the flow had met. Slew is
+# repaired with a 15% margin: after the first round's reroute, sign-off read
+# 0.421 ns against 0.32 on three long scan links in merge that the global
+# route's estimate had passed.
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 15 -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
@@ -144,17 +147,40 @@ estimate_parasitics -global_routing
 eco_slack groute
 
 # Routed incrementally, the router stopped with DRT-1231 on pins next to the
-# new cells, on nets whose wires had been kept, so every signal wire is
+# new cells, on nets whose wires had been kept, so every data wire is
 # destroyed and the design is routed again from the global route's guides.
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# The clock nets keep their wires unless the ECO touched them: rerouted, the
+# leaves moved the arrivals at neighbouring flops apart, and short scan links
+# that met hold with the flow's margin missed it at sign-off (bank -1.3 ps,
+# merge -39.5 ps at FF after the first full reroute). Should the router stop
+# with the clock wires in place, they are destroyed too and the route runs
+# again, as before.
+proc eco_destroy_wires {keep_clocks} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        if {$keep_clocks && [$net getSigType] eq "CLOCK"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
 }
+set kept 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { incr kept }
+}
+puts "ECO [eco_destroy_wires 1] data nets to route again from their guides, $kept clock nets keep their wires"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-log_cmd detailed_route {*}$route_args
+if {[catch {log_cmd detailed_route {*}$route_args} message]} {
+    puts "ECO detailed route with the clock wires kept stopped: $message"
+    puts "ECO [eco_destroy_wires 0] nets to route again, clock nets included"
+    log_cmd detailed_route {*}$route_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

@@ -40,12 +40,15 @@ Sign-off and the top read the variant `eco`. `eco.tcl` reads the routed
 output a buffer by its pin (the chains are stitched after the flow buffered
 the ports), splits clock leaves whose sinks lie more than 40 um from their
 buffer (the flow does not load TT, where the clock slew limit of 60 ps
-binds), repairs slew and capacitance, setup, and hold with the flow's
-margin, and legalizes with every unchanged cell locked. Incremental
-detailed routing stopped twice with DRT-1231 on a pin beside a new hold
-buffer, on a net that had kept its wires, so the script destroys every
-signal wire after the incremental global route and routes the whole level
-again from its guides.
+binds), repairs slew (with a 15% margin) and capacitance, setup, and hold
+with the flow's margin, and legalizes with every unchanged cell locked.
+Incremental detailed routing stopped twice with DRT-1231 on a pin beside a
+new hold buffer, on a net that had kept its wires, so the script destroys
+every data wire after the incremental global route and routes the level
+again from its guides. Clock nets that the ECO did not touch keep their
+wires, since rerouting them moved the arrivals at neighbouring flops and
+broke hold on short scan links; if the router stops with them in place, they
+are destroyed as well and the route runs again.
 
 `views.tcl` writes one Liberty view per corner (slow, fast, typical), each
 in an OpenROAD session that loads only that corner, because with several
