@@ -105,6 +105,8 @@ source $::env(ENGINE_SDC)
 estimate_parasitics -placement
 report_clock_latency -clock clk_core
 
+# delay cells free for hold repair, as in the partitions
+source $::env(PROJECT_ROOT)/flow/partition/delay_cells.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

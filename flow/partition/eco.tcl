@@ -25,6 +25,7 @@ set ::clock_tree_built 1
 log_cmd read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT_ROOT)/flow/partition/delay_cells.tcl
 
 proc eco_slack {label} {
     puts "ECO slack $label"
