@@ -108,44 +108,58 @@ repair_timing -setup -setup_margin 15 -hold_margin $::env(HOLD_SLACK_MARGIN) \
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 
 # Only new and resized cells move: the rest is locked around legalisation.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
-        [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc eco_legalize {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
+            [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# every net on a cell that was added, resized or moved
-set changed {}
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+# every net on a cell that was added, resized or moved loses its wires
+proc eco_unroute_changed {before label} {
+    set changed 0
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
     }
-    lappend changed $inst
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    puts "ECO $label: $changed cells added, resized or moved"
+    puts "ECO $label: [dict size $touched] nets to route again"
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
 }
-puts "ECO [llength $changed] cells added, resized or moved"
-puts "ECO [dict size $touched] nets to route again"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+
+eco_legalize $before
+eco_unroute_changed $before "repair"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 estimate_parasitics -global_routing
 eco_slack groute
+
+# The estimate above replaces the clock nets' routed parasitics with the
+# global route's, and so reads hold on the old clock arrivals wrongly: in
+# merge it read -39.4 ps on scan links where the SPEF read +15. A second
+# hold round on it changed 1,424 cells at a 15 ps margin and 73 at 5 ps, and
+# each time the incremental global route then overflowed (GRT-0116). The
+# clock nets keep their routed wires below, so the SPEF's arrivals stand.
 
 # Routed incrementally, the router stopped with DRT-1231 on pins next to the
 # new cells, on nets whose wires had been kept, so every data wire is
