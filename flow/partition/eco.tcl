@@ -11,13 +11,20 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set source $::env(ECO_SOURCE)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $source/6_final.odb
-foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $source/6_final.spef
-}
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
     source $::env(LAYER_PARASITICS_FILE)
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
+}
+# Placement estimates first, then the SPEF over them: every routed net
+# keeps its extracted parasitics, and the nets that the ECO creates or
+# changes (clock splits, hold buffers) are estimated from placement. With
+# the SPEF alone they were timed on wire-load models, with no wire at all:
+# a split clock leaf in merge came out 38 ps late at FF after routing, and a
+# counter bit behind it missed hold by 9.0 ps.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $source/6_final.spef
 }
 
 # The port budgets count from the built tree's mean arrival.
@@ -64,16 +71,32 @@ foreach bterm [$block getBTerms] {
 }
 
 # Clock leaves whose sinks lie far from their buffer miss the 60 ps clock
-# slew limit at TT, which the flow does not load. Sinks more than 40 um from
-# the buffer, by Manhattan distance, move to a new buffer at their centre.
+# slew limit at TT, which the flow does not load. Flip-flop clock pins more
+# than 40 um from the buffer, by Manhattan distance, move to a new buffer at
+# their centre. Only flip-flops move: a tree buffer or a clock gate moved
+# behind a new buffer delays its whole subtree. In merge that put 34 ps on
+# a gated branch behind clknet_1_0_0_clk_core, and a scan input into it
+# missed hold by 23.5 ps after the ECO.
+proc eco_flop_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isSequential] && [regexp {^S?DFF|^SDF} [$master getName]]}]
+}
 set split 0
 foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]]} continue
     set driver ""
     set sinks {}
+    set leaf 1
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[eco_flop_clock $iterm]} {
+            lappend sinks $iterm
+        } else {
+            set leaf 0
+        }
     }
+    if {!$leaf} continue
     if {$driver eq "" || [llength $sinks] < 4} continue
     lassign [$driver getAvgXY] ok driver_x driver_y
     set far {}
