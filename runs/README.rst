@@ -179,6 +179,96 @@ parasitics. A dash means the stage did not produce the figure.
      - 0 (global route)
      - 81 after 6 iterations
      - -
+   * - c5
+     - cfabcbe
+     - merge
+     - clock tree, failed (RSZ-0060, buffers only)
+     - -
+     - -
+     - -3.7 after 4,142 buffers
+     - -
+     - -
+     - -
+   * - c6
+     - 5dedd99
+     - bank
+     - clock tree, delay cells free
+     - 0
+     - 0
+     - +15.0 after 1,505 cells
+     - -
+     - -
+     - 66% design utilization
+   * - c6
+     - 5dedd99
+     - merge
+     - clock tree, delay cells free
+     - 0
+     - 0
+     - +15.0 after 3,664 cells
+     - -
+     - -
+     - 59% design utilization
+   * - c6
+     - 5dedd99
+     - engine
+     - clock tree on the partitions' clock-tree views
+     - 0
+     - 0
+     - +15.0 after 2,436 cells
+     - -
+     - -
+     - registers at 346 to 718 ps (tree step's report)
+   * - r4
+     - 5dedd99
+     - bank
+     - routed and finished (flow report)
+     - +34.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,280 cells (67.6% design utilization)
+   * - r4
+     - 5dedd99
+     - merge
+     - routed without the global route's repair, finished (flow report)
+     - +99.9
+     - 0
+     - -9.7
+     - 0
+     - 0
+     - 5,449 cells (63.0% design utilization)
+   * - r5
+     - 5dedd99
+     - engine
+     - routed and finished on the partitions' clock-tree views (flow report)
+     - +48.1
+     - 0
+     - -10.1
+     - 0
+     - 0 after 36 minutes (4 threads)
+     - 58,720 (59.0% design utilization)
+   * - e4
+     - 4de916c
+     - merge
+     - routed ECO, clock wires kept (flow report)
+     - +104.4
+     - 0
+     - -23.5 (a split clock branch)
+     - 0
+     - 0
+     - -
+   * - e4
+     - a flip-flop-only split on 4de916c
+     - merge
+     - routed ECO (flow report)
+     - +11.0
+     - 0
+     - -9.0 (a split leaf on wire-load models)
+     - 0
+     - 0
+     - -
 
 Records of the runs that decided something are in this folder:
 
@@ -192,6 +282,10 @@ Records of the runs that decided something are in this folder:
 * ``e1_partition_eco.rst``: the routed ECO of the partitions.
 * ``r3_top_route.rst``: the top's detailed routing and the M6 shorts at
   merge's east-edge pins.
+* ``c5_hold_cells.rst``: merge's tree step out of hold buffers, and the
+  kit's delay cells freed for repair.
+* ``e4_eco_new_nets.rst``: the ECO's hold misses on the nets it makes, and
+  how the ECO now loads parasitics.
 
 The test command (``bash .ci/run`` with an empty HOME, on a clean clone of
 commit 4f5b4b0) passed in 16 min 43 s: the model's tests, the design files,

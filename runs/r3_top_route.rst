@@ -47,3 +47,22 @@ The fix belongs to merge's floorplan: keep the pins off the M6 tracks next
 to each strap, or stop the straps short of the pin band. It was not made in
 this pass, so the top has no routed database, and its sign-off, flat timing
 and the targets that read the routed top were not run.
+
+Follow-up
+---------
+
+merge's edge pins now keep one track pitch clear of the span of every core
+strap pair of their layer (``flow/partition/floorplan.tcl``, commit
+191ead5), and ``flow/partition/pin_clearance.tcl`` stops a partition's
+floorplan on a pin that breaks the rule. On the top's new floorplan a
+scratch query found no top-level supply shape on M4 to M6 within 0.1 um of
+any partition's outline; the top's own M6 straps stop 2.16 um east of
+merge's edge. The top then routed with no violation left (run r5):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 333.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Which supply shape the old pins were shorted to was still not traced.
