@@ -16,12 +16,19 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
+
+# Fill cells come out, so that resized and new cells find room.
+remove_fillers
+log_cmd global_route -start_incremental
+
 # Placement estimates first, then the SPEF over them: every routed net
 # keeps its extracted parasitics, and the nets that the ECO creates or
 # changes (clock splits, hold buffers) are estimated from placement. With
 # the SPEF alone they were timed on wire-load models, with no wire at all:
 # a split clock leaf in merge came out 38 ps late at FF after routing, and a
-# counter bit behind it missed hold by 9.0 ps.
+# counter bit behind it missed hold by 9.0 ps. The estimate comes after the
+# incremental global route starts: before it, the route stopped with
+# EST-0104 (inconsistent parasitics state).
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $source/6_final.spef
@@ -47,10 +54,6 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# Fill cells come out, so that resized and new cells find room.
-remove_fillers
-log_cmd global_route -start_incremental
 
 # The chains are stitched after the flow buffered the ports, so the scan
 # outputs leave straight from a flip-flop. Each gets an output buffer by its pin.
