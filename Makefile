@@ -71,17 +71,17 @@ signoff-merge: merge-eco
 signoff-engine: engine-build
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine
 
-# The top is placed, given its tree and routed on the partitions' views, and
-# its ECO stage (flow/partition/eco.tcl) then times it on the routed
-# partitions' views, repairs it and writes the GDS that sign-off reads.
+# The top is built on the routed partitions' views to its GDS, which
+# sign-off reads. Its ECO stage (engine-eco, flow/partition/eco.tcl) is not
+# in this chain.
 engine-build: bank-views merge-views
-	$(MAKE) --no-print-directory engine-eco
+	$(MAKE) --no-print-directory engine-gds
 
 # Early views from the partitions' clock-tree databases let the top be
-# placed and routed while the partitions are routed. Their abstracts equal
-# the routed ones (flow/partition/views.tcl), so the top's floorplan stands
-# when the routed views replace them, and the top's ECO stage, whose inputs
-# are the routed views' Liberty and GDS, runs on those.
+# placed and routed while the partitions are routed. The routed abstract
+# differs (bank's obstructions reach 0.85 um further into its edge margin
+# once routed), and the abstracts are inputs of the top's synthesis, so the
+# top starts again when the routed views replace the early ones.
 .PHONY: early-views
 early-views: bank-views-cts merge-views-cts
 

@@ -269,6 +269,26 @@ parasitics. A dash means the stage did not produce the figure.
      - 0
      - 0
      - -
+   * - e5
+     - ca321c0
+     - bank
+     - routed ECO, full sign-off (SIGNOFF FAIL: TT clock slew 60.7 ps on 2 pins)
+     - +38.0
+     - 0
+     - +13.7
+     - 0
+     - 0 judged
+     - 3,037 (46.3%)
+   * - e5
+     - ca321c0
+     - merge
+     - routed ECO, full sign-off (SIGNOFF OPEN)
+     - -5.6 (1 endpoint)
+     - -5.6
+     - +3.3
+     - 0
+     - 0 judged
+     - 3,559 (52.5%)
 
 Records of the runs that decided something are in this folder:
 

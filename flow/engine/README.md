@@ -24,16 +24,16 @@ inputs (`build/flow/engine/stamps/`), as at the partitions. The partitions'
 LEFs are inputs of synthesis, since `1_synth.odb` keeps the masters read
 from them, and their timing views and GDS inputs of the ECO stage, so a
 partition's later ECO reaches the top there. `make engine-build`, which
-`make signoff` runs, ends at the ECO stage, and sign-off reads
-`eco/6_final.odb` and `eco/6_final.gds`.
+`make signoff` runs, ends at the top's GDS (`engine-gds`), and sign-off
+reads `6_final.odb` and `6_final.gds`; the top's ECO stage is not in that
+chain.
 
 `make early-views` writes the partitions' views from their clock-tree
 databases into the same folders (`LEVEL-views-cts`), so the top can be
 placed, given its tree and routed while the partitions are routed. The
-abstract LEF blocks every layer that holds a shape, which the grid and the
-cells already fill at the clock tree, so it is the routed abstract, and the
-top's synthesis stamp stands when the routed views replace the early ones;
-the routed views' Liberty and GDS then reach the top at its ECO stage.
+routed abstract differs from the early one (bank's obstructions reach
+0.85 um further into its north margin once routed), so the top starts again
+at synthesis when the routed views replace the early ones.
 
 Results are written under `ENGINE_WORK` (default `build/flow/engine/`),
 each run uses `ENGINE_THREADS` threads (3 by default), and the partitions'
