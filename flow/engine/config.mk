@@ -49,8 +49,14 @@ export FOOTPRINT_TCL = $(ENGINE_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(ENGINE_DIR)/macros.tcl
 # the macro placer only checks the fixed macros, halo included, against the core
 export MACRO_PLACE_HALO = 1 1
+# Rows stop 2.5 um from the partitions' north and south edges. The grid's
+# M5 straps stop 2 um from a partition (its macro grid's halo, which keeps
+# them off the banks' M5 pins) and end on the via grid at up to 2.43 um, so
+# with rows to 1 um from the edge, the five rows along each bank row's
+# spine edge reached the grid only through 250 um of M1 and M2 rail: the
+# flow's drop analysis read 52% at their east end.
 export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 1
+export MACRO_ROWS_HALO_Y = 2.5
 export PDN_TCL = $(ENGINE_DIR)/pdn.tcl
 export LAYER_PARASITICS_FILE = $(ENGINE_DIR)/layer_rc.tcl
 # scan flip-flops in place of the plain ones, stitched after global placement
