@@ -289,6 +289,16 @@ parasitics. A dash means the stage did not produce the figure.
      - 0
      - 0 judged
      - 3,559 (52.5%)
+   * - r6
+     - d1f37dd
+     - engine
+     - rebuilt on the routed views, routed and finished, GDS (flow report; sign-off not run)
+     - +64.3
+     - 0
+     - -2.4
+     - 0
+     - 0
+     - drop 1.80% in the flow's analysis (52.29% before the row fix)
 
 Records of the runs that decided something are in this folder:
 
@@ -304,6 +314,8 @@ Records of the runs that decided something are in this folder:
   merge's east-edge pins.
 * ``c5_hold_cells.rst``: merge's tree step out of hold buffers, and the
   kit's delay cells freed for repair.
+* ``r6_top_rows.rst``: the top on the routed views, and its rows along the
+  banks' spine edges cut off the grid.
 * ``e4_eco_new_nets.rst``: the ECO's hold misses on the nets it makes, and
   how the ECO now loads parasitics.
 
@@ -312,3 +324,6 @@ commit 4f5b4b0) passed in 16 min 43 s: the model's tests, the design files,
 bench, coverage and mutants of every level, the bank through placement and
 its floorplan check, and the early check of every level, which ends PARTIAL
 with every judged item passed.
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=2, on
+a clean clone of commit d1f37dd) passed in 527 s.

@@ -14,42 +14,42 @@ forwarding window. The top checks the tolerance and restores event order in a
 The picture shows one `bank` after its routed ECO: the two quote macros at
 the sides, the two metadata macros at the top and the logic between their
 pin edges, with the routing drawn over them (the flow's final routing
-picture of the ECO database, resized; commit c909a98). merge routed is in
-`doc/images/merge_routed.png`.
+picture of the ECO database, resized; commit ca321c0). merge routed is in
+`doc/images/merge_routed.png`, the top in `doc/images/engine_routed.png`.
 
 **Status: not signed off.** RTL freeze: declared at commit 24c451d, with
-the RTL as last changed in commit 7256892; the full pass called for no RTL
-change, and a later one needs a reason from a report, a review or a
-failing test. Both partitions are routed, repaired by ECO on the routed
-database and signed off in full, each with open items. The top is placed and
-its clock tree built on the routed partitions' views, but its detailed
-route stopped at 81 violations at merge's east-edge pins
-(`runs/r3_top_route.rst`), so the top has no routed database and no
-sign-off run, and flat timing across the levels was not run. `signoff/pending` lists every open item with its
-figure.
+the RTL as last changed in commit 7256892; no RTL change has been made
+since, and a later one needs a reason from a report, a review or a failing
+test. All three levels are routed with no violation left and written to
+GDS: both partitions through their routed ECO and views, the top on the
+routed partitions' views. bank's full sign-off fails only the TT clock slew
+limit, by 0.7 ps on 2 pins; merge's is OPEN (setup -5.6 ps on one input
+path, TT clock slew on a split leaf, one unbuffered scan input).
+The top routed clean and its GDS was written at the end of this pass, but its full sign-off, flat timing, the top's scan shift and the targets script were not run on it. `signoff/pending` lists every open item with its figure, and
+the Open list below says what is left.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | slack >= 0 at 1.176 ns | bank +7.8 ps, merge +37.9 ps | full sign-off runs e3 and e2 (`runs/README.rst`), flow of commit c909a98 |
-| hold at FF | slack >= 0 | bank -1.3 ps (4 scan links), merge -39.5 ps (33 scan links) | same runs |
+| core clock, setup at SS | slack >= 0 at 1.176 ns | bank +38.0 ps, merge -5.6 ps (1 endpoint); top +64.3 ps in the flow's report | full sign-off runs e5 (`runs/README.rst`), commit ca321c0; top run r6, commit d1f37dd |
+| hold at FF | slack >= 0 | bank +13.7 ps, merge +3.3 ps; top -2.4 ps in the flow's report | same |
 | throughput | 1.0 record/cycle | 1.0 | bench, every sign-off run |
 | latency, event beat to egress | 21 cycles | 19 | same |
 | coverage, lines and branches | 90% | 100% lines, 99.5% branches | `--only coverage`, commit 7256892; passes in every full run |
-| mutants | 26 of 30, 14 of 20 control | pass at every level | full runs |
-| outline | 1.6:1 | 400.464 x 250.290 um, 1.6000:1 | top floorplan, commit c909a98 |
+| mutants | 26 of 30, 14 of 20 control | pass at bank and merge | full runs e5 |
+| outline | 1.6:1 | 400.464 x 250.290 um, 1.6000:1 | top floorplan |
 | plain channels | <= 12 um | 6.048, 10.584, 6.048 um | same |
-| bank utilization (routed) | 46% | 47.6% | `scripts/checks/floorplan_check.py bank` on the ECO database |
-| merge utilization (routed) | 48% | 54.8% | `scripts/checks/floorplan_check.py merge` on the ECO database |
-| SLVT share | <= 32% of cells | bank 8.6%, merge 6.9%, top 4.0%, all 7.5% | `scripts/checks/targets.py` (`runs/targets.rst`) |
-| reserved M7 tracks | every third free | clear after the top's tree | same |
-| clock insertion at SS | <= 400 ps | bank 273 ps, merge 287 ps (mean); top registers 296 to 868 ps after the tree | sign-off; `runs/c4_top_tree.rst` |
-| clock skew | recorded | bank 88 ps, merge 145 ps | sign-off |
-| static IR drop | partitions 1.0%, engine 2.0% | bank 0.58%, merge 0.70% | sign-off |
-| DRC, LVS | no class beyond a stock block's | bank and merge pass | sign-off |
-| scan shift | every chain | bank and merge pass on their ECO databases; all 16 chains pass on the placed top | `scripts/checks/scan_shift.py` |
-| four-state reset | no control output unknown after reset | passes | `scripts/checks/reset_xcheck.py` |
+| bank utilization (routed) | 46% | 46.3% | `scripts/checks/floorplan_check.py bank` on the ECO database |
+| merge utilization (routed) | 48% | 52.5% | `scripts/checks/floorplan_check.py merge` on the ECO database |
+| SLVT share | <= 32% of cells | not run on this pass's databases (7.5% on the last pass's, `runs/targets.rst`) | `scripts/checks/targets.py` |
+| reserved M7 tracks | every third free | clear on the routed top | `flow/engine/check_tracks.tcl`, run r6 |
+| clock insertion at SS | <= 400 ps | bank 277 ps, merge 278 ps (mean); top registers about 330 to 700 ps | sign-off e5; the top's tree step |
+| clock skew | recorded | bank 80 ps, merge 86 ps | sign-off e5 |
+| static IR drop | partitions 1.0%, engine 2.0% | bank 0.72%, merge 0.86%; top 1.80% in the flow's own analysis, not sign-off's | sign-off e5; run r6 |
+| DRC, LVS | no class beyond a stock block's | bank and merge pass; top not run | sign-off e5 |
+| scan shift | every chain | bank and merge pass on their ECO databases; routed top not run | `scripts/checks/scan_shift.py` |
+| four-state reset | no control output unknown after reset | passes (commit ca321c0 tree) | `scripts/checks/reset_xcheck.py` |
 
 ## Using the repository
 
@@ -92,20 +92,17 @@ Each stage runs again only when the content of its inputs changes.
 
 ## Open
 
-- The top's detailed route stops at M6 shorts where merge's supply straps
-  end beside its east-edge pins (`runs/r3_top_route.rst`). merge's pins or
-  straps must move, which restarts merge at its floorplan.
-- The top's clock tree misses the 400 ps insertion cap: its registers are
-  clocked at 296 to 868 ps at SS, because the tree builder pads the top's
-  registers and the partition pins to the partitions' own insertion
-  (`runs/c4_top_tree.rst`).
-- Hold after the partitions' routed ECO: the full reroute that the ECO needs
-  (DRT-1231, `runs/e1_partition_eco.rst`) moves hold on short scan links,
-  so bank misses by 1.3 ps and merge by 39.5 ps at FF. merge also has one
-  port register 87.6 ps off the mean arrival and three slow scan-link pins.
-- Both partitions are above their utilization targets. The outline stays,
-  since their growth fits the east strip (specification, Outline at freeze).
-- The partitions' flow SDC leaves `scan_en` timed at the functional period,
-  which costs hold buffers on every scan-enable pin; the top bounds it by
-  the shift period.
+- The top's full sign-off, flat timing across the levels, the top's scan
+  shift and the targets script were not run on the routed top.
+- The top's clock tree misses the 400 ps insertion cap: the tree builder
+  pads the top's registers and the partition pins to the partitions' own
+  insertion (about 280 ps), so the top's registers are clocked at about
+  330 to 700 ps at SS (`runs/c4_top_tree.rst`). Meeting the cap needs
+  shallower partition trees as well as a faster top trunk.
+- bank: TT clock slew 60.7 ps on 2 pins (limit 60). merge: setup -5.6 ps on
+  one input path, TT clock slew 68.7 ps on a leaf that the ECO split, and
+  `scan_in[0]` unbuffered (the ECO buffers only the scan outputs).
+- Both partitions are above their utilization targets (46.3% and 52.5%).
+- The top's ECO stage (`engine-eco`) is not in the sign-off chain and was not
+  run on this pass's top.
 - `signoff/pending` lists every open sign-off item with its figure.
