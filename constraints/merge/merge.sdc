@@ -35,7 +35,17 @@ set port_delay [expr {0.6 * $clock_period}]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max $port_delay $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 0 [get_ports {ref_* evt_* scan_in* scan_en}]
+
+# Inputs launched by a register of another level (the banks' credit
+# registers, the top's slot credit register and its reset synchronizer)
+# arrive no earlier than that register's clock-to-output. SDFHx1 gives at
+# least 26.8 ps at FF (least slew and load), 25.5 ps after the 0.95 early
+# derate, and the launching level adds its port buffer. Their minimum is
+# 20 ps, which leaves 5.5 ps for the skew between the two levels' registers.
+# Flat timing across the levels checks it at every crossing. The other
+# inputs come from the chip or from a scan port and keep a minimum of 0.
+set_input_delay {*}$outside -min 20 [get_ports {credit_window* credit_slot reset_n}]
 set_output_delay {*}$outside -max $port_delay $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

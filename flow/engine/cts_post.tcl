@@ -99,6 +99,12 @@ dict for {inst_name pins} $macros {
     puts "$inst_name on [$twin getName], twin of [$chosen getName]"
 }
 
+# The top's own chains (14 on clk_core, 15 on clk_reg) are stitched again
+# leaf by leaf, as in the partitions. Chains 0 to 13 run through the
+# partitions and stay as they are.
+set ::scan_restitch_groups {14 15}
+source $::env(PROJECT_ROOT)/flow/partition/scan_restitch.tcl
+
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 source $::env(ENGINE_SDC)

@@ -74,7 +74,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # Clock leaves whose sinks lie far from their buffer miss the 60 ps clock
-# slew limit at TT, which the flow does not load. Flip-flop clock pins more
+# slew limit at TT, which the flow does not load. The new leaf takes the
+# tree's own leaf buffer: a BUFx12 on 19 flip-flops in merge gave 68.7 ps. Flip-flop clock pins more
 # than 40 um from the buffer, by Manhattan distance, move to a new buffer at
 # their centre. Only flip-flops move: a tree buffer or a clock gate moved
 # behind a new buffer delays its whole subtree. In merge that put 34 ps on
@@ -115,7 +116,7 @@ foreach net [$block getNets] {
     }
     if {![llength $far]} continue
     set centre [list [expr {double($sum_x) / [llength $far] / $units}] [expr {double($sum_y) / [llength $far] / $units}]]
-    insert_buffer -load_pins $far -buffer_cell BUFx12_ASAP7_75t_L -location $centre \
+    insert_buffer -load_pins $far -buffer_cell BUFx24_ASAP7_75t_L -location $centre \
         -buffer_name clock_split_$split -net_name clock_split_net_$split
     incr split
 }
@@ -131,7 +132,7 @@ puts "ECO $split clock leaves split"
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 15 -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 15 -repair_tns 100
 
 # Only new and resized cells move: the rest is locked around legalisation.
 proc eco_legalize {before} {

@@ -45,6 +45,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PARTITION_DIR)/post_cts.tcl
 export PARTITION_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+# Hold repair keeps this much setup slack. Repaired against placement
+# estimates with none kept, merge's ingress bit evt_tdata[139] took three
+# HB4xp67 cells (+72.8 ps of hold at FF) and missed setup by 5.6 ps at
+# sign-off.
+export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 export GDS_ALLOW_EMPTY = fake.*

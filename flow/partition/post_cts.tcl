@@ -1,3 +1,5 @@
+source $::env(PROJECT_ROOT)/flow/partition/scan_restitch.tcl
+
 # The port budgets count from the mean arrival of the built tree, so the SDC
 # is read again before any timing repair.
 set ::clock_tree_built 1

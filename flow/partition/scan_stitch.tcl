@@ -14,47 +14,8 @@ if {![[lindex $flops 0] isPlaced]} {
     error "the scan flip-flops are not placed yet"
 }
 
-# The tree builder balances the gated clock branches only coarsely, so a link
-# between flip-flops of different branches needs hold buffers. The chains
-# therefore take the flip-flops of one clock net together, each net along a
-# serpentine through bands of 20 rows, and the nets in the order of their
-# centres along the same serpentine.
-set units [$block getDbUnitsPerMicron]
-set core_bottom [[$block getCoreArea] yMin]
-set band_height [expr {20 * 0.27 * $units}]
-
-proc serpentine_key {x y} {
-    upvar 1 core_bottom core_bottom band_height band_height
-    set band [expr {int(($y - $core_bottom) / $band_height)}]
-    return [list $band [expr {$band % 2 ? -$x : $x}]]
-}
-
-set members {}
-foreach flop $flops {
-    set box [$flop getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set clock [[$flop findITerm CLK] getNet]
-    dict lappend members [$clock getName] [list {*}[serpentine_key $x $y] $x $y $flop]
-}
-
-set groups {}
-dict for {clock entries} $members {
-    set x 0
-    set y 0
-    foreach entry $entries {
-        set x [expr {$x + [lindex $entry 2]}]
-        set y [expr {$y + [lindex $entry 3]}]
-    }
-    set count [llength $entries]
-    set ordered_entries [lsort -index 0 -integer [lsort -index 1 -integer $entries]]
-    lappend groups [list {*}[serpentine_key [expr {$x / $count}] [expr {$y / $count}]] \
-        [lmap entry $ordered_entries {lindex $entry 4}]]
-}
-set ordered {}
-foreach group [lsort -index 0 -integer [lsort -index 1 -integer $groups]] {
-    lappend ordered {*}[lindex $group 2]
-}
+source $::env(PROJECT_ROOT)/flow/partition/scan_order.tcl
+set ordered [scan_order $block $flops]
 
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
@@ -64,26 +25,9 @@ if {$chain_count == 0} {
     error "no scan_in ports"
 }
 
-# chain k runs from scan_in[k] to scan_out[k], lengths within one
-set total [llength $ordered]
 set chains {}
-for {set k 0} {$k < $chain_count} {incr k} {
-    lappend chains [lrange $ordered [expr {$k * $total / $chain_count}] [expr {($k + 1) * $total / $chain_count - 1}]]
-}
-
-# A chain must not end on a synchronizer's first stage, whose output may be
-# metastable when the capture clock pulses. Move such a flop one place up.
-set first_stage_pattern {*.stage1*}
-for {set k 0} {$k < $chain_count} {incr k} {
-    set chain [lindex $chains $k]
-    set last [lindex $chain end]
-    if {[string match $first_stage_pattern [$last getName]]} {
-        set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
-        lset chains $k $chain
-    }
-    if {[string match $first_stage_pattern [[lindex $chain end] getName]]} {
-        error "scan chain $k ends on synchronizer stage [[lindex $chain end] getName]"
-    }
+foreach k [lsearch -all [lrepeat $chain_count x] x] chain [scan_split $ordered $chain_count] {
+    dict set chains $k $chain
 }
 
 # stitch
@@ -95,7 +39,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
         $scan_in connect $previous
     }
 
-    foreach flop [lindex $chains $k] {
+    foreach flop [dict get $chains $k] {
         set scan_input [$flop findITerm SI]
         $scan_input disconnect
         $scan_input connect $previous
@@ -140,43 +84,12 @@ if {$tie_net ne "NULL"} {
     odb::dbNet_destroy $tie_net
 }
 
-# walk each chain back from its port to prove the stitching
+# port buffers
 for {set k 0} {$k < $chain_count} {incr k} {
-    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
-    set length 0
-    while {1} {
-        set next {}
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                lappend next [$iterm getInst]
-            }
-        }
-        if {![llength $next]} {
-            break
-        }
-        if {[llength $next] > 1} {
-            error "scan chain $k forks at net [$net getName]"
-        }
-        set net [[[lindex $next 0] findITerm QN] getNet]
-        incr length
-    }
-    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$k\]"] < 0} {
-        error "scan chain $k does not reach scan_out\[$k\]"
-    }
-    if {$length != [llength [lindex $chains $k]]} {
-        error "scan chain $k has $length flip-flops, expected [llength [lindex $chains $k]]"
-    }
+    scan_port_buffer $block [$block findBTerm "scan_in\[$k\]"] scan_in_buffer_$k
+    scan_port_buffer $block [$block findBTerm "scan_out\[$k\]"] scan_out_buffer_$k
 }
 
-# chain order, position 0 next to scan_in, for the shift simulation
-set order [open $::env(RESULTS_DIR)/scan_chains.tsv w]
-puts $order "chain\tposition\tinstance"
-for {set k 0} {$k < $chain_count} {incr k} {
-    set position 0
-    foreach flop [lindex $chains $k] {
-        puts $order "$k\t$position\t[string map {\\ {}} [$flop getName]]"
-        incr position
-    }
-}
-close $order
-puts "scan: $total flip-flops on [dict size $members] clock nets in $chain_count chains of [join [lmap chain $chains {llength $chain}] {, }]"
+scan_check $block $chains
+scan_write_order $::env(RESULTS_DIR)/scan_chains.tsv $chains
+puts "scan: [llength $ordered] flip-flops in $chain_count chains of [join [lmap {k chain} $chains {llength $chain}] {, }]"
