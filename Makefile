@@ -71,11 +71,11 @@ signoff-merge: merge-eco
 signoff-engine: engine-build
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine
 
-# The top is built on the routed partitions' views to its GDS, which
-# sign-off reads. Its ECO stage (engine-eco, flow/partition/eco.tcl) is not
-# in this chain.
+# The top is built on the routed partitions' views to its GDS and through
+# its routed ECO (flow/partition/eco.tcl), whose database sign-off reads.
 engine-build: bank-views merge-views
 	$(MAKE) --no-print-directory engine-gds
+	$(MAKE) --no-print-directory engine-eco
 
 # Early views from the partitions' clock-tree databases let the top be
 # placed and routed while the partitions are routed. The routed abstract

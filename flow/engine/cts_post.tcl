@@ -99,9 +99,88 @@ dict for {inst_name pins} $macros {
     puts "$inst_name on [$twin getName], twin of [$chosen getName]"
 }
 
+# Port registers within 25 ps of the mean arrival. The register tree spans
+# the spine and the east strip, and the egress output registers came out
+# up to 75 ps before the mean (sign-off, commit d1f37dd: 284 of 400 port
+# registers over the 58.8 ps port skew limit). Each early leaf's port
+# registers move behind one more buffer at a time, ahead of timing repair.
+estimate_parasitics -placement
+
+# flip-flops a port reaches through buffers and inverters alone
+proc port_flops {net depth direction} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {($direction eq "in") != [$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            lappend flops $inst
+        } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} $master]} {
+            set next [$inst findITerm [expr {$direction eq "in" ? "Y" : "A"}]]
+            lappend flops {*}[port_flops [$next getNet] [expr {$depth - 1}] $direction]
+        }
+    }
+    return $flops
+}
+
+proc port_clock_pins {} {
+    set pins {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp {^(scan_|test_mode|rst_|clk_)} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+        foreach inst [port_flops $net 4 $direction] {
+            dict set pins [$inst getName] [$inst findITerm CLK]
+        }
+    }
+    return [dict values $pins]
+}
+
+proc clock_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "INF" || $arrival eq ""} continue
+        if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+set aligned 0
+for {set round 0} {$round < 4} {incr round} {
+    set mean [clock_mean clk_core]
+    set early {}
+    set earliest $mean
+    foreach iterm [port_clock_pins] {
+        set pin [get_pins [[$iterm getInst] getName]/CLK]
+        if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk_core"} continue
+        set arrival [get_property $pin arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival)}]
+        if {$arrival < $mean - 25} {
+            dict lappend early [[$iterm getNet] getName] $pin
+        }
+    }
+    puts "port registers: mean [format %.1f $mean] ps, earliest [format %.1f $earliest] ps"
+    if {![dict size $early]} break
+    dict for {net pins} $early {
+        insert_buffer -load_pins $pins -buffer_cell BUFx24_ASAP7_75t_L \
+            -buffer_name clock_port_${round}_$aligned -net_name clock_port_net_${round}_$aligned
+        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+        incr aligned
+    }
+    estimate_parasitics -placement
+    puts "port registers: round $round, [dict size $early] early leaves given a buffer"
+}
+
 # The top's own chains (14 on clk_core, 15 on clk_reg) are stitched again
-# leaf by leaf, as in the partitions. Chains 0 to 13 run through the
-# partitions and stay as they are.
+# leaf by leaf, as in the partitions, on the leaves as aligned above.
+# Chains 0 to 13 run through the partitions and stay as they are.
 set ::scan_restitch_groups {14 15}
 source $::env(PROJECT_ROOT)/flow/partition/scan_restitch.tcl
 
