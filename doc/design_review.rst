@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each row gives the failing case found, its
 severity, the fix now in the specification, and the bench run, model or flow
-run that covers it. Bench runs are named by their plusargs. Rows 17 onward
-come from a second reading of the plan.
+run that covers it. Bench runs are named by their plusargs. Rows 17 and 18
+come from a second reading of the plan, and rows 19 to 21 from a reading of
+the results of the first full pass to GDS.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +136,37 @@ come from a second reading of the plan.
      - The minimum ``rst_core_n`` length is 40 cycles, which covers the
        register side's synchronizer, its request register and the crossing.
      - four-state reset simulation (``reset_xcheck``); ``test=resets``
+   * - 19
+     - The plan capped insertion at 400 ps at every level's registers. The
+       top balances its registers against the registers inside the
+       partitions, so their insertion is the trunk to a partition pin plus
+       the partition's own tree (about 280 ps at SS), and the first routed
+       top put its registers at 509 to 614 ps.
+     - moderate
+     - The cap holds at the partitions, whose trees stay near 300 ps. At the
+       top the expected insertion is derived from the trunk and the
+       partitions' insertion (Clock tree), and every level crossing is held
+       by flat timing at both corners with OCV on the non-common branches.
+     - ``targets.py`` clock insertion rows; ``flat_timing.tcl``
+   * - 20
+     - The tree steps added about 12,000 hold cells (1,505 in each bank,
+       3,664 in merge, 2,436 at the top), and merge routed at 52.5% against
+       its 48%. Most sat on scan links between two clock leaves, since the
+       chains were stitched before the tree, and on partition inputs
+       launched by registers of another level, whose minimum input delay
+       was 0.
+     - moderate
+     - The chains are stitched again leaf by leaf after each tree, every
+       scan port gets a buffer, and register-launched partition inputs
+       carry a minimum of 20 ps derived from the launching flip-flop's
+       clock-to-output. Hold repair keeps 20 ps of setup slack.
+     - hold cell counts per level (``runs/c6_scan_restitch.rst``);
+       ``floorplan_check.py`` utilization; ``flat_timing.tcl``
+   * - 21
+     - The block was planned at about 128,000 cells with banks of 25,000.
+       With the window at its deepest accepted depth of 10, the block
+       synthesizes to about 84,000 cells.
+     - minor
+     - The specification states the planned size from synthesis (Latency
+       and throughput). Nothing is added to reach the estimate.
+     - cell count row of the README, from the routed databases

@@ -428,6 +428,15 @@ synthesized to 8,776, 10,561 and 11,617 cells, all below the estimate of
 25,000, so the deepest accepted window was chosen (first synthesis with Yosys
 and the SS LVT library, ideal clocks).
 
+The planned size is therefore about 84,000 cells at synthesis (four banks of
+14,152, merge's 15,785 and the top's own 11,662), not the 128,000 of the
+first estimate, which assumed banks of 25,000 cells. No logic is added to
+reach the estimate. Placement, the clock trees, timing repair and hold
+repair add to it: the routed databases of commit d1f37dd held 17,012 cells
+in each bank, 22,713 in merge and 17,332 in the top's own logic, 108,093 in
+all, with 18,254 tap cells and the filler besides. The hold cells among
+them are counted by level in ``runs/c6_scan_restitch.rst``.
+
 Protocol models
 ---------------
 
@@ -672,13 +681,19 @@ Outline at freeze
 ~~~~~~~~~~~~~~~~~
 
 The die is 400.464 x 250.290 um (100,232 um2, 1.6000:1). Its height is
-0.540 um of margin, the south bank row (88.000 um), the spine (70.490 um,
-set by merge's 246.240 um height less the two bank rows and snapped to the
-row grid), the north bank row (88.000 um) and 3.240 um of margin. Its width
-is 1.6 times the height. West to east it holds merge (37.584 um), channels of
-6.048, 10.584 and 6.048 um between merge and the two bank columns, the two
-bank columns (127.656 um each) and an east strip of 77.544 um for the top's
-own logic and the egress macros.
+0.540 um of margin, the south bank row (88.000 um), the spine (70.490 um),
+the north bank row (88.000 um) and 3.260 um of margin. The north row's
+origin stands on the row grid at 159.030 um, the first row position above
+merge's 246.240 um height less the two bank rows (70.240 um), and since the
+bank's 88.000 um is not a whole number of 0.270 um rows the spine comes out
+at 70.490 um. The width is 1.6 times the height. West to east it holds
+4.320 um of margin, merge (37.584 um), a channel of 6.048 um, the first bank
+column (127.656 um), a channel of 10.584 um, the second bank column, a
+channel of 6.048 um to the egress macros, the east strip of 77.544 um for the
+top's own logic and the egress macros, and 3.024 um of margin. merge is
+placed at the 37.584 um width that its floorplan sets
+(``flow/merge/floorplan.mk``), not the 37.260 um of the partition-size
+table above, which records its first placement.
 
 The routed partitions are above their utilization targets: bank at 47.6%
 against 46% and merge at 54.8% against 48% (``floorplan_check.py`` on the
@@ -704,7 +719,30 @@ Clock tree
 
 Each partition builds its own tree. The top's tree drives the five partition
 clock pins, its own registers and the six egress macros, and balances the
-partition pins by their insertion delay. Insertion delay at SS is capped at
-400 ps at every level's registers, because hold across levels grows with it.
-Macro clock pins are taken off the tree before it is built and hung on
-buffers matched to the registers' mean arrival afterwards.
+partition pins by their insertion delay. Macro clock pins are taken off the
+tree before it is built and hung on buffers matched to the registers' mean
+arrival afterwards.
+
+Insertion delay at SS is capped at 400 ps at each partition's registers,
+because hold across levels grows with it. Each partition's tree is kept near
+300 ps. The cap does not apply to the top's registers. The top balances them
+against the registers inside the partitions, so their insertion is the
+trunk delay to a partition clock pin plus that partition's own insertion.
+The trunk runs from ``clk_core`` at the south end of the channel between the
+bank columns to the farthest partition pin, about 250 um of M5 with a BUFx24
+every 60 um, or about 120 ps. The tree builder then pads the partition pins
+to the latest of them, which put them at 327 to 400 ps in the first tree on
+routed views (``runs/c4_top_tree.rst``). With partition trees of 270 to
+300 ps the top's registers are expected at about 600 ps, and 650 ps is the
+bound that the targets script holds them to. Sign-off of the routed top on
+commit d1f37dd measured a mean of 584 ps at SS, with its registers between
+509 and 614 ps. Hold across every level crossing is held by flat timing at
+both corners, with the 5% OCV derate on the paths' non-common clock
+branches.
+
+The top's port registers are held to 5% of the period (58.8 ps) around the
+mean arrival by sign-off. The register tree spans the spine and the east
+strip, and the egress output registers came out up to 75 ps early in the
+first routed top. After the tree is built, each leaf whose port registers
+lie more than 25 ps before the mean gets one more buffer ahead of them, up to
+four times, before timing repair.

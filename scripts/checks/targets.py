@@ -20,7 +20,9 @@ ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 CHANNEL_UM = 12.0
 SLVT_PCT = 32.0
-LATENCY_NS = 0.400
+# the partitions' cap, and the top's bound from the trunk to the partition
+# pins plus the partitions' own insertion (specification, Clock tree)
+LATENCY_NS = {"engine": 0.650, "bank": 0.400, "merge": 0.400}
 IR_SHARE_PCT = {"engine": 2.0, "bank": 1.0, "merge": 1.0}
 THROUGHPUT_RPC = 1.0
 LATENCY_CYCLES = 21
@@ -163,7 +165,7 @@ def slvt(table, folder, top):
 def clocks(table, folder):
     for level in LEVELS:
         path, figures = report_figures(folder, level)
-        limit = f"at most {LATENCY_NS * 1000:.0f} ps at SS"
+        limit = f"at most {LATENCY_NS[level] * 1000:.0f} ps at SS"
         if figures is None:
             table.not_run("clock insertion", level, limit, path)
             table.not_run("clock skew", level, "recorded", path)
@@ -173,7 +175,7 @@ def clocks(table, folder):
         if latency is None:
             table.add("clock insertion", level, limit, "no clock_latency_ns", False, path)
         else:
-            table.add("clock insertion", level, limit, f"{latency * 1000:.0f} ps", latency <= LATENCY_NS, path)
+            table.add("clock insertion", level, limit, f"{latency * 1000:.0f} ps", latency <= LATENCY_NS[level], path)
         skew = figures.get("clock_skew_ns")
         if skew is None:
             table.add("clock skew", level, "recorded", "no clock_skew_ns", False, path)
