@@ -24,9 +24,9 @@ inputs (`build/flow/engine/stamps/`), as at the partitions. The partitions'
 LEFs are inputs of synthesis, since `1_synth.odb` keeps the masters read
 from them, and their timing views and GDS inputs of the ECO stage, so a
 partition's later ECO reaches the top there. `make engine-build`, which
-`make signoff` runs, ends at the top's GDS (`engine-gds`), and sign-off
-reads `6_final.odb` and `6_final.gds`; the top's ECO stage is not in that
-chain.
+`make signoff` runs, builds the top's GDS (`engine-gds`) and then its
+routed ECO (`engine-eco`), and sign-off reads `eco/6_final.odb` and
+`eco/6_final.gds`.
 
 `make early-views` writes the partitions' views from their clock-tree
 databases into the same folders (`LEVEL-views-cts`), so the top can be
