@@ -304,3 +304,61 @@ Where requests meet
        window; the one with the later timestamp is kept
    * - event and reference for one key, dispatched in consecutive cycles
      - the event sees every reference dispatched before it
+
+Revisions
+---------
+
+Two functional revisions of the engine, described in the specification,
+section Revisions, are each applied to the base on its own. The tables
+above describe the base.
+
+.. list-table:: Changes at the ports and registers
+   :header-rows: 1
+
+   * - revision
+     - port or register
+     - base
+     - with the revision
+   * - ``exact_match``
+     - none
+     -
+     -
+   * - ``crossed_quote``
+     - ``CONTROL`` bit 2
+     - reserved, reads 0
+     - ``CROSSED_EN``, read and write, reset 0; a write of 0xFFFFFFFF reads
+       back 0x00000007, and the reset value stays 0x00000003
+   * - ``crossed_quote``
+     - ``egress_tuser[3]``
+     - spare, 0
+     - crossed quote: the record was found and in tolerance, its bid price
+       (reference bits [103:72]) is at or above its ask price (bits
+       [167:136]), and ``CROSSED_EN`` is set; the quote field is zero and
+       bits [2:0] are clear
+   * - ``crossed_quote``
+     - ``REJECT_COUNT``
+     - events outside tolerance
+     - events outside tolerance and events with a crossed quote
+
+With ``exact_match`` the ports are unchanged but the order of equal
+timestamps changes, which a requester sees in the rows below. With
+``crossed_quote`` every egress record still has exactly one flag set, now
+among ``egress_tuser[3:0]``.
+
+.. list-table:: Concurrent requests with ``exact_match``
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - reference and event of equal timestamp for one key
+     - the reference goes first and the event sees it
+   * - event at T with the reference watermark at T
+     - the event waits for a reference or watermark above T
+   * - reference at T with the event watermark at T
+     - the reference leaves
+   * - two references for one key and timestamp
+     - the later-dispatched one is kept, whether the earlier one is in the
+       store or in the forwarding window
+
+A ``CONTROL`` write that changes ``CROSSED_EN`` while events are in flight
+follows the rule for ``TOL_EN`` in the table of concurrent requests.

@@ -608,14 +608,161 @@ Each partition declares its scan ports in its RTL with the outputs tied low.
 The flow swaps every flip-flop for a scan flip-flop and stitches the chains by
 location. No chain ends on a synchronizer's first stage.
 
-Late changes
-------------
+Revisions
+---------
 
-Both planned changes are local by construction. The exact-match rule flips
-``event_first`` to ``event_ts < reference_ts`` and ``update_wins`` to
-``T >= stored_ts``. Crossed-quote suppression uses ``CONTROL`` bit 2 (reserved,
-reads zero in the base), a 32-bit compare of bid and ask price in the result
-path of ``engine`` and ``egress_tuser[3]`` (spare, zero in the base).
+Two functional revisions are kept beside the base design, ``exact_match``
+and ``crossed_quote``. Each is applied to the base on its own, and the rest
+of this manual describes the base. Neither revision changes the pipeline, a
+latency, a port width or a register address.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - revision
+     - rule
+     - modules changed
+     - ports and registers
+   * - ``exact_match``
+     - on equal timestamps the reference goes first, and an update replaces a
+       stored record of equal timestamp
+     - ``merge`` (``event_first``), ``bank`` (``update_wins``)
+     - none
+   * - ``crossed_quote``
+     - a crossed quote is not joined while suppression is enabled
+     - ``engine`` (``register_file``, ``result_check``, ``egress_buffer``,
+       ``egress_output``)
+     - ``CONTROL`` bit 2 ``CROSSED_EN``, ``egress_tuser[3]``
+
+Exact match
+~~~~~~~~~~~
+
+The tie term becomes ``event_first(event_ts, reference_ts) = event_ts <
+reference_ts``. It drives every release decision in ``merge`` (the head
+compare, the event head against the reference watermark and the reference
+head against the event watermark), so an event at T now waits for a
+reference head or watermark above T, and a reference at T leaves as soon as
+the event watermark reaches T. The merged order is the stable merge with
+references first on ties, and an event sees every reference of its own
+timestamp.
+
+The update rule becomes ``update_wins(T, stored_ts) = T >= stored_ts``. The
+bank evaluates it against the read data, the prior decision and the visible
+window entries, and all three change together, so of two references with
+one key and one timestamp the later dispatched is kept. A repeated quote at
+the stored timestamp now takes a window entry and a macro write like any
+winning update. The eviction order is not part of the rule: on equal
+timestamps way 0 is still evicted, and the window keeps its arrival order.
+The top's own logic is unchanged, and ``event_ts >= reference_ts`` still
+holds for every found record.
+
+Crossed quote
+~~~~~~~~~~~~~
+
+``CONTROL`` bit 2 becomes ``CROSSED_EN`` (read and write, reset 0). While it
+is set, a result that would match is tested for a crossed quote: its bid
+price (quote bits [31:0], reference record bits [103:72]) at or above its
+ask price (quote bits [95:64], record bits [167:136]), both unsigned. Such
+an event leaves unmatched, with ``egress_tuser[3]`` set, ``egress_tuser[2:0]``
+clear and a zero quote. A miss or a result outside tolerance keeps its own
+flag, so the test applies only to a record that is found and in tolerance.
+
+.. list-table:: Egress outcome with the revision
+   :header-rows: 1
+
+   * - outcome
+     - ``egress_tuser``
+     - quote
+     - counter
+   * - matched
+     - bit 0
+     - stored quote
+     - ``MATCH_COUNT``
+   * - no record for the key
+     - bit 1
+     - zero
+     - ``MISS_COUNT``
+   * - record found, outside tolerance
+     - bit 2
+     - zero
+     - ``REJECT_COUNT``
+   * - crossed quote, suppressed
+     - bit 3
+     - zero
+     - ``REJECT_COUNT``
+
+``REJECT_COUNT`` counts the crossed results because it already counts
+events whose record was found but not joined. No register is added, and the
+three outcome counters still add up to the events that left. Exactly one of
+``egress_tuser[3:0]`` is set in every egress record, and bits [7:4] stay
+spare.
+
+The price compare is made on the combined bank result in the same cycle as
+the tolerance subtraction and is registered with the check stage, where
+``CROSSED_EN`` qualifies it. The flag path from ``result_check`` through the
+egress buffer to ``egress_tuser`` widens from three bits to four. A
+``CONTROL`` write in traffic takes effect as ``TOL_EN`` does, so an event in
+flight at the write may be checked under either value.
+
+Verification of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each revision is kept in ``eco/NAME/`` as unified diffs against the frozen
+base: RTL (``rtl.patch``), the case generator (``model.patch``), the bench
+(``bench.patch``) and the generated cases (``cases.patch``). ``make
+eco-NAME-src`` writes the patched tree to ``build/eco/NAME/src``, and the
+base files are never edited for a revision. The reference model takes each
+rule as an option (``Engine(exact_match=True)``,
+``Engine(crossed_quote=True)``) whose default is the base behaviour.
+
+The patched bench checks every run against its own scoreboard with the
+revision's rules and against the case files that the patched generator
+writes. It keeps the base's runs, with the revision's own run in place of
+the second random seed, because a bench takes twelve runs at most.
+
+.. list-table:: Revision benches
+   :header-rows: 1
+
+   * - revision
+     - run
+     - checks
+   * - ``exact_match``
+     - ``test=exact_match``
+     - case ``exact_match``: a reference and an event of equal timestamp for
+       one key in both arrival orders, an event held by a reference
+       watermark at its own timestamp, a reference released by an event
+       watermark at its own timestamp, and an update of equal timestamp
+       against a stored record and against a visible window entry. The case
+       is played with both streams together, then with the references held
+       back and with the events held back, and a timed check reads
+       ``EVICT_COUNT`` after a reference that only a watermark at its own
+       timestamp can release.
+   * - ``exact_match``
+     - ``test=ties``
+     - an event level with the reference watermark must be held, and one
+       above it must release the event
+   * - ``crossed_quote``
+     - ``test=crossed_quote``
+     - cases ``crossed_set`` and ``crossed_clear`` (one stimulus): bid below,
+       equal to and above ask, prices at their extremes, sizes that differ
+       from the prices, crossed records missed or outside tolerance, quotes
+       updated between crossed and not crossed, with ``CROSSED_EN`` set and
+       clear. The stimulus is then played again with ``CROSSED_EN`` written
+       in traffic; a crossed result in flight at the write may take either
+       form, and the counters follow the form seen.
+   * - ``crossed_quote``
+     - ``test=registers``, ``test=random``
+     - ``CONTROL`` reads back bit 2; random ``CONTROL`` values include
+       ``CROSSED_EN``, and random quotes are crossed about half the time
+
+``signoff/eco/exact_match/`` holds a configuration for ``bank``, ``merge``
+and ``engine``, and ``signoff/eco/crossed_quote/`` one for ``engine``. Each
+includes its level's locked limits and names the patched tree through
+``eco/NAME/designs/LEVEL.json``. ``signoff run CONFIG --only
+lock,design,bench`` runs the bench on the patched RTL, and CI runs it at the
+``engine`` level for both revisions. The protocol models take the tie rule
+as a constant (``EXACT_MATCH``), and ``make model`` checks both models with
+it set as well.
 
 Floorplan
 ---------
