@@ -135,7 +135,8 @@ class Engine:
 
     exact_match flips event_first to < and update_wins to >=.
     crossed_quote builds CONTROL bit 2, which turns a match with
-    bid price >= ask price into a crossed result (flag bit 3).
+    bid price >= ask price into a crossed result (flag bit 3) that
+    REJECT_COUNT counts.
     """
 
     def __init__(self, exact_match=False, crossed_quote=False):
@@ -274,6 +275,7 @@ class Engine:
 
         if self.suppress_crossed and quote_bid_price(way.quote) >= quote_ask_price(way.quote):
             self.egress.append(Egress(record, FLAG_CROSSED))
+            self.count("reject")
             return
 
         self.egress.append(Egress(record | (way.quote << 256), FLAG_MATCHED))

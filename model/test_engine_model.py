@@ -49,6 +49,42 @@ def test_exact_match_lets_equal_reference_first():
     assert quotes(engine) == [0xAA]
 
 
+@pytest.mark.parametrize("reference_first", [True, False])
+def test_exact_match_order_does_not_depend_on_arrival(reference_first):
+    engine = Engine(exact_match=True)
+    if reference_first:
+        engine.push_reference(make_reference(100, KEY, 0xAA))
+        engine.push_event(make_event(100, KEY))
+    else:
+        engine.push_event(make_event(100, KEY))
+        engine.push_reference(make_reference(100, KEY, 0xAA))
+    flush(engine, 1000)
+    assert flags(engine) == [FLAG_MATCHED]
+    assert quotes(engine) == [0xAA]
+
+
+def test_exact_match_event_waits_for_watermark_above_it():
+    engine = Engine(exact_match=True)
+    engine.push_event(make_event(100, KEY))
+    engine.push_reference(100, watermark=True)
+    assert engine.egress == []
+
+    engine.push_reference(make_reference(100, KEY, 0xBB))
+    engine.push_reference(101, watermark=True)
+    assert quotes(engine) == [0xBB]
+
+
+def test_exact_match_reference_leaves_on_level_watermark():
+    engine = Engine(exact_match=True)
+    engine.push_reference(make_reference(100, KEY, 0xCC))
+    engine.push_event(99, watermark=True)
+    assert engine.references.pending
+
+    engine.push_event(100, watermark=True)
+    assert not engine.references.pending
+    assert engine.lookup(KEY).quote == 0xCC
+
+
 # watermarks and floors
 
 def test_event_waits_for_reference_watermark():
@@ -160,6 +196,35 @@ def test_equal_or_older_update_loses():
     assert engine.lookup(KEY).quote == 0xB
 
 
+def test_exact_match_keeps_later_of_equal_updates():
+    engine = Engine(exact_match=True)
+    for quote in (0xA, 0xB, 0xC):
+        engine.push_reference(make_reference(100, KEY, quote))
+    engine.push_event(make_event(100, KEY))
+    flush(engine, 1000)
+    assert quotes(engine) == [0xC]
+
+    # a late reference is raised to the floor, so it ties and replaces too
+    engine = Engine(exact_match=True)
+    engine.push_reference(make_reference(100, KEY, 0xA))
+    engine.push_reference(make_reference(90, KEY, 0xD))
+    engine.push_event(make_event(100, KEY))
+    flush(engine, 1000)
+    assert quotes(engine) == [0xD]
+    assert engine.read_register(ADDR_LATE_COUNT) == 1
+
+
+def test_exact_match_leaves_eviction_order():
+    keys = [key_for(1, 200, tag) for tag in (1, 2, 3)]
+    engine = Engine(exact_match=True)
+    for index, key in enumerate(keys):
+        engine.push_reference(make_reference(40, key, index + 1))
+    flush(engine, 100)
+    assert engine.lookup(keys[0]) is None
+    assert engine.store[1][200][0].quote == 3
+    assert engine.read_register(ADDR_EVICT_COUNT) == 1
+
+
 def test_set_conflict_evicts_older_way():
     first, second, third = (key_for(2, 17, tag) for tag in (5, 6, 7))
     engine = Engine()
@@ -218,6 +283,72 @@ def test_crossed_quote_is_off_by_default():
         engine.push_event(make_event(20, KEY))
         flush(engine, 100)
         assert flags(engine) == [expected]
+
+
+@pytest.mark.parametrize("bid, ask, control, expected", [
+    (99, 100, 0x7, FLAG_MATCHED),
+    (100, 100, 0x7, FLAG_CROSSED),
+    (101, 100, 0x7, FLAG_CROSSED),
+    (0xFFFFFFFF, 0, 0x7, FLAG_CROSSED),
+    (0, 0xFFFFFFFF, 0x7, FLAG_MATCHED),
+    (0, 0, 0x7, FLAG_CROSSED),
+    (101, 100, 0x3, FLAG_MATCHED),
+    (101, 100, 0x4, FLAG_CROSSED),
+])
+def test_crossed_quote_compare(bid, ask, control, expected):
+    quote = make_quote(bid_price=bid, bid_size=0xFFFFFFFF, ask_price=ask, ask_size=0)
+    engine = Engine(crossed_quote=True)
+    engine.write_register(ADDR_CONTROL, control)
+    engine.push_reference(make_reference(10, KEY, quote))
+    engine.push_event(make_event(20, KEY))
+    flush(engine, 100)
+
+    assert flags(engine) == [expected]
+    assert quotes(engine) == [quote if expected == FLAG_MATCHED else 0]
+    counted = engine.count_en
+    assert engine.read_register(ADDR_MATCH_COUNT) == int(counted and expected == FLAG_MATCHED)
+    assert engine.read_register(ADDR_REJECT_COUNT) == int(counted and expected == FLAG_CROSSED)
+
+
+def test_crossed_quote_after_miss_and_tolerance():
+    crossed = make_quote(bid_price=120, bid_size=1, ask_price=100, ask_size=1)
+    engine = Engine(crossed_quote=True)
+    engine.write_register(ADDR_CONTROL, 0x7)
+    engine.write_register(ADDR_TOLERANCE, 50)
+    engine.push_reference(make_reference(1000, KEY, crossed))
+    engine.push_event(make_event(1040, KEY))
+    engine.push_event(make_event(1060, KEY))
+    engine.push_event(make_event(1060, OTHER_KEY))
+    flush(engine, 2000)
+
+    assert flags(engine) == [FLAG_CROSSED, FLAG_OUTSIDE_TOLERANCE, FLAG_NO_RECORD]
+    assert engine.read_register(ADDR_REJECT_COUNT) == 2
+    assert engine.read_register(ADDR_MISS_COUNT) == 1
+    assert engine.read_register(ADDR_MATCH_COUNT) == 0
+
+
+def test_crossed_quote_enable_and_update():
+    crossed = make_quote(bid_price=5, bid_size=1, ask_price=5, ask_size=1)
+    plain = make_quote(bid_price=4, bid_size=9, ask_price=5, ask_size=1)
+    engine = Engine(crossed_quote=True)
+    engine.push_reference(make_reference(10, KEY, crossed))
+    engine.push_event(make_event(11, KEY))
+    flush(engine, 12)
+    engine.write_register(ADDR_CONTROL, 0xFFFFFFFF)
+    assert engine.read_register(ADDR_CONTROL) == 0x7
+    engine.push_event(make_event(13, KEY))
+    engine.push_reference(make_reference(14, KEY, plain))
+    engine.push_event(make_event(15, KEY))
+    flush(engine, 20)
+
+    assert flags(engine) == [FLAG_MATCHED, FLAG_CROSSED, FLAG_MATCHED]
+    assert quotes(engine) == [crossed, 0, plain]
+
+
+def test_control_bit_two_reads_zero_without_crossed_quote():
+    engine = Engine()
+    engine.write_register(ADDR_CONTROL, 0xFFFFFFFF)
+    assert engine.read_register(ADDR_CONTROL) == 0x3
 
 
 # registers
