@@ -54,6 +54,36 @@ early-merge: merge-synth
 early-engine: engine-synth-early
 	signoff run signoff/engine.toml --early $(ENGINE_BASE)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/engine.early
 
+# functional revisions, each a set of patches on a copy of the frozen base
+REVISIONS := exact_match
+BASE_SOURCES := $(shell find rtl tb model tests/cases -type f -not -path '*__pycache__*' 2>/dev/null)
+
+.PHONY: eco-model-test
+
+.SECONDEXPANSION:
+build/eco/%/src.stamp: $$(wildcard eco/$$*/*.patch) $(BASE_SOURCES)
+	rm -rf build/eco/$*/src
+	mkdir -p build/eco/$*/src/tests
+	cp -r rtl tb model build/eco/$*/src/
+	cp -r tests/cases build/eco/$*/src/tests/
+	for patch in $(filter %.patch,$^); do patch -s -p1 -d build/eco/$*/src < $$patch || exit 1; done
+	touch $@
+
+eco-%-src: build/eco/%/src.stamp
+	@true
+
+# After editing build/eco/NAME/src, this regenerates its cases and rewrites the
+# patches. It leaves the tree as it is, because eco-NAME-src would rebuild it
+# from the old patches.
+eco-%-patches:
+	test -f build/eco/$*/src.stamp
+	cd build/eco/$*/src && python3 model/make_cases.py > /dev/null
+	python3 eco/diff_tree.py . build/eco/$*/src eco/$*
+
+# model tests and case currency of each patched tree
+eco-model-test: $(foreach name,$(REVISIONS),build/eco/$(name)/src.stamp)
+	for name in $(REVISIONS); do (cd build/eco/$$name/src && python3 -m pytest -q -p no:cacheprovider model) || exit 1; done
+
 # protocol models, outside CI
 model:
 	bash formal/run_models.sh
