@@ -55,7 +55,7 @@ early-engine: engine-synth-early
 	signoff run signoff/engine.toml --early $(ENGINE_BASE)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/engine.early
 
 # functional revisions, each a set of patches on a copy of the frozen base
-REVISIONS := exact_match
+REVISIONS := exact_match crossed_quote
 BASE_SOURCES := $(shell find rtl tb model tests/cases -type f -not -path '*__pycache__*' 2>/dev/null)
 
 .PHONY: eco-model-test
