@@ -56,9 +56,10 @@ early-engine: engine-synth-early
 
 # functional revisions, each a set of patches on a copy of the frozen base
 REVISIONS := exact_match crossed_quote
+REVISION_BENCHES := exact_match.bank exact_match.merge exact_match.engine crossed_quote.engine
 BASE_SOURCES := $(shell find rtl tb model tests/cases -type f -not -path '*__pycache__*' 2>/dev/null)
 
-.PHONY: eco-model-test
+.PHONY: eco-function eco-model-test eco-designs
 
 .SECONDEXPANSION:
 build/eco/%/src.stamp: $$(wildcard eco/$$*/*.patch) $(BASE_SOURCES)
@@ -83,6 +84,15 @@ eco-%-patches:
 # model tests and case currency of each patched tree
 eco-model-test: $(foreach name,$(REVISIONS),build/eco/$(name)/src.stamp)
 	for name in $(REVISIONS); do (cd build/eco/$$name/src && python3 -m pytest -q -p no:cacheprovider model) || exit 1; done
+
+eco-designs:
+	python3 eco/design_files.py
+	git diff --exit-code eco
+
+# bench of each revision on its patched RTL, by level
+eco-function: $(addprefix eco-function-,$(REVISION_BENCHES))
+eco-function-%: build/eco/$$(basename $$*)/src.stamp
+	signoff run signoff/eco/$(basename $*)/$(subst .,,$(suffix $*)).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco/$*
 
 # protocol models, outside CI
 model:

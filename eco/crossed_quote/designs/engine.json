@@ -1,0 +1,107 @@
+{
+  "top": "engine",
+  "files": [
+    "build/eco/crossed_quote/src/rtl/common/sync_bit.sv",
+    "build/eco/crossed_quote/src/rtl/common/reset_sync.sv",
+    "build/eco/crossed_quote/src/rtl/common/clock_gate.sv",
+    "build/eco/crossed_quote/src/rtl/common/sram_256x64.sv",
+    "build/eco/crossed_quote/src/rtl/common/sram_256x128.sv",
+    "build/eco/crossed_quote/src/rtl/common/regfile_64x64.sv",
+    "build/eco/crossed_quote/src/rtl/merge/event_first.sv",
+    "build/eco/crossed_quote/src/rtl/merge/merge.sv",
+    "build/eco/crossed_quote/src/rtl/merge/merge_arbiter.sv",
+    "build/eco/crossed_quote/src/rtl/merge/merge_carry_save.sv",
+    "build/eco/crossed_quote/src/rtl/merge/merge_dispatch.sv",
+    "build/eco/crossed_quote/src/rtl/merge/merge_hash.sv",
+    "build/eco/crossed_quote/src/rtl/merge/merge_queue.sv",
+    "build/eco/crossed_quote/src/rtl/merge/merge_stream.sv",
+    "build/eco/crossed_quote/src/rtl/bank/bank.sv",
+    "build/eco/crossed_quote/src/rtl/bank/bank_credit.sv",
+    "build/eco/crossed_quote/src/rtl/bank/bank_decide.sv",
+    "build/eco/crossed_quote/src/rtl/bank/bank_lookup.sv",
+    "build/eco/crossed_quote/src/rtl/bank/bank_window.sv",
+    "build/eco/crossed_quote/src/rtl/bank/update_wins.sv",
+    "build/eco/crossed_quote/src/rtl/engine/clear_counter.sv",
+    "build/eco/crossed_quote/src/rtl/engine/egress_buffer.sv",
+    "build/eco/crossed_quote/src/rtl/engine/egress_output.sv",
+    "build/eco/crossed_quote/src/rtl/engine/engine.sv",
+    "build/eco/crossed_quote/src/rtl/engine/register_file.sv",
+    "build/eco/crossed_quote/src/rtl/engine/register_port.sv",
+    "build/eco/crossed_quote/src/rtl/engine/result_capture.sv",
+    "build/eco/crossed_quote/src/rtl/engine/result_check.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "engine_tb",
+    "files": [
+      "build/eco/crossed_quote/src/tb/engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/crossed_quote/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ties",
+      "+test=hot_bank",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=resets",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=forwarding",
+      "+test=random +seed=1",
+      "+test=crossed_quote"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/crossed_quote/src/model/engine_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "merge",
+    "bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/engine/config.mk",
+    "sdc": [
+      "constraints/engine/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}

@@ -1,0 +1,43 @@
+include = "signoff/bank.limits.toml"
+name = "bank-exact_match"
+design = "eco/exact_match/designs/bank.json"
+
+# The bench runs on the patched tree, which make eco-NAME-src writes. The
+# revision has no layout yet, so [files] and [frozen] are left out.
+
+# Level crossings are register to register: the partition keeps 40% of the
+# period on its side of each port, the top's wire and registers the rest.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bank/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+# simulated in the bench, outside this partition
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
