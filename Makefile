@@ -16,8 +16,8 @@ ENGINE_BASE := build/flow/engine/results/asap7/engine/base
 # continuous integration
 test: ci
 
-ci: model-test design-files
-	$(MAKE) --no-print-directory -j 4 function-bank function-merge function-engine ci-flow
+ci: model-test design-files eco-model-test eco-designs
+	$(MAKE) --no-print-directory -j 4 function-bank function-merge function-engine ci-flow $(CI_REVISION_BENCHES)
 	$(MAKE) --no-print-directory early
 
 model-test:
@@ -57,6 +57,7 @@ early-engine: engine-synth-early
 # functional revisions, each a set of patches on a copy of the frozen base
 REVISIONS := exact_match crossed_quote
 REVISION_BENCHES := exact_match.bank exact_match.merge exact_match.engine crossed_quote.engine
+CI_REVISION_BENCHES := eco-function-exact_match.engine eco-function-crossed_quote.engine
 BASE_SOURCES := $(shell find rtl tb model tests/cases -type f -not -path '*__pycache__*' 2>/dev/null)
 
 .PHONY: eco-function eco-model-test eco-designs
