@@ -15,6 +15,9 @@ const
 
   DRAIN_LIMIT: 8;
 
+  -- true for the exact_match revision: an update of equal timestamp wins
+  EXACT_MATCH: false;
+
 type
   set_t: 0..SETS-1;
   tag_t: scalarset(TAGS);
@@ -125,6 +128,9 @@ end;
 
 function UpdateWins(ts: ts_t; stored_ts: ts_t): boolean;
 begin
+  if EXACT_MATCH then
+    return ts >= stored_ts;
+  end;
   return ts > stored_ts;
 end;
 

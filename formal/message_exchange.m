@@ -13,6 +13,9 @@ const
   -- removes the rule to show that it is needed
   WATERMARK_NEEDS_EMPTY_STREAM: true;
 
+  -- true for the exact_match revision: references go first on equal timestamps
+  EXACT_MATCH: false;
+
   DRAIN_LIMIT: 32;
 
 type
@@ -114,6 +117,9 @@ end;
 
 function EventFirst(event_ts: floor_t; reference_ts: floor_t): boolean;
 begin
+  if EXACT_MATCH then
+    return event_ts < reference_ts;
+  end;
   return event_ts <= reference_ts;
 end;
 
@@ -204,11 +210,18 @@ begin
   next_egress := 0;
 end;
 
--- merge's release: key (timestamp, events before references) never falls
+-- merge's release: key (timestamp, the tie rule's first kind) never falls
 procedure CheckOrder(ts: ts_t; op: op_t);
+var
+  first_op: op_t;
 begin
+  if EXACT_MATCH then
+    first_op := REFERENCE;
+  else
+    first_op := EVENT;
+  end;
   if last_valid then
-    assert last_ts < ts | (last_ts = ts & (last_op = op | last_op = EVENT)) "merge order broken";
+    assert last_ts < ts | (last_ts = ts & (last_op = op | last_op = first_op)) "merge order broken";
   end;
   last_valid := true;
   last_ts := ts;

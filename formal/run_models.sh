@@ -1,12 +1,13 @@
 #!/bin/bash
 # Generate, compile and check the Rumur models. Exits non-zero when a model
-# fails, times out or cannot be built, or when the watermark variant passes.
+# fails, times out or cannot be built, or when a variant that must fail passes.
+# MODEL_THREADS sets the checker threads (4).
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/formal
-threads=4
+threads=${MODEL_THREADS:-4}
 limit=300
 mkdir -p "$build"
 
@@ -68,6 +69,27 @@ if ! grep -q '^  WATERMARK_NEEDS_EMPTY_STREAM: false;' "$build/message_exchange_
     status=1
 else
     check message_exchange_any_watermark "$build/message_exchange_any_watermark.m" "merge order broken"
+fi
+
+# both models again under the exact_match revision's tie and update rules
+for name in bank_pipeline message_exchange; do
+    sed 's/^  EXACT_MATCH: false;/  EXACT_MATCH: true;/' "$root/formal/$name.m" > "$build/${name}_exact_match.m"
+    if ! grep -q '^  EXACT_MATCH: true;' "$build/${name}_exact_match.m"; then
+        echo "${name}_exact_match: FAIL, switch not found"
+        status=1
+    else
+        check ${name}_exact_match "$build/${name}_exact_match.m" pass
+    fi
+done
+
+# the exact_match order check with the base release rule must break
+sed 's/^    return event_ts < reference_ts;/    return event_ts <= reference_ts;/' \
+    "$build/message_exchange_exact_match.m" > "$build/message_exchange_base_release.m"
+if cmp -s "$build/message_exchange_exact_match.m" "$build/message_exchange_base_release.m"; then
+    echo "message_exchange_base_release: FAIL, release rule not found"
+    status=1
+else
+    check message_exchange_base_release "$build/message_exchange_base_release.m" "merge order broken"
 fi
 
 exit $status
