@@ -651,7 +651,9 @@ bank evaluates it against the read data, the prior decision and the visible
 window entries, and all three change together, so of two references with
 one key and one timestamp the later dispatched is kept. A repeated quote at
 the stored timestamp now takes a window entry and a macro write like any
-winning update. The eviction order is not part of the rule: on equal
+winning update. A late reference is raised to its stream's floor, so it now
+replaces a stored record whose timestamp equals that floor, where the base
+design dropped it. The eviction order is not part of the rule: on equal
 timestamps way 0 is still evicted, and the window keeps its arrival order.
 The top's own logic is unchanged, and ``event_ts >= reference_ts`` still
 holds for every found record.
@@ -745,9 +747,9 @@ the second random seed, because a bench takes twelve runs at most.
      - ``test=crossed_quote``
      - cases ``crossed_set`` and ``crossed_clear`` (one stimulus): bid below,
        equal to and above ask, prices at their extremes, sizes that differ
-       from the prices, crossed records missed or outside tolerance, quotes
-       updated between crossed and not crossed, with ``CROSSED_EN`` set and
-       clear. The stimulus is then played again with ``CROSSED_EN`` written
+       from the prices, events with no record, crossed records outside
+       tolerance, quotes updated between crossed and not crossed, with
+       ``CROSSED_EN`` set and clear. The stimulus is then played again with ``CROSSED_EN`` written
        in traffic; a crossed result in flight at the write may take either
        form, and the counters follow the form seen.
    * - ``crossed_quote``

@@ -318,6 +318,9 @@ Records of the runs that decided something are in this folder:
   banks' spine edges cut off the grid.
 * ``e4_eco_new_nets.rst``: the ECO's hold misses on the nets it makes, and
   how the ECO now loads parasitics.
+* ``revision_benches.rst``: the benches of the functional revisions on their
+  patched RTL, the same benches on wrong RTL, and the protocol models with
+  the exact-match rules.
 
 The test command (``bash .ci/run`` with an empty HOME, on a clean clone of
 commit 4f5b4b0) passed in 16 min 43 s: the model's tests, the design files,

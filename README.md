@@ -65,7 +65,15 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's tests, checks that `designs/*.json` are current,
 runs the bench, coverage and mutants of every level, takes `bank` through
 placement and holds it to its floorplan and scan targets, and runs the early
-constraint check of every level.
+constraint check of every level. It also builds the two functional
+revisions, `exact_match` and `crossed_quote`, as patched copies of the base,
+runs their model tests and runs the bench of each on its patched RTL.
+
+The revisions are kept as patches in `eco/NAME/` and never change the base's
+files. `make eco-NAME-src` writes the patched tree to `build/eco/NAME/src`;
+after editing that tree, `make eco-NAME-patches` regenerates its cases and
+rewrites the patches. `make eco-function` runs the bench of every revision
+configuration in `signoff/eco/`.
 
 `make signoff` builds every level to GDS (partitions through their routed
 ECO and views, then the top), runs the sign-off command on each level and
@@ -89,6 +97,7 @@ Each stage runs again only when the content of its inputs changes.
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the run table and records |
 | `tests/` | test inputs (`cases/`) and fault inputs for the own checks (`faults/`) |
+| `eco/` | the functional revisions as patches on the base, and their design files |
 
 ## Open
 
