@@ -21,7 +21,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set core_left [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / $units}]
 set m7_offset [expr {0.016 + 0.192 * ceil(($core_left - 0.016) / 0.192) - $core_left}]
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 0.576 -offset $m7_offset
+# The M7 straps are one cut wide, so a V7 cut needs its enclosure from the
+# strap's ends. Trimmed to the outermost M8 straps, they ended flush with the
+# last cut there (sign-off, commit d1f37dd: V7.M7.EN.1 at y = 1.76 and
+# 243.52), so they run to the die's edges.
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 0.576 -offset $m7_offset \
+    -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 
