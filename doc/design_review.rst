@@ -160,8 +160,8 @@ the results of the first full pass to GDS.
        scan port gets a buffer, and register-launched partition inputs
        carry a minimum of 20 ps derived from the launching flip-flop's
        clock-to-output. Hold repair keeps 20 ps of setup slack.
-     - hold cell counts per level (``runs/c6_scan_restitch.rst``);
-       ``floorplan_check.py`` utilization; ``flat_timing.tcl``
+     - hold cell counts per level (run record Scan chains stitched again
+       after the tree); ``floorplan_check.py`` utilization; ``flat_timing.tcl``
    * - 21
      - The block was planned at about 128,000 cells with banks of 25,000.
        With the window at its deepest accepted depth of 10, the block

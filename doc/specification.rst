@@ -435,7 +435,8 @@ reach the estimate. Placement, the clock trees, timing repair and hold
 repair add to it: the routed databases of commit d1f37dd held 17,012 cells
 in each bank, 22,713 in merge and 17,332 in the top's own logic, 108,093 in
 all, with 18,254 tap cells and the filler besides. The hold cells among
-them are counted by level in ``runs/c6_scan_restitch.rst``.
+them are counted by level in the run record Scan chains stitched again
+after the tree.
 
 Protocol models
 ---------------
@@ -847,7 +848,7 @@ table above, which records its first placement.
 The routed partitions are above their utilization targets: bank at 47.6%
 against 46% and merge at 54.8% against 48% (``floorplan_check.py`` on the
 routed ECO databases, commit 4f5b4b0). merge's hold buffers after its clock
-tree (``runs/c3_merge_tree.rst``) account for most of its excess. At their
+tree (run record merge clock tree, third attempt) account for most of its excess. At their
 targets the banks would be about 130.2 um wide and merge about 41.5 um,
 which takes 8.9 um from the east strip and leaves the outline unchanged, so
 the outline is fixed here.
@@ -881,13 +882,13 @@ The trunk runs from ``clk_core`` at the south end of the channel between the
 bank columns to the farthest partition pin, about 250 um of M5 with a BUFx24
 every 60 um, or about 120 ps. The tree builder then pads the partition pins
 to the latest of them, which put them at 327 to 400 ps in the first tree on
-routed views (``runs/c4_top_tree.rst``). With partition trees of 270 to
-300 ps the top's registers are expected at about 600 ps, and 650 ps is the
-bound that the targets script holds them to. Sign-off of the routed top on
-commit d1f37dd measured a mean of 584 ps at SS, with its registers between
-509 and 614 ps. Hold across every level crossing is held by flat timing at
-both corners, with the 5% OCV derate on the paths' non-common clock
-branches.
+routed views (run record Top clock tree on the routed partitions' views).
+With partition trees of 270 to 300 ps the top's registers are expected at
+about 600 ps, and 650 ps is the bound that the targets script holds them to.
+Sign-off of the routed top on commit d1f37dd measured a mean of 584 ps at
+SS, with its registers between 509 and 614 ps. Hold across every level
+crossing is held by flat timing at both corners, with the 5% OCV derate on
+the paths' non-common clock branches.
 
 The top's port registers are held to 5% of the period (58.8 ps) around the
 mean arrival by sign-off. The register tree spans the spine and the east
