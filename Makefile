@@ -36,7 +36,7 @@ function-%:
 PROVISIONAL_VIEWS := $(CURDIR)/build/views/provisional
 provisional-views:
 	mkdir -p $(PROVISIONAL_VIEWS)
-	cd $(PROVISIONAL_VIEWS) && python3 $(CURDIR)/flow/engine/provisional_views.py 127.656 88.0 37.584 246.24
+	cd $(PROVISIONAL_VIEWS) && python3 $(CURDIR)/flow/engine/provisional_views.py 127.656 88.0 39.312 246.24
 
 engine-synth-early: provisional-views
 	$(MAKE) --no-print-directory engine-synth BANK_VIEWS=$(PROVISIONAL_VIEWS) MERGE_VIEWS=$(PROVISIONAL_VIEWS)
