@@ -14,6 +14,8 @@ SETS = 256
 WAYS = 2
 
 ID_VALUE = 0x414A4501
+# low byte of ID in each revision
+REVISION_ID = {"exact_match": 0x02, "crossed_quote": 0x03}
 CONTROL_RESET = 0x00000003
 TOLERANCE_RESET = 0xFFFFFFFF
 
@@ -136,13 +138,24 @@ class Engine:
     exact_match flips event_first to < and update_wins to >=.
     crossed_quote builds CONTROL bit 2, which turns a match with
     bid price >= ask price into a crossed result (flag bit 3) that
-    REJECT_COUNT counts.
+    REJECT_COUNT counts. Each revision reads its own ID, so the two
+    options are never set together.
     """
 
     def __init__(self, exact_match=False, crossed_quote=False):
+        if exact_match and crossed_quote:
+            raise ValueError("the revisions are applied to the base one at a time")
         self.exact_match = exact_match
         self.crossed_quote = crossed_quote
         self.reset()
+
+    @property
+    def id_value(self):
+        if self.exact_match:
+            return (ID_VALUE & ~0xFF) | REVISION_ID["exact_match"]
+        if self.crossed_quote:
+            return (ID_VALUE & ~0xFF) | REVISION_ID["crossed_quote"]
+        return ID_VALUE
 
     def reset(self):
         self.references = Stream()
@@ -285,7 +298,7 @@ class Engine:
 
     def read_register(self, address):
         if address == ADDR_ID:
-            return ID_VALUE
+            return self.id_value
         if address == ADDR_CONTROL:
             return self.control
         if address == ADDR_TOLERANCE:

@@ -74,6 +74,16 @@ def test_exact_match_event_waits_for_watermark_above_it():
     assert quotes(engine) == [0xBB]
 
 
+def test_largest_timestamp_is_released_only_in_the_base():
+    for options, released in [({}, True), ({"exact_match": True}, False)]:
+        engine = Engine(**options)
+        engine.push_reference(make_reference(MASK48, KEY, 0xAA))
+        engine.push_event(make_event(MASK48, KEY))
+        flush(engine, MASK48)
+        assert bool(engine.egress) == released
+        assert bool(engine.events.pending) != released
+
+
 def test_exact_match_reference_leaves_on_level_watermark():
     engine = Engine(exact_match=True)
     engine.push_reference(make_reference(100, KEY, 0xCC))
@@ -225,6 +235,55 @@ def test_exact_match_leaves_eviction_order():
     assert engine.read_register(ADDR_EVICT_COUNT) == 1
 
 
+def test_exact_match_tie_evicts_record_of_previous_reference():
+    first, second, third, fourth = (key_for(0, 33, tag) for tag in (21, 22, 23, 24))
+    engine = Engine(exact_match=True)
+    for index, key in enumerate((first, second, third, fourth)):
+        engine.push_reference(make_reference(10, key, index + 1))
+    for key in (first, second, third, fourth):
+        engine.push_event(make_event(10, key))
+    flush(engine, 100)
+
+    assert flags(engine) == [FLAG_NO_RECORD, FLAG_MATCHED, FLAG_NO_RECORD, FLAG_MATCHED]
+    assert quotes(engine) == [0, 2, 0, 4]
+    assert engine.read_register(ADDR_EVICT_COUNT) == 2
+
+
+class LossWatch(Engine):
+    def __init__(self, **options):
+        self.losses = 0
+        super().__init__(**options)
+
+    def update_wins(self, ts, stored_ts):
+        wins = super().update_wins(ts, stored_ts)
+        self.losses += not wins
+        return wins
+
+
+@pytest.mark.parametrize("exact_match", [False, True])
+def test_update_loss_reached_only_in_the_base(exact_match):
+    generator = random.Random(11)
+    keys = [key_for(bank, 5, tag) for bank in range(4) for tag in range(3)]
+    engine = LossWatch(exact_match=exact_match)
+    ts = 1000
+    for _ in range(5000):
+        ts += generator.choice([0, 0, 1, 2])
+        record_ts = ts - generator.randint(1, 20) if generator.random() < 0.1 else ts
+        key = generator.choice(keys)
+        if generator.random() < 0.6:
+            engine.push_reference(make_reference(record_ts, key, generator.getrandbits(128)))
+        else:
+            engine.push_event(make_event(record_ts, key))
+        if generator.random() < 0.05:
+            engine.push_reference(ts - generator.randint(0, 3), watermark=True)
+        if generator.random() < 0.05:
+            engine.push_event(ts - generator.randint(0, 3), watermark=True)
+    flush(engine, ts + 1)
+
+    assert engine.read_register(ADDR_LATE_COUNT) > 0
+    assert (engine.losses == 0) == exact_match
+
+
 def test_set_conflict_evicts_older_way():
     first, second, third = (key_for(2, 17, tag) for tag in (5, 6, 7))
     engine = Engine()
@@ -292,6 +351,8 @@ def test_crossed_quote_is_off_by_default():
     (0xFFFFFFFF, 0, 0x7, FLAG_CROSSED),
     (0, 0xFFFFFFFF, 0x7, FLAG_MATCHED),
     (0, 0, 0x7, FLAG_CROSSED),
+    (0x80000000, 0x7FFFFFFF, 0x7, FLAG_CROSSED),
+    (0x7FFFFFFF, 0x80000000, 0x7, FLAG_MATCHED),
     (101, 100, 0x3, FLAG_MATCHED),
     (101, 100, 0x4, FLAG_CROSSED),
 ])
@@ -325,6 +386,18 @@ def test_crossed_quote_after_miss_and_tolerance():
     assert engine.read_register(ADDR_REJECT_COUNT) == 2
     assert engine.read_register(ADDR_MISS_COUNT) == 1
     assert engine.read_register(ADDR_MATCH_COUNT) == 0
+
+
+def test_crossed_quote_with_tolerance_check_off():
+    crossed = make_quote(bid_price=120, bid_size=1, ask_price=100, ask_size=1)
+    engine = Engine(crossed_quote=True)
+    engine.write_register(ADDR_CONTROL, 0x6)
+    engine.write_register(ADDR_TOLERANCE, 5)
+    engine.push_reference(make_reference(1000, KEY, crossed))
+    engine.push_event(make_event(2000, KEY))
+    flush(engine, 3000)
+    assert flags(engine) == [FLAG_CROSSED]
+    assert engine.read_register(ADDR_REJECT_COUNT) == 1
 
 
 def test_crossed_quote_enable_and_update():
@@ -373,6 +446,14 @@ def test_counters_and_count_enable():
     assert engine.read_register(ADDR_CONTROL) == 0x1
     assert engine.read_register(ADDR_ID) == ID_VALUE
     assert engine.read_register(0x0024) == 0
+
+
+def test_revision_in_id_low_byte():
+    assert Engine().read_register(ADDR_ID) == 0x414A4501
+    assert Engine(exact_match=True).read_register(ADDR_ID) == 0x414A4502
+    assert Engine(crossed_quote=True).read_register(ADDR_ID) == 0x414A4503
+    with pytest.raises(ValueError):
+        Engine(exact_match=True, crossed_quote=True)
 
 
 # key hash
