@@ -1,135 +1,87 @@
---- a/rtl/engine/egress_buffer.sv
-+++ b/rtl/engine/egress_buffer.sv
-@@ -10,13 +10,13 @@
-     input  logic         write_valid,
-     input  logic [5:0]   write_slot,
-     input  logic [127:0] write_quote,
--    input  logic [2:0]   write_flags,
-+    input  logic [3:0]   write_flags,
- 
-     input  logic         read_allowed,
-     output logic         read_issue,
-     output logic         data_valid,
-     output logic [383:0] data_record,
--    output logic [2:0]   data_flags
-+    output logic [3:0]   data_flags
- );
- 
-     logic         record_clk;
-@@ -25,9 +25,9 @@
-     logic [255:0] record_data;
- 
-     logic [63:0]      done;
--    logic [63:0][2:0] flags;
-+    logic [63:0][3:0] flags;
-     logic [5:0]       head;
--    logic [2:0]       read_flags;
-+    logic [3:0]       read_flags;
-     logic             read_pending;
- 
-     logic [3:0][63:0] record_read;
 --- a/rtl/engine/egress_output.sv
 +++ b/rtl/engine/egress_output.sv
-@@ -8,7 +8,7 @@
- 
-     input  logic         data_valid,
-     input  logic [383:0] data_record,
--    input  logic [2:0]   data_flags,
-+    input  logic [3:0]   data_flags,
- 
-     output logic         egress_tvalid,
-     input  logic         egress_tready,
-@@ -21,8 +21,8 @@
-     logic             transfer;
-     logic [2:0]       outstanding;
- 
--    logic [386:0]     data_word;
--    logic [2:0][386:0] queue;
-+    logic [387:0]     data_word;
-+    logic [2:0][387:0] queue;
-     logic [2:0]       queue_clk;
-     logic [1:0]       write_pointer;
-     logic [1:0]       read_pointer;
-@@ -34,7 +34,7 @@
-     logic             load;
+@@ -35,6 +35,8 @@
      logic             available;
      logic             output_clk;
--    logic [2:0]       output_flags;
-+    logic [3:0]       output_flags;
+     logic [2:0]       output_flags;
++    logic             output_crossed;
++    logic [386:0]     next_word;
  
      // read credits
      // At full rate four records are between the buffer and the port, one
-@@ -72,7 +72,7 @@
-             .gated_clk(queue_clk[i])
-         );
+@@ -108,8 +110,12 @@
+         .gated_clk(output_clk)
+     );
  
--        logic [386:0] word;
-+        logic [387:0] word;
++    // a crossed result is the only one with no flag set
++    assign next_word = queue_empty ? data_word : queue[read_pointer];
++
+     always_ff @(posedge output_clk) begin
+-        {output_flags, egress_tdata} <= queue_empty ? data_word : queue[read_pointer];
++        {output_flags, egress_tdata} <= next_word;
++        output_crossed <= next_word[386:384] == 3'b000;
+     end
  
-         always_ff @(posedge queue_clk[i]) begin
-             word <= data_word;
-@@ -124,6 +124,6 @@
+     always_ff @(posedge clk) begin
+@@ -124,6 +130,6 @@
          end
      end
  
 -    assign egress_tuser = {5'd0, output_flags};
-+    assign egress_tuser = {4'd0, output_flags};
++    assign egress_tuser = {4'd0, output_crossed, output_flags};
  
  endmodule
 --- a/rtl/engine/engine.sv
 +++ b/rtl/engine/engine.sv
-@@ -72,7 +72,7 @@
-     logic              write_valid;
-     logic [5:0]        write_slot;
-     logic [127:0]      write_quote;
--    logic [2:0]        write_flags;
-+    logic [3:0]        write_flags;
-     logic              match_pulse;
-     logic              miss_pulse;
-     logic              reject_pulse;
-@@ -81,7 +81,7 @@
-     logic              read_issue;
-     logic              data_valid;
-     logic [383:0]      data_record;
--    logic [2:0]        data_flags;
-+    logic [3:0]        data_flags;
- 
-     logic              access;
-     logic              access_write;
-@@ -89,6 +89,7 @@
+@@ -89,6 +89,8 @@
      logic [31:0]       access_wdata;
      logic [31:0]       read_data;
      logic              tol_en;
++    logic              count_en;
 +    logic              crossed_en;
      logic [31:0]       tolerance;
  
      // resets
-@@ -367,6 +368,7 @@
+@@ -367,6 +369,8 @@
          .result_quote (result_quote),
          .result_evt_ts(result_evt_ts),
          .tol_en       (tol_en),
++        .count_en     (count_en),
 +        .crossed_en   (crossed_en),
          .tolerance    (tolerance),
          .write_valid  (write_valid),
          .write_slot   (write_slot),
-@@ -446,6 +448,7 @@
+@@ -446,6 +450,8 @@
          .late        (late),
          .ready       (ready),
          .tol_en      (tol_en),
++        .count_en    (count_en),
 +        .crossed_en  (crossed_en),
          .tolerance   (tolerance)
      );
  
 --- a/rtl/engine/register_file.sv
 +++ b/rtl/engine/register_file.sv
-@@ -16,6 +16,7 @@
+@@ -16,6 +16,8 @@
      input  logic        ready,
  
      output logic        tol_en,
++    output logic        count_en,
 +    output logic        crossed_en,
      output logic [31:0] tolerance
  );
  
+@@ -29,9 +31,8 @@
+     localparam logic [15:0] EVICT_COUNT_ADDR = 16'h001C;
+     localparam logic [15:0] LATE_COUNT_ADDR = 16'h0020;
+ 
+-    localparam logic [31:0] ID_VALUE = 32'h414A4501;
++    localparam logic [31:0] ID_VALUE = 32'h414A4503;
+ 
+-    logic        count_en;
+     logic        write_strobe;
+     logic [1:0]  late_seen;
+     logic        ready_seen;
 @@ -62,11 +63,13 @@
          if (!reset_n) begin
              tol_en <= 1'b1;
@@ -144,7 +96,40 @@
              end
              if (access_addr == TOLERANCE_ADDR) begin
                  tolerance <= access_wdata;
-@@ -127,7 +130,7 @@
+@@ -78,10 +81,13 @@
+     assign evict_total = 3'(evicted[0]) + 3'(evicted[1]) + 3'(evicted[2]) + 3'(evicted[3]);
+     assign late_total = 3'(late_seen[0]) + 3'(late_seen[1]);
+ 
++    // The outcome pulses already carry COUNT_EN from their check cycle, so these
++    // counters always take them and a CONTROL write cannot split a result's flag
++    // from its count.
+     clear_counter u_match_count (
+         .clk      (clk),
+         .reset_n  (reset_n),
+-        .enable   (count_en),
++        .enable   (1'b1),
+         .clear    (write_strobe && access_addr == MATCH_COUNT_ADDR),
+         .increment(3'(match_pulse)),
+         .count    (match_count)
+@@ -90,7 +96,7 @@
+     clear_counter u_miss_count (
+         .clk      (clk),
+         .reset_n  (reset_n),
+-        .enable   (count_en),
++        .enable   (1'b1),
+         .clear    (write_strobe && access_addr == MISS_COUNT_ADDR),
+         .increment(3'(miss_pulse)),
+         .count    (miss_count)
+@@ -99,7 +105,7 @@
+     clear_counter u_reject_count (
+         .clk      (clk),
+         .reset_n  (reset_n),
+-        .enable   (count_en),
++        .enable   (1'b1),
+         .clear    (write_strobe && access_addr == REJECT_COUNT_ADDR),
+         .increment(3'(reject_pulse)),
+         .count    (reject_count)
+@@ -127,7 +133,7 @@
      always_comb begin
          case (access_addr)
              ID_ADDR: read_data = ID_VALUE;
@@ -155,83 +140,56 @@
              MATCH_COUNT_ADDR: read_data = match_count;
 --- a/rtl/engine/result_check.sv
 +++ b/rtl/engine/result_check.sv
-@@ -11,12 +11,13 @@
+@@ -11,6 +11,8 @@
      input  logic [3:0][47:0]  result_evt_ts,
  
      input  logic              tol_en,
++    input  logic              count_en,
 +    input  logic              crossed_en,
      input  logic [31:0]       tolerance,
  
      output logic              write_valid,
-     output logic [5:0]        write_slot,
-     output logic [127:0]      write_quote,
--    output logic [2:0]        write_flags,
-+    output logic [3:0]        write_flags,
- 
-     output logic              match_pulse,
-     output logic              miss_pulse,
-@@ -30,6 +31,7 @@
-     logic [127:0] combined_quote;
-     logic [47:0]  combined_evt_ts;
-     logic [47:0]  difference;
-+    logic         quote_crossed;
- 
-     logic         check_clk;
-     logic         check_valid;
-@@ -37,10 +39,13 @@
-     logic         check_found;
-     logic [127:0] check_quote;
+@@ -39,6 +41,9 @@
      logic [47:0]  check_difference;
-+    logic         check_crossed;
  
      logic         in_tolerance;
++    logic         crossed_price;
 +    logic         joined;
++    logic         crossed;
      logic         matched;
      logic         outside;
-+    logic         crossed;
  
-     // combine the banks
-     // The banks' fixed latency allows at most one valid result a cycle, so an
-@@ -64,6 +69,9 @@
- 
-     assign difference = combined_evt_ts - combined_ref_ts;
- 
-+    // bid price at or above ask price
-+    assign quote_crossed = combined_quote[31:0] >= combined_quote[95:64];
-+
-     // check stage
-     clock_gate u_check_gate (
-         .clk      (clk),
-@@ -86,17 +94,20 @@
-         check_found <= combined_found;
-         check_quote <= combined_quote;
+@@ -88,10 +93,17 @@
          check_difference <= difference;
-+        check_crossed <= quote_crossed;
      end
  
-     // tolerance
+-    // tolerance
++    // tolerance and crossed quote
++    // Both compares are made on the check register's outputs, so TOL_EN,
++    // CROSSED_EN and COUNT_EN are applied to a result in one cycle from one
++    // CONTROL value. A crossed result leaves every flag clear, and the egress
++    // output sets egress_tuser[3] from that.
      assign in_tolerance = (check_difference[47:32] == 16'd0) && (check_difference[31:0] <= tolerance);
 -    assign matched = check_found && (!tol_en || in_tolerance);
 -    assign outside = check_found && !matched;
++    assign crossed_price = check_quote[31:0] >= check_quote[95:64];
 +    assign joined = check_found && (!tol_en || in_tolerance);
-+    assign crossed = joined && crossed_en && check_crossed;
++    assign crossed = joined && crossed_en && crossed_price;
 +    assign matched = joined && !crossed;
 +    assign outside = check_found && !joined;
  
      assign write_valid = check_valid;
      assign write_slot = check_slot;
-     assign write_quote = matched ? check_quote : 128'd0;
--    assign write_flags = {outside, !check_found, matched};
-+    assign write_flags = {crossed, outside, !check_found, matched};
- 
-     // outcome pulses for the counters
-     always_ff @(posedge clk) begin
-@@ -107,7 +118,7 @@
+@@ -105,9 +117,9 @@
+             miss_pulse <= 1'b0;
+             reject_pulse <= 1'b0;
          end else begin
-             match_pulse <= check_valid && matched;
-             miss_pulse <= check_valid && !check_found;
+-            match_pulse <= check_valid && matched;
+-            miss_pulse <= check_valid && !check_found;
 -            reject_pulse <= check_valid && outside;
-+            reject_pulse <= check_valid && (outside || crossed);
++            match_pulse <= count_en && check_valid && matched;
++            miss_pulse <= count_en && check_valid && !check_found;
++            reject_pulse <= count_en && check_valid && (outside || crossed);
          end
      end
  
