@@ -637,28 +637,31 @@ routed, and every view and figure in this manual is of the base.
        is ``T > stored_ts``
      -
      - ``egress_tuser[7:3]`` spare, driven 0
-     - ``CONTROL`` bit 2 reserved, reads 0
+     - ``ID`` 0x414A4501, ``CONTROL`` bit 2 reserved, reads 0
    * - ``exact_match`` (ECO 1)
      - ``event_first`` becomes ``event_ts < reference_ts`` and
        ``update_wins`` becomes ``T >= stored_ts``
-     - ``merge`` and ``bank``
+     - ``merge`` and ``bank``, and the ``ID`` tie cells of the top
      - none
-     - none
+     - ``ID`` 0x414A4502
    * - ``crossed_quote`` (ECO 2)
      - a 32-bit compare of bid and ask price in the result path
      - ``engine`` top
      - ``egress_tuser[3]`` carries a flag
-     - ``CONTROL`` bit 2 enables the suppression
+     - ``ID`` 0x414A4503, ``CONTROL`` bit 2 enables the suppression
 
-``exact_match`` changes no pin, no register and no budget, but it changes
-logic inside both partitions, so it needs new partition views. Its
+``exact_match`` changes no pin and no budget, and of the registers only the
+value of ``ID``, but it changes logic inside both partitions, so it needs new
+partition views. Its
 ``update_wins`` term lies in the bank's critical loop (the specification,
 section Forwarding window). ``crossed_quote`` changes only the top. In the
 reference model, while ``CONTROL`` bit 2 is set, a match whose bid price is
 at or above its ask price leaves with ``egress_tuser[3]`` alone set and no
 quote. The pin already exists, and with this revision ``egress_tuser[3]``
 becomes a live output under the egress budget, where the base drives it
-constant.
+constant. It leaves its own output register like the other egress outputs,
+and with ``CROSSED_EN`` it is one of the two flip-flops that the revision
+adds.
 
 Views
 -----
@@ -800,6 +803,9 @@ these classes:
      - ``scan_in[0]`` reaches logic with no buffer
    * - ``bank:record``, ``merge:record``
      - a failing full run is not recorded
+   * - price encoding
+     - unsigned assumed by the specification (section Records), customer
+       confirmation open
 
 The top's ECO stage has not run on the routed top, and the sign-off
 configuration reads its result.

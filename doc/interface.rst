@@ -167,6 +167,9 @@ Each event leaves on egress exactly once, in the order the merge emits events,
 which for sorted streams is their arrival order. A reference leaves nothing on
 egress. A watermark moves only the release rules.
 
+The timestamp 2\ :sup:`48`-1 (all ones) is reserved. Records and watermarks
+must carry at most 2\ :sup:`48`-2.
+
 Register port
 -------------
 
@@ -226,7 +229,7 @@ zero and ignores writes. Every register is reset by the core reset.
      - ``ID``
      - read
      - 0x414A4501
-     - block identifier and revision
+     - block identifier, bits [7:0] the revision (0x01)
    * - 0x0004
      - ``CONTROL``
      - read, write
@@ -269,8 +272,10 @@ zero and ignores writes. Every register is reset by the core reset.
      - 0
      - records whose timestamp was raised to their stream's floor
 
-``TOL_EN`` applies the tolerance check; with it clear every found record
-matches. ``COUNT_EN`` lets the five counters count.
+``TOL_EN`` applies the tolerance check, and with it clear every found record
+matches. ``COUNT_EN`` lets the five counters count. Reserved ``CONTROL`` bits
+must be written as zero, because a later revision may give them a function
+(``crossed_quote`` uses bit 2). The base ignores them and reads them as zero.
 
 Where requests meet
 -------------------
@@ -320,9 +325,13 @@ above describe the base.
      - base
      - with the revision
    * - ``exact_match``
-     - none
-     -
-     -
+     - ``ID``
+     - 0x414A4501
+     - 0x414A4502
+   * - ``crossed_quote``
+     - ``ID``
+     - 0x414A4501
+     - 0x414A4503
    * - ``crossed_quote``
      - ``CONTROL`` bit 2
      - reserved, reads 0
@@ -331,19 +340,21 @@ above describe the base.
    * - ``crossed_quote``
      - ``egress_tuser[3]``
      - spare, 0
-     - crossed quote: the record was found and in tolerance, its bid price
-       (reference bits [103:72]) is at or above its ask price (bits
-       [167:136]), and ``CROSSED_EN`` is set; the quote field is zero and
-       bits [2:0] are clear
+     - crossed quote: the record was found, and within tolerance or
+       ``TOL_EN`` clear, its bid price (reference bits [103:72]) is at or
+       above its ask price (bits [167:136]), and ``CROSSED_EN`` is set; the
+       quote field is zero and bits [2:0] are clear
    * - ``crossed_quote``
      - ``REJECT_COUNT``
      - events outside tolerance
      - events outside tolerance and events with a crossed quote
 
 With ``exact_match`` the ports are unchanged but the order of equal
-timestamps changes, which a requester sees in the rows below. With
-``crossed_quote`` every egress record still has exactly one flag set, now
-among ``egress_tuser[3:0]``.
+timestamps changes, which a requester sees in the rows below. The reserved
+timestamp matters most here, since an event at 2\ :sup:`48`-1 would wait for
+a reference or watermark above it that 48 bits cannot carry, and would hold
+the event stream until a core reset. With ``crossed_quote`` every egress
+record still has exactly one flag set, now among ``egress_tuser[3:0]``.
 
 .. list-table:: Concurrent requests with ``exact_match``
    :header-rows: 1
@@ -359,6 +370,17 @@ among ``egress_tuser[3:0]``.
    * - two references for one key and timestamp
      - the later-dispatched one is kept, whether the earlier one is in the
        store or in the forwarding window
+   * - a new key for a full set, both ways at the new key's timestamp
+     - way 0 is evicted, even when it holds the record of the reference
+       just before
 
-A ``CONTROL`` write that changes ``CROSSED_EN`` while events are in flight
-follows the rule for ``TOL_EN`` in the table of concurrent requests.
+With ``exact_match`` the reset-timing row for the first egress record holds
+only when the event is released at once, for example when a reference
+watermark above the event's timestamp is offered with it. An event offered
+alone waits for the reference stream's floor to pass its timestamp.
+
+With ``crossed_quote`` a ``CONTROL`` write while events are in flight takes
+effect between two results. Each result uses one whole ``CONTROL`` value, old
+or new, for its flag, its quote and its count, and once one result has used
+the new value every later result does. Which event in flight is the first to
+use it is free.

@@ -50,7 +50,14 @@ are ignored.
      - payload
 
 The quote of a reference is its bits [199:72] (128 bits). Reserved bits of a
-reference are carried nowhere.
+reference are carried nowhere. Prices and sizes are unsigned binary. The
+requirements do not define their encoding, so this is a decision of this
+specification, and its confirmation by the customer is open.
+
+The timestamp 2\ :sup:`48`-1 (all ones) is reserved. Records and watermarks
+carry at most 2\ :sup:`48`-2. The base design handles the reserved value like
+any other, but the ``exact_match`` revision cannot release an event that
+carries it (section Revisions).
 
 Stream order
 ~~~~~~~~~~~~
@@ -203,7 +210,14 @@ The decision for a record in set S takes, for each way, the newest window
 entry for (S, way) if there is one, otherwise the read data. When a new entry
 enters for (S, way), every older entry for the same (S, way) stops being
 visible, and one that is not yet written is dropped without a write and
-returns its credit. At most one visible entry therefore exists for each set
+returns its credit. The write is chosen a cycle ahead, when the port register
+shows that the next cycle has no read, and is committed in that cycle unless
+an arriving entry hides the chosen one in the same cycle. In that case the
+macro write enables stay low, the chosen entry is dropped, and its place is
+freed unwritten, so no later cycle can mark the freed place written. An entry
+whose write was committed in an earlier cycle is hidden but not dropped. Its
+write goes ahead, and it retires and returns its credit two cycles later like
+any written entry. At most one visible entry therefore exists for each set
 and way, and the decision made in cycle u is seen by the decision in cycle
 u+1. This loop (window match, selection, update rule and way choice) is the
 bank's critical path and is not pipelined.
@@ -623,7 +637,8 @@ Revisions
 Two functional revisions are kept beside the base design, ``exact_match``
 and ``crossed_quote``. Each is applied to the base on its own, and the rest
 of this manual describes the base. Neither revision changes the pipeline, a
-latency, a port width or a register address.
+latency, a port width or a register address. Each sets the low byte of
+``ID`` to its own value, so software can tell the designs apart.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -632,16 +647,21 @@ latency, a port width or a register address.
      - rule
      - modules changed
      - ports and registers
+   * - base
+     -
+     -
+     - ``ID`` 0x414A4501
    * - ``exact_match``
      - on equal timestamps the reference goes first, and an update replaces a
        stored record of equal timestamp
-     - ``merge`` (``event_first``), ``bank`` (``update_wins``)
-     - none
+     - ``merge`` (``event_first``), ``bank`` (``update_wins``), ``engine``
+       (``register_file``, the ``ID`` constant)
+     - ``ID`` 0x414A4502
    * - ``crossed_quote``
      - a crossed quote is not joined while suppression is enabled
-     - ``engine`` (``register_file``, ``result_check``, ``egress_buffer``,
-       ``egress_output``)
-     - ``CONTROL`` bit 2 ``CROSSED_EN``, ``egress_tuser[3]``
+     - ``engine`` (``register_file``, ``result_check``, ``egress_output``)
+     - ``ID`` 0x414A4503, ``CONTROL`` bit 2 ``CROSSED_EN``,
+       ``egress_tuser[3]``
 
 Exact match
 ~~~~~~~~~~~
@@ -655,6 +675,12 @@ the event watermark reaches T. The merged order is the stable merge with
 references first on ties, and an event sees every reference of its own
 timestamp.
 
+Because an event at T needs a reference head or watermark above T, an event
+at 2\ :sup:`48`-1 could never be released, and the event stream would stay
+held behind it until a core reset. The reserved timestamp (section Records)
+exists for this reason. For the same reason an event at 0 offered alone after
+reset is not released until the reference stream's floor passes 0.
+
 The update rule becomes ``update_wins(T, stored_ts) = T >= stored_ts``. The
 bank evaluates it against the read data, the prior decision and the visible
 window entries, and all three change together, so of two references with
@@ -662,21 +688,34 @@ one key and one timestamp the later dispatched is kept. A repeated quote at
 the stored timestamp now takes a window entry and a macro write like any
 winning update. A late reference is raised to its stream's floor, so it now
 replaces a stored record whose timestamp equals that floor, where the base
-design dropped it. The eviction order is not part of the rule: on equal
-timestamps way 0 is still evicted, and the window keeps its arrival order.
-The top's own logic is unchanged, and ``event_ts >= reference_ts`` still
-holds for every found record.
+design dropped it.
+
+With the revision ``update_wins`` is true for every tag hit. References reach
+a bank in stream order and a late one is raised to the floor, so T is never
+below the stored timestamp. The compare is kept because the rule is stated
+that way, but its loss branch, and the credit that a losing update returns,
+cannot be reached. Coverage of the revision excludes that branch for this
+reason.
+
+The eviction order is not part of the rule. On equal timestamps way 0 is
+evicted, even when it holds the record that the previous reference wrote.
+For example, with X, B, K and K2 at one timestamp in one set, K replaces X in
+way 0, K2 replaces K, and an event for K at that timestamp finds no record.
+This is the intended outcome, and no state is added to avoid it. The window
+keeps its arrival order. The top's own logic is unchanged apart from the
+``ID`` constant, and ``event_ts >= reference_ts`` still holds for every found
+record.
 
 Crossed quote
 ~~~~~~~~~~~~~
 
 ``CONTROL`` bit 2 becomes ``CROSSED_EN`` (read and write, reset 0). While it
-is set, a result that would match is tested for a crossed quote: its bid
-price (quote bits [31:0], reference record bits [103:72]) at or above its
-ask price (quote bits [95:64], record bits [167:136]), both unsigned. Such
-an event leaves unmatched, with ``egress_tuser[3]`` set, ``egress_tuser[2:0]``
-clear and a zero quote. A miss or a result outside tolerance keeps its own
-flag, so the test applies only to a record that is found and in tolerance.
+is set, a record that is found, and within tolerance or with ``TOL_EN``
+clear, is tested for a crossed quote: its bid price (quote bits [31:0],
+reference record bits [103:72]) at or above its ask price (quote bits
+[95:64], record bits [167:136]), both unsigned. Such an event leaves
+unmatched, with ``egress_tuser[3]`` set, ``egress_tuser[2:0]`` clear and a
+zero quote. A miss or a result outside tolerance keeps its own flag.
 
 .. list-table:: Egress outcome with the revision
    :header-rows: 1
@@ -703,17 +742,41 @@ flag, so the test applies only to a record that is found and in tolerance.
      - ``REJECT_COUNT``
 
 ``REJECT_COUNT`` counts the crossed results because it already counts
-events whose record was found but not joined. No register is added, and the
-three outcome counters still add up to the events that left. Exactly one of
-``egress_tuser[3:0]`` is set in every egress record, and bits [7:4] stay
-spare.
+events whose record was found but not joined. No register is added. The
+three outcome counters count an event when its result is checked, so once
+the engine has drained and no counter was cleared in between, they add up to
+the events checked. Exactly one of ``egress_tuser[3:0]`` is set in every
+egress record, and bits [7:4] stay spare.
 
-The price compare is made on the combined bank result in the same cycle as
-the tolerance subtraction and is registered with the check stage, where
-``CROSSED_EN`` qualifies it. The flag path from ``result_check`` through the
-egress buffer to ``egress_tuser`` widens from three bits to four. A
-``CONTROL`` write in traffic takes effect as ``TOL_EN`` does, so an event in
-flight at the write may be checked under either value.
+The price compare is made on the check register's outputs, beside the
+tolerance compare, and ``TOL_EN``, ``CROSSED_EN`` and ``COUNT_EN`` are applied
+there in one cycle from one ``CONTROL`` value. The outcome pulses carry
+``COUNT_EN`` from that cycle, and the three outcome counters take every
+pulse. Each result therefore uses one whole ``CONTROL`` value, old or new,
+for its flag, its quote and its count. In the base, ``COUNT_EN`` reaches the
+counters a cycle after ``TOL_EN`` reaches the check, so a result checked just
+before a write can be flagged under the old value and counted under the new
+one.
+
+The flag path keeps its three bits. A crossed result is the only complete
+result with ``egress_tuser[2:0]`` at 000, so the check clears flag 0 for it
+(matched is found, in tolerance and not crossed with ``CROSSED_EN`` set), and
+``egress_output`` loads ``egress_tuser[3]`` as the NOR of the three flag bits
+into one output flip-flop beside the other egress outputs. Nothing is stored
+per egress slot.
+
+.. list-table:: Flip-flops added by ``crossed_quote``
+   :header-rows: 1
+
+   * - flip-flop
+     - module
+     - count
+   * - ``CROSSED_EN``
+     - ``register_file``
+     - 1
+   * - ``egress_tuser[3]`` output register
+     - ``egress_output``
+     - 1
 
 Verification of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -724,12 +787,14 @@ base: RTL (``rtl.patch``), the case generator (``model.patch``), the bench
 eco-NAME-src`` writes the patched tree to ``build/eco/NAME/src``, and the
 base files are never edited for a revision. The reference model takes each
 rule as an option (``Engine(exact_match=True)``,
-``Engine(crossed_quote=True)``) whose default is the base behaviour.
+``Engine(crossed_quote=True)``) whose default is the base behaviour. The
+options are exclusive, and each gives its revision's ``ID``.
 
 The patched bench checks every run against its own scoreboard with the
 revision's rules and against the case files that the patched generator
 writes. It keeps the base's runs, with the revision's own run in place of
-the second random seed, because a bench takes twelve runs at most.
+the second random seed, because a bench takes twelve runs at most. Every run
+reads the revision's ``ID``.
 
 .. list-table:: Revision benches
    :header-rows: 1
@@ -739,32 +804,50 @@ the second random seed, because a bench takes twelve runs at most.
      - checks
    * - ``exact_match``
      - ``test=exact_match``
-     - case ``exact_match``: a reference and an event of equal timestamp for
-       one key in both arrival orders, an event held by a reference
-       watermark at its own timestamp, a reference released by an event
-       watermark at its own timestamp, and an update of equal timestamp
-       against a stored record and against a visible window entry. The case
-       is played with both streams together, then with the references held
-       back and with the events held back, and a timed check reads
+     - Directed updates of one key and timestamp in each bank: two
+       references dispatched in consecutive cycles (the prior decision),
+       then three references with zero to five references to other banks
+       between them, so the middle window entry is dropped unwritten or
+       written and then hidden. The event after them must see the last
+       quote, and a full window behind them must show every credit back.
+       Then random traffic over a small key pool with most timestamps tied.
+       Then the case ``exact_match``: a reference and an event of equal
+       timestamp for one key in both arrival orders, an event held by a
+       reference watermark at its own timestamp, a reference released by an
+       event watermark at its own timestamp, updates of equal timestamp
+       against a stored record and against visible window entries, and four
+       keys to one set at one timestamp (the eviction example above). The
+       case is played with both streams together, then with the references
+       held back and with the events held back, and a timed check reads
        ``EVICT_COUNT`` after a reference that only a watermark at its own
        timestamp can release.
+   * - ``exact_match``
+     - ``test=forwarding``
+     - the case ``forwarding`` with equal updates whose bank port is free
+       behind them, so a write is chosen in the cycle of the next arrival
+       and withdrawn
    * - ``exact_match``
      - ``test=ties``
      - an event level with the reference watermark must be held, and one
        above it must release the event
    * - ``crossed_quote``
      - ``test=crossed_quote``
-     - cases ``crossed_set`` and ``crossed_clear`` (one stimulus): bid below,
+     - Cases ``crossed_set`` and ``crossed_clear`` (one stimulus): bid below,
        equal to and above ask, prices at their extremes, sizes that differ
        from the prices, events with no record, crossed records outside
        tolerance, quotes updated between crossed and not crossed, with
-       ``CROSSED_EN`` set and clear. The stimulus is then played again with ``CROSSED_EN`` written
-       in traffic; a crossed result in flight at the write may take either
-       form, and the counters follow the form seen.
+       ``CROSSED_EN`` set and clear. The stimulus is then played again with
+       ``TOLERANCE`` at 1 and random ``CONTROL`` values written in traffic.
+       For each write the records that can be checked between ``reg_req``
+       rising and ``reg_ack`` rising must show exactly one switch point in
+       slot order, old value before it and new value from it on, and after
+       the drain the outcome counters must equal the counts of one switch
+       point that the records allow.
    * - ``crossed_quote``
      - ``test=registers``, ``test=random``
-     - ``CONTROL`` reads back bit 2; random ``CONTROL`` values include
-       ``CROSSED_EN``, and random quotes are crossed about half the time
+     - ``CONTROL`` reads back bit 2. At the end of each random phase
+       ``CONTROL`` is written with ``CROSSED_EN`` set about two times in
+       three, and random quotes are crossed about half the time.
 
 ``signoff/eco/exact_match/`` holds a configuration for ``bank``, ``merge``
 and ``engine``, and ``signoff/eco/crossed_quote/`` one for ``engine``. Each
