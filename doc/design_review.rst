@@ -6,7 +6,10 @@ working concrete cases through it. Each row gives the failing case found, its
 severity, the fix now in the specification, and the bench run, model or flow
 run that covers it. Bench runs are named by their plusargs. Rows 17 and 18
 come from a second reading of the plan, and rows 19 to 21 from a reading of
-the results of the first full pass to GDS.
+the results of the first full pass to GDS. The rows from 22 on come from the
+review of the revision plan, done before the revision scripts were written,
+by reviewers who had no part in the plan and worked from the requirements,
+the specification and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +173,124 @@ the results of the first full pass to GDS.
      - The specification states the planned size from synthesis (Latency
        and throughput). Nothing is added to reach the estimate.
      - cell count row of the README, from the routed databases
+   * - 22
+     - With ``exact_match`` an event at 2\ :sup:`48`-1 needs a reference head
+       or watermark above it, which 48 bits cannot carry, so it is never
+       released and holds the event stream until a core reset.
+     - moderate
+     - The all-ones timestamp is reserved for the base and the revisions.
+       Records and watermarks carry at most 2\ :sup:`48`-2, and the
+       revision's text says why.
+     - specification, section Records and section Revisions; interface,
+       section Streams; model test of the largest timestamp
+   * - 23
+     - With ``exact_match`` X, B, K and K2 at one timestamp in one set: K
+       evicts X from way 0, K2 evicts K from way 0, and an event for K at
+       that timestamp misses.
+     - moderate
+     - Stated as the outcome, with no new state: on equal timestamps way 0
+       is evicted, even when it holds the previous reference's record.
+     - case ``exact_match`` in ``test=exact_match``; model test of the tie
+       eviction
+   * - 24
+     - With ``exact_match`` ``update_wins`` is true for every tag hit, since
+       references reach a bank in stream order and late ones are raised to
+       the floor, so the loss branch and its credit cannot be reached.
+     - moderate
+     - The compare is kept as the rule states it. The specification says
+       that the loss branch is unreachable in the revision and that
+       coverage of the revision excludes it.
+     - specification, section Revisions; model test of the update loss,
+       reached only in the base
+   * - 25
+     - The ``exact_match`` bench had no directed prior decision (two equal
+       references in consecutive cycles), no three equal references with the
+       middle entry dropped unwritten or written and hidden, and random
+       timestamps that almost never tie.
+     - moderate
+     - Directed equal updates in every bank, each followed by a full window
+       to show every credit back, and a random phase with most timestamps
+       tied.
+     - ``test=exact_match``
+   * - 26
+     - A write chosen a cycle ahead can meet a drop of its entry by a newer
+       one in the same cycle, and the specification did not say whether the
+       write is withdrawn or the freed place marked written.
+     - minor
+     - The bank RTL withdraws the write (the macro enables stay low), drops
+       the entry and frees its place unwritten. An entry whose write was
+       committed a cycle earlier is hidden, not dropped. Stated in the
+       specification. The RTL needed no change.
+     - specification, section Forwarding window; case ``forwarding`` in
+       ``test=forwarding``
+   * - 27
+     - The first egress record at most 313 cycles after reset "with an event
+       offered at once" does not hold with ``exact_match``, since an event at
+       0 waits for a reference above 0.
+     - minor
+     - The interface qualifies the row for the revision.
+     - interface, section Revisions
+   * - 28
+     - Software cannot tell the revisions apart, since ``ID`` reads the same.
+     - minor
+     - The low byte of ``ID`` is the revision: 0x01 base, 0x02
+       ``exact_match``, 0x03 ``crossed_quote``.
+     - every bench run reads ``ID``; model test of the revision byte
+   * - 29
+     - With ``crossed_quote`` one ``CONTROL`` write can give an outcome that
+       neither value gives, since ``COUNT_EN`` reaches the counters a cycle
+       after the flags are set.
+     - moderate
+     - Both compares are made on the check register's outputs and
+       ``TOL_EN``, ``CROSSED_EN`` and ``COUNT_EN`` are applied there in one
+       cycle. The outcome pulses carry ``COUNT_EN``.
+     - ``test=crossed_quote``, ``CONTROL`` written in traffic
+   * - 30
+     - The four-bit flag path of ``crossed_quote`` adds about 67 flip-flops,
+       one per egress slot and one at each stage after the slots.
+     - moderate
+     - The flag path keeps three bits. A crossed result is the only one with
+       all three clear, and ``egress_tuser[3]`` is their NOR in one output
+       register. ``CROSSED_EN`` and that register are the only new
+       flip-flops.
+     - specification, section Revisions; ``test=crossed_quote``
+   * - 31
+     - The base interface did not say how to write reserved ``CONTROL``
+       bits, so a driver writing all ones turns suppression on with the
+       next revision.
+     - moderate
+     - Reserved bits must be written as zero, in the base and the
+       revisions.
+     - interface, section Registers
+   * - 32
+     - The interface row for ``egress_tuser[3]`` said "found and in
+       tolerance" where the specification said "a result that would
+       match". The two differ when ``TOL_EN`` is clear.
+     - minor
+     - Both say "found, and within tolerance or ``TOL_EN`` clear".
+     - model test of a crossed quote with ``TOL_EN`` clear
+   * - 33
+     - The bench took either form for a crossed result around a ``CONTROL``
+       write, so old, new, old passed.
+     - minor
+     - Exactly one switch point in slot order for the records that can be
+       checked between ``reg_req`` and ``reg_ack`` rising, and the counters
+       checked against that split. ``test=random`` sets ``CROSSED_EN`` more
+       often.
+     - ``test=crossed_quote``; ``test=random``
+   * - 34
+     - "The three outcome counters add up to the events that left" is false,
+       since they count when a result is checked and are cleared in separate
+       transfers.
+     - minor
+     - They add up to the events checked, and are compared only after a
+       drain.
+     - specification, section Revisions; ``test=crossed_quote``
+   * - 35
+     - The price encoding was assumed unsigned but the Records section never
+       defined it.
+     - minor
+     - Records states unsigned as a decision of the specification, and the
+       customer's confirmation is listed as open.
+     - specification, section Records; integration notes, section Open
+       items; model compare at the sign bit
