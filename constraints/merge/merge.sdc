@@ -35,7 +35,7 @@ set port_delay [expr {0.6 * $clock_period}]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max $port_delay $inputs
-set_input_delay {*}$outside -min 0 [get_ports {ref_* evt_* scan_in* scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {ref_tvalid ref_tdata* ref_tuser* evt_tvalid evt_tdata* evt_tuser* scan_in* scan_en}]
 
 # Inputs launched by a register of another level (the banks' credit
 # registers, the top's slot credit register and its reset synchronizer)
