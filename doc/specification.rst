@@ -920,21 +920,25 @@ origin stands on the row grid at 159.030 um, the first row position above
 merge's 246.240 um height less the two bank rows (70.240 um), and since the
 bank's 88.000 um is not a whole number of 0.270 um rows the spine comes out
 at 70.490 um. The width is 1.6 times the height. West to east it holds
-4.320 um of margin, merge (37.584 um), a channel of 6.048 um, the first bank
+4.320 um of margin, merge (39.312 um), a channel of 6.048 um, the first bank
 column (127.656 um), a channel of 10.584 um, the second bank column, a
-channel of 6.048 um to the egress macros, the east strip of 77.544 um for the
-top's own logic and the egress macros, and 3.024 um of margin. merge is
-placed at the 37.584 um width that its floorplan sets
-(``flow/merge/floorplan.mk``), not the 37.260 um of the partition-size
-table above, which records its first placement.
+channel of 6.048 um to the egress macros, the east strip of 75.816 um for the
+top's own logic and the egress macros, and 3.024 um of margin. The partition
+sizes table above records the first placement. merge was later drawn at
+37.584 um and is now 39.312 um wide (below).
 
-The routed partitions are above their utilization targets: bank at 47.6%
-against 46% and merge at 54.8% against 48% (``floorplan_check.py`` on the
-routed ECO databases, commit 4f5b4b0). merge's hold buffers after its clock
-tree (run record merge clock tree, third attempt) account for most of its excess. At their
-targets the banks would be about 130.2 um wide and merge about 41.5 um,
-which takes 8.9 um from the east strip and leaves the outline unchanged, so
-the outline is fixed here.
+Utilization is counted as standard-cell area over the core area less the
+macro footprints, at the routed database. At RTL freeze the routed
+partitions stood above their targets: bank at 47.6% against 46% and merge at
+54.8% against 48% (commit 4f5b4b0), most of it hold cells. With the chains
+stitched again after the tree and the register-launched inputs at their
+20 ps minimum, bank routed at 45.6% and merge at 50.5% (commit 1d875df,
+before the ECO stage). merge's 3,421 um2 of cells on 6,774 um2 of free core
+ask for about 7,130 um2 at 48%, or 1.45 um more width at its 244.08 um core
+height, so merge takes four more sites (1.728 um) from the east strip and is
+39.312 um wide. It then routed at 47.5% (commit 0761654, before the ECO).
+The outline stays as frozen: the plan script moves the bank columns east by
+1.728 um, and the channels keep their widths.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
