@@ -85,6 +85,13 @@ proc eco_flop_clock {iterm} {
     set master [[$iterm getInst] getMaster]
     return [expr {[$master isSequential] && [regexp {^S?DFF|^SDF} [$master getName]]}]
 }
+# The tree builder's dummy loads (clkload*, a buffer that drives nothing)
+# do not make a net a branch: in bank a gated leaf with one of them had its
+# buffer 40 um from its twelve flip-flops and 67 ps of slew at TT.
+proc eco_dummy_load {iterm} {
+    set output [[$iterm getInst] findITerm Y]
+    return [expr {$output ne "NULL" && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1)}]
+}
 set split 0
 foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]]} continue
@@ -96,7 +103,7 @@ foreach net [$block getNets] {
             set driver $iterm
         } elseif {[eco_flop_clock $iterm]} {
             lappend sinks $iterm
-        } else {
+        } elseif {![eco_dummy_load $iterm]} {
             set leaf 0
         }
     }
