@@ -111,21 +111,49 @@ foreach net [$block getNets] {
     if {$driver eq "" || [llength $sinks] < 4} continue
     lassign [$driver getAvgXY] ok driver_x driver_y
     set far {}
-    set sum_x 0
-    set sum_y 0
     foreach iterm $sinks {
         lassign [$iterm getAvgXY] ok x y
         if {abs($x - $driver_x) + abs($y - $driver_y) > 40 * $units} {
-            lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+            lappend far [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
         }
     }
-    if {![llength $far]} continue
-    set centre [list [expr {double($sum_x) / [llength $far] / $units}] [expr {double($sum_y) / [llength $far] / $units}]]
-    insert_buffer -load_pins $far -buffer_cell BUFx24_ASAP7_75t_L -location $centre \
-        -buffer_name clock_split_$split -net_name clock_split_net_$split
-    incr split
+
+    # Far sinks can lie on both sides of the buffer: one new buffer at their
+    # common centre left a merge leaf with sinks 90 um away and 75.6 ps of
+    # slew at TT. Each group is the farthest sink left and those within
+    # 30 um of it.
+    while {[llength $far]} {
+        set seed [lindex $far 0]
+        set seed_distance 0
+        foreach entry $far {
+            lassign $entry x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > $seed_distance} {
+                set seed $entry
+                set seed_distance $distance
+            }
+        }
+        lassign $seed seed_x seed_y
+        set group {}
+        set rest {}
+        set sum_x 0
+        set sum_y 0
+        foreach entry $far {
+            lassign $entry x y pin
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= 30 * $units} {
+                lappend group $pin
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            } else {
+                lappend rest $entry
+            }
+        }
+        set far $rest
+        set centre [list [expr {double($sum_x) / [llength $group] / $units}] [expr {double($sum_y) / [llength $group] / $units}]]
+        insert_buffer -load_pins $group -buffer_cell BUFx24_ASAP7_75t_L -location $centre \
+            -buffer_name clock_split_$split -net_name clock_split_net_$split
+        incr split
+    }
 }
 puts "ECO $split clock leaves split"
 
