@@ -299,6 +299,86 @@ parasitics. A dash means the stage did not produce the figure.
      - 0
      - 0
      - drop 1.80% in the flow's analysis (52.29% before the row fix)
+   * - s1
+     - d1f37dd
+     - engine
+     - full sign-off of run r6 (FAIL, record s1_top_signoff.rst)
+     - +72.7
+     - 0
+     - -8.7 (5 endpoints); -2.4 at SS
+     - 0
+     - 144 V7.M7.EN.1 in 214 of 1,066 windows
+     - IR 1.92% (re-run with the fixed bench)
+   * - c7
+     - 1d875df
+     - bank
+     - clock tree, chains stitched again by leaf
+     - +29.9 at global route
+     - 0
+     - +15.0 after 1,218 cells
+     - -
+     - -
+     - 311 leaves
+   * - r7
+     - 1d875df
+     - bank
+     - detailed route, finish
+     - +33.5
+     - 0
+     - -
+     - 0
+     - 0
+     - 45.6% utilization (routed)
+   * - e6
+     - d078089
+     - bank
+     - routed ECO (11 leaves split), views, full sign-off: SIGNOFF PASS
+     - +34.4
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 45.7% utilization, IR 0.81%, 16,616 cells
+   * - c7
+     - 5cd804f
+     - merge
+     - clock tree at 39.312 um, chains stitched again by leaf
+     - +80.9 at global route
+     - 0
+     - +15.0 after 2,735 cells
+     - -
+     - -
+     - -
+   * - r7
+     - 5cd804f
+     - merge
+     - detailed route, finish
+     - +74.5
+     - 0
+     - -
+     - 0
+     - 0
+     - 47.5% utilization (routed)
+   * - e6
+     - d078089
+     - merge
+     - routed ECO (5 leaves split), views, full sign-off: OPEN
+     - +38.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 48.0% utilization; TT clock slew 75.6 ps, IR 1.24%
+   * - c7
+     - d078089
+     - engine
+     - synthesis to clock tree on the e6 views, port registers aligned, own chains stitched again
+     - -
+     - -
+     - +15.0 after 1,602 cells, 1,152 more at global route
+     - -
+     - -
+     - -
 
 Records of the runs that decided something are in this folder:
 
@@ -318,6 +398,10 @@ Records of the runs that decided something are in this folder:
   banks' spine edges cut off the grid.
 * ``e4_eco_new_nets.rst``: the ECO's hold misses on the nets it makes, and
   how the ECO now loads parasitics.
+* ``s1_top_signoff.rst``: the top's first full sign-off and the fixes that
+  followed.
+* ``c7_scan_restitch.rst``: the chains stitched again after the tree, the
+  register-launched input minimum, and hold cells by level.
 * ``revision_benches.rst``: the benches of the functional revisions on their
   patched RTL, the same benches on wrong RTL, and the protocol models with
   the exact-match rules.
