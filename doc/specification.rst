@@ -936,7 +936,8 @@ stitched again after the tree and the register-launched inputs at their
 before the ECO stage). merge's 3,421 um2 of cells on 6,774 um2 of free core
 ask for about 7,130 um2 at 48%, or 1.45 um more width at its 244.08 um core
 height, so merge takes four more sites (1.728 um) from the east strip and is
-39.312 um wide. It then routed at 47.5% (commit 0761654, before the ECO).
+39.312 um wide. It then routed at 47.5% before its ECO and 48.0% after it,
+and bank at 45.8% after its ECO (commits 5cd804f and d078089).
 The outline stays as frozen: the plan script moves the bank columns east by
 1.728 um, and the channels keep their widths.
 

@@ -61,12 +61,12 @@ Results
      - 1,505
      - 1,956
      - 1,218 (1d875df)
-     - 1,556 (1d875df)
+     - 1,561 (d078089)
    * - merge
      - 3,664
      - 4,031
-     - 2,735 (0761654)
-     - see the run table
+     - 2,735 (5cd804f)
+     - 3,037 (d078089)
    * - engine
      - 2,436
      - 2,436 and 335 at global route, no ECO
@@ -82,6 +82,8 @@ register-to-register copies between leaves (626 cells before an inverter
 after a flip-flop output) and on inputs (323), and follow from the tree's
 skew (80 ps in bank), which this pass did not change.
 
-bank's utilization at the routed ECO database is 45.7% (target 46%), with
-16,616 cells (17,012 before). merge was widened by four sites for its 48%
-(specification, Outline at freeze).
+bank's utilization at the routed ECO database is 45.8% (target 46%), with
+16,628 placed cells (17,012 before). merge was widened by four sites for its
+48% (specification, Outline at freeze) and routed at 48.0% after its ECO,
+with 21,667 cells (22,713 before). The hold cells fell by a fifth in bank and
+a quarter in merge.
