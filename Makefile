@@ -5,6 +5,7 @@ LEVELS := bank merge engine
 include flow/Makefile.partition
 include flow/Makefile.engine
 include flow/Makefile.route
+include flow/Makefile.eco
 
 BANK_BASE := build/flow/bank/results/asap7/bank/base
 MERGE_BASE := build/flow/merge/results/asap7/merge/base
@@ -58,7 +59,7 @@ early-engine: engine-synth-early
 REVISIONS := exact_match crossed_quote
 REVISION_BENCHES := exact_match.bank exact_match.merge exact_match.engine crossed_quote.engine
 CI_REVISION_BENCHES := eco-function-exact_match.engine eco-function-crossed_quote.engine
-BASE_SOURCES := $(shell find rtl tb model tests/cases -type f -not -path '*__pycache__*' 2>/dev/null)
+BASE_SOURCES := $(shell find rtl tb model tests/cases constraints flow -type f -not -path '*__pycache__*' 2>/dev/null)
 
 .PHONY: eco-function eco-model-test eco-designs
 
@@ -66,7 +67,7 @@ BASE_SOURCES := $(shell find rtl tb model tests/cases -type f -not -path '*__pyc
 build/eco/%/src.stamp: $$(wildcard eco/$$*/*.patch) $(BASE_SOURCES)
 	rm -rf build/eco/$*/src
 	mkdir -p build/eco/$*/src/tests
-	cp -r rtl tb model build/eco/$*/src/
+	cp -r rtl tb model flow constraints build/eco/$*/src/
 	cp -r tests/cases build/eco/$*/src/tests/
 	for patch in $(filter %.patch,$^); do patch -s -p1 -d build/eco/$*/src < $$patch || exit 1; done
 	touch $@

@@ -1,0 +1,63 @@
+# Functional revisions on the routed levels. Each revision's levels are
+# synthesized from the patched tree (make eco-NAME-src) with the level's own
+# configuration, and the changed cones are copied into the level's routed
+# database (flow/partition/eco_function.tcl), in the ORFS variant NAME.
+#
+# ECO_BASE picks another routed database folder (6_final.odb, .spef, .sdc
+# and scan_chains.tsv), ECO_NETLIST the base netlist that it was built
+# from, and BANK_VIEWS and MERGE_VIEWS the partition views of the top.
+ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ECO_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
+ECO_CORES ?= 3
+ECO_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ECO_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_function.tcl $(ECO_ROOT)/flow/partition/eco_cones.py
+
+ECO_BASE_bank = $(ECO_ROOT)/build/flow/bank/results/asap7/bank/eco
+ECO_BASE_merge = $(ECO_ROOT)/build/flow/merge/results/asap7/merge/eco
+ECO_BASE_engine = $(ECO_ROOT)/build/flow/engine/results/asap7/engine/eco
+ECO_NETLIST_bank = $(ECO_ROOT)/build/flow/bank/results/asap7/bank/base/1_2_yosys.v
+ECO_NETLIST_merge = $(ECO_ROOT)/build/flow/merge/results/asap7/merge/base/1_2_yosys.v
+ECO_NETLIST_engine = $(ECO_ROOT)/build/flow/engine/results/asap7/engine/base/1_2_yosys.v
+
+# The top takes the revision's own partition views when it has them.
+ECO_VIEWS = $(ECO_ROOT)/build/views
+ECO_TOP_ARGS = MAKE_TRACKS=$(ECO_ROOT)/flow/engine/tracks.tcl \
+    BANK_VIEWS=$(or $(BANK_VIEWS),$(ECO_VIEWS)/$(1)/bank) \
+    MERGE_VIEWS=$(or $(MERGE_VIEWS),$(ECO_VIEWS)/$(1)/merge)
+
+# $(1) revision, $(2) level
+define eco_level_rules
+$(1)_$(2)_SOURCE := $(ECO_ROOT)/build/eco/$(1)/src
+$(1)_$(2)_WORK := $(ECO_ROOT)/build/flow/$(2)
+$(1)_$(2)_RESULTS := $$($(1)_$(2)_WORK)/results/asap7/$(2)/$(1)
+$(1)_$(2)_BASE = $(or $(ECO_BASE),$(ECO_BASE_$(2)))
+$(1)_$(2)_ORFS = mkdir -p $$($(1)_$(2)_WORK) && $$(MAKE) --no-print-directory -C $$($(1)_$(2)_WORK) \
+    -f $(ECO_FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$$($(1)_$(2)_SOURCE)/flow/$(2)/config.mk \
+    WORK_HOME=$$($(1)_$(2)_WORK) \
+    FLOW_VARIANT=$(1) \
+    NUM_CORES=$(ECO_CORES) \
+    DONT_USE_CELLS='$(ECO_DONT_USE)' \
+    $(if $(filter engine,$(2)),$(call ECO_TOP_ARGS,$(1)))
+
+.PHONY: eco-$(1)-$(2) eco-$(1)-$(2)-synth
+eco-$(1)-$(2): $$($(1)_$(2)_RESULTS)/6_final.gds
+eco-$(1)-$(2)-synth: $$($(1)_$(2)_RESULTS)/1_2_yosys.v
+
+$$($(1)_$(2)_RESULTS)/1_2_yosys.v: $(ECO_ROOT)/build/eco/$(1)/src.stamp
+	$$($(1)_$(2)_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$$($(1)_$(2)_RESULTS)/6_1_fill.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2)_BASE)/6_final.odb $(ECO_SCRIPTS)
+	$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) \
+	    ECO_BASE_NETLIST=$(or $(ECO_NETLIST),$(ECO_NETLIST_$(2))) \
+	    ECO_SDC=$$($(1)_$(2)_SOURCE)/constraints/$(2)/$(2).sdc \
+	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
+$$($(1)_$(2)_RESULTS)/6_final.gds: $$($(1)_$(2)_RESULTS)/6_1_fill.odb
+	$$($(1)_$(2)_ORFS) do-6_report do-gds
+endef
+
+$(eval $(call eco_level_rules,exact_match,bank))
+$(eval $(call eco_level_rules,exact_match,merge))
+$(eval $(call eco_level_rules,exact_match,engine))
+$(eval $(call eco_level_rules,crossed_quote,engine))

@@ -1,0 +1,61 @@
+include = "signoff/engine.limits.toml"
+name = "engine-crossed_quote-layout"
+design = "eco/crossed_quote/designs/engine.json"
+patience = 4
+
+# The revision's layout, built by make eco-crossed_quote-engine from the base's
+# routed database. The bench-only configuration beside it is the one CI runs.
+[files]
+synth = "build/flow/engine/results/asap7/engine/crossed_quote/1_2_yosys.v"
+odb = "build/flow/engine/results/asap7/engine/crossed_quote/6_final.odb"
+gds = "build/flow/engine/results/asap7/engine/crossed_quote/6_final.gds"
+
+# The ECO copies the changed cones in and sweeps the old ones, so logic,
+# netlist and placement differ from the start by design.
+[frozen]
+start = "build/flow/engine/results/asap7/engine/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_register_file.crossed_en*", "u_egress_output.output_flags*3*"]
+reason = "the revision adds the CROSSED_EN and egress_tuser[3] flip-flops, which join the clock tree"
+
+[[goal]]
+figure = "cells_moved"
+max = 200
+
+[[mode]]
+name = "func"
+sdc = ["constraints/engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "merge"
+lef = "build/views/merge/merge.lef"
+gds = "build/views/merge/merge.gds"
+lib = { slow = "build/views/merge/merge_slow.lib", fast = "build/views/merge/merge_fast.lib", typical = "build/views/merge/merge_typical.lib" }
+
+[[macro]]
+name = "bank"
+lef = "build/views/bank/bank.lef"
+gds = "build/views/bank/bank.gds"
+lib = { slow = "build/views/bank/bank_slow.lib", fast = "build/views/bank/bank_fast.lib", typical = "build/views/bank/bank_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis; test_mode only bypasses the reset synchronizers"
