@@ -57,7 +57,26 @@ $$($(1)_$(2)_RESULTS)/6_final.gds: $$($(1)_$(2)_RESULTS)/6_1_fill.odb
 	$$($(1)_$(2)_ORFS) do-6_report do-gds
 endef
 
+# the revised partitions' views for the top, as LEVEL-views writes the base's
+define eco_views_rules
+.PHONY: eco-$(1)-$(2)-views
+eco-$(1)-$(2)-views: $(ECO_VIEWS)/$(1)/$(2)/$(2).gds
+$(ECO_VIEWS)/$(1)/$(2)/$(2).gds: $$($(1)_$(2)_RESULTS)/6_final.gds $(ECO_ROOT)/flow/partition/views.tcl
+	mkdir -p $(ECO_VIEWS)/$(1)/$(2)
+	for corner in slow fast typical; do \
+	    $$($(1)_$(2)_ORFS) VIEW_RESULTS=$$($(1)_$(2)_RESULTS) CORNERS=$$$$corner \
+	        TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
+	        VIEW_DIR=$(ECO_VIEWS)/$(1)/$(2) VIEW_SDC=$(ECO_ROOT)/constraints/$(2)/view.sdc \
+	        VIEW_LEF=$$$$([ $$$$corner = slow ] && echo 1 || echo 0) \
+	        RUN_SCRIPT=$(ECO_ROOT)/flow/partition/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner run \
+	        || exit 1; \
+	done
+	for kind in v spef sdc gds; do cp $$($(1)_$(2)_RESULTS)/6_final.$$$$kind $(ECO_VIEWS)/$(1)/$(2)/$(2).$$$$kind; done
+endef
+
 $(eval $(call eco_level_rules,exact_match,bank))
 $(eval $(call eco_level_rules,exact_match,merge))
 $(eval $(call eco_level_rules,exact_match,engine))
 $(eval $(call eco_level_rules,crossed_quote,engine))
+$(eval $(call eco_views_rules,exact_match,bank))
+$(eval $(call eco_views_rules,exact_match,merge))

@@ -534,6 +534,14 @@ def main():
             continue
         changed.append((point, net))
 
+    for point in unsupported:
+        print(f"eco_cones: clock or scan enable changed at {' '.join(point)}, which the routed level cannot take",
+              file=sys.stderr)
+    if new_ports:
+        print(f"eco_cones: new ports {' '.join(new_ports)}, which the routed level cannot take", file=sys.stderr)
+    if unsupported or new_ports:
+        return 1
+
     # Synthesis restructures far beyond the change, so a cone that differs
     # in structure alone stays as it is.
     common = [(point, net) for point, net in changed if point in base_points]
@@ -656,13 +664,9 @@ def main():
     print(f"eco_cones: {len(changed)} changed points, {len(new_state)} new registers, "
           f"{len(removed_state)} removed registers, {len(new_ports)} new ports")
     print(f"eco_cones: {len(order)} gates copied")
-    for (kind, name, pin), _ in changed[:40]:
+    for (kind, name, pin), _ in changed:
         print(f"eco_cones: changed {kind} {name} {pin}")
-    for point in unsupported:
-        print(f"eco_cones: clock or scan enable changed at {point}, not patched", file=sys.stderr)
-    if new_ports:
-        print(f"eco_cones: new ports {' '.join(new_ports)}, which the routed level cannot take", file=sys.stderr)
-    return 1 if unsupported or new_ports else 0
+    return 0
 
 
 if __name__ == "__main__":

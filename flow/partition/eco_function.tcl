@@ -29,6 +29,9 @@ set patch $::env(OBJECTS_DIR)/eco_patch.tcl
 puts [exec python3 $::env(PROJECT_ROOT)/flow/partition/eco_cones.py $::env(ECO_BASE_NETLIST) \
     $::env(RESULTS_DIR)/1_2_yosys.v $patch --nets $net_list --lef {*}$lefs --liberty {*}$libraries 2>@1]
 source $patch
+if {[llength $eco_removed_flops]} {
+    puts "ECO registers gone from the patched netlist stay in place, on their chains: $eco_removed_flops"
+}
 
 remove_fillers
 log_cmd global_route -start_incremental

@@ -17,6 +17,7 @@ The top Makefile includes `flow/Makefile.partition`.
 | `LEVEL-route` | 5_1 to 5_3 | `5_route.odb` |
 | `LEVEL-finish` | 6_1 and the final report | `6_final.odb`, `6_final.spef` |
 | `LEVEL-eco` | `eco.tcl`, then 6_report and the GDS in the variant `eco` | `eco/6_final.odb`, `eco/6_final.gds` |
+| `eco-NAME-LEVEL` | synthesis of the patched tree, `eco_function.tcl`, then 6_report and the GDS in the variant `NAME` | `NAME/6_final.odb`, `NAME/6_final.gds` |
 | `LEVEL-views` | `views.tcl` once for each corner | `build/views/LEVEL/` |
 | `LEVEL-views-cts` | `views.tcl` on `4_cts.odb`, placement parasitics | early views in `build/views/LEVEL/` |
 | `LEVEL-clean` | | removes the level's build folder |
@@ -62,6 +63,62 @@ beside them.
 `DONT_USE_CELLS` is passed on the make command line because the platform
 assigns it and only the command line can override it. `DFFHQx4` is added to
 the platform's list because it has no scan twin.
+
+## Functional revisions
+
+A revision (`eco/NAME/`) reaches a routed level through its own stage,
+`make eco-NAME-LEVEL` (`flow/Makefile.eco`), which works in the ORFS
+variant `NAME` of the level's build folder. The stage synthesizes the
+patched tree (`make eco-NAME-src`) with the level's own configuration,
+taken from the tree's copy of `flow/LEVEL/config.mk`, and then runs
+`eco_function.tcl` on the level's routed database, by default the variant
+`eco` (the top's as well). ORFS's 6_report and gds steps write the final
+database, SPEF, netlist and GDS of the variant.
+
+| variable | default | use |
+| --- | --- | --- |
+| `ECO_BASE` | `build/flow/LEVEL/results/asap7/LEVEL/eco` | folder of the routed database, with its SPEF, SDC and `scan_chains.tsv` |
+| `ECO_NETLIST` | `build/flow/LEVEL/results/asap7/LEVEL/base/1_2_yosys.v` | the base netlist that the routed database was built from |
+| `BANK_VIEWS`, `MERGE_VIEWS` | `build/views/NAME/bank`, `build/views/NAME/merge` | the revision's partition views, for the top |
+
+`eco_cones.py` compares the two synthesized netlists point by point. A
+point is the data input of a register, the enable of a clock gate, a macro
+input or an output port, and its cone ends at registers, ports and macro
+outputs. Registers are matched by name without Yosys's type suffix (the
+text after `$`). Synthesis of the patched tree restructures far more logic
+than the change reaches (bank, exact_match: 674 points differ in structure
+and 174 in function), so a point whose cone differs in structure is proved
+by ABC on a miter of the two cones, and only points that ABC cannot prove
+equal are patched. The changed cones are copied from the patched netlist,
+with buffers left out, down to the registers, ports and macro pins, or to a
+net that the routed database still holds under its base name and that
+equals the copied net in function (found by simulation, proved by ABC).
+Wide compares look constant under random simulation, so nets that simulate
+constant are copied rather than matched. New cells are named
+`eco_cell_N`, new nets `eco_net_N`.
+
+`eco_function.tcl` copies the cones in, reconnects the changed points and
+removes the cells left with no load. New registers become the `SDFH` twin,
+join the nearest leaf of their own clock, and enter the scan chain ahead of
+the nearest flip-flop on that leaf, so the link needs no hold delay, and
+`scan_chains.tsv` is written again. Each new cell starts at the centre of
+its connections and is legalized with every existing cell locked. Repair
+(slew with a 15% margin, setup with `SETUP_SLACK_MARGIN`, hold with
+`HOLD_SLACK_MARGIN`) reaches only the new logic, since every net that the
+patch did not touch is dont_touch. Held by instance instead, `repair_design`
+stopped with RSZ-3006 on a reused net whose old loads it could not buffer.
+The nets of new, moved and resized cells lose their wires, and so do the
+data nets of every cell within 1 um of one, because the router stopped with
+DRT-1231 (no access point) on such a cell's pin when those nets kept their
+wires. The incremental global route and the detailed route then route those
+nets alone. Should the router still stop, every data wire is destroyed and
+the level is routed again from its guides, as in `eco.tcl`, and
+`reports/.../NAME/eco_function.rpt` says so. It also lists the cells added,
+moved, resized and removed and the nets routed again.
+
+The floorplan, pins, macros, supply grid and clock tree are not changed,
+apart from new registers on existing clock leaves. A clock or scan enable
+change at a register, and a new port, are refused.
 
 ## Settings
 
