@@ -59,7 +59,8 @@ early-engine: engine-synth-early
 REVISIONS := exact_match crossed_quote
 REVISION_BENCHES := exact_match.bank exact_match.merge exact_match.engine crossed_quote.engine
 CI_REVISION_BENCHES := eco-function-exact_match.engine eco-function-crossed_quote.engine
-BASE_SOURCES := $(shell find rtl tb model tests/cases constraints flow -type f -not -path '*__pycache__*' 2>/dev/null)
+BASE_SOURCES := $(shell find rtl tb model tests/cases constraints -type f -not -path '*__pycache__*' 2>/dev/null) \
+    $(wildcard flow/*/*.mk)
 
 .PHONY: eco-function eco-model-test eco-designs
 

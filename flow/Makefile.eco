@@ -51,6 +51,7 @@ $$($(1)_$(2)_RESULTS)/6_1_fill.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(
 	$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) \
 	    ECO_BASE_NETLIST=$(or $(ECO_NETLIST),$(ECO_NETLIST_$(2))) \
 	    ECO_SDC=$$($(1)_$(2)_SOURCE)/constraints/$(2)/$(2).sdc \
+	    ECO_CONES=$(ECO_ROOT)/flow/partition/eco_cones.py \
 	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco run
 
 $$($(1)_$(2)_RESULTS)/6_final.gds: $$($(1)_$(2)_RESULTS)/6_1_fill.odb

@@ -321,6 +321,8 @@ Records of the runs that decided something are in this folder:
 * ``revision_benches.rst``: the benches of the functional revisions on their
   patched RTL, the same benches on wrong RTL, and the protocol models with
   the exact-match rules.
+* ``revision_eco_bank.rst``: revision exact_match taken into bank's routed
+  database by the functional ECO stage, and why its setup misses.
 
 The test command (``bash .ci/run`` with an empty HOME, on a clean clone of
 commit 4f5b4b0) passed in 16 min 43 s: the model's tests, the design files,

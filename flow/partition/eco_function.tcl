@@ -26,7 +26,7 @@ close $listing
 set libraries [lsearch -all -inline -regexp $::env(SLOW_LIB_FILES) {asap7sc7p5t_(AO|OA|INVBUF|SIMPLE)_}]
 set lefs [list {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
 set patch $::env(OBJECTS_DIR)/eco_patch.tcl
-puts [exec python3 $::env(PROJECT_ROOT)/flow/partition/eco_cones.py $::env(ECO_BASE_NETLIST) \
+puts [exec python3 $::env(ECO_CONES) $::env(ECO_BASE_NETLIST) \
     $::env(RESULTS_DIR)/1_2_yosys.v $patch --nets $net_list --lef {*}$lefs --liberty {*}$libraries 2>@1]
 source $patch
 if {[llength $eco_removed_flops]} {
@@ -473,23 +473,25 @@ foreach inst $changed_insts {
     }
 }
 
-set rerouted 0
 foreach group [list $touched $beside] {
     dict for {name net} $group {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        incr rerouted
     }
 }
 set report [open $::env(REPORTS_DIR)/eco_function.rpt w]
 foreach line [list "cells added $added" "cells moved $moved" "cells resized $resized" \
-                  "cells removed $removed" "nets rerouted $rerouted" \
-                  "nets rerouted beside changed cells [dict size $beside]" \
+                  "cells removed $removed" "nets rerouted [expr {[dict size $touched] + [dict size $beside]}]" \
+                  "nets rerouted, changed [dict size $touched]" \
+                  "nets rerouted, beside changed cells [dict size $beside]" \
                   "registers added [llength $new_flops]" "points changed [llength $eco_points]"] {
     puts "ECO $line"
     puts $report $line
 }
 close $report
+
+# the patched, legalized database before routing, for a look at the change
+write_db $::env(RESULTS_DIR)/6_0_eco_patched.odb
 
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 estimate_parasitics -global_routing

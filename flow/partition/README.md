@@ -118,7 +118,18 @@ moved, resized and removed and the nets routed again.
 
 The floorplan, pins, macros, supply grid and clock tree are not changed,
 apart from new registers on existing clock leaves. A clock or scan enable
-change at a register, and a new port, are refused.
+change at a register, and a new port, are refused before any cone is
+proved. Registers that the patched netlist no longer has stay in place and
+on their chains, and the stage says so.
+
+Repair works on placement estimates, which miss the detours that the new
+nets take around the kept wiring. On bank (exact_match) they read no setup
+miss and sign-off read -598 ps, so the stage does not yet close setup
+(`runs/revision_eco_bank.rst`). Each revision's sign-off configuration for
+its layout is `signoff/eco/NAME/LEVEL.layout.toml`. Its `[frozen]` start is
+the base's routed database, it keeps ports, pins, pin order, outline and
+clock tree, and it bounds `cells_moved` at 200. The bench-only
+configurations beside it are the ones `make eco-function` and CI run.
 
 ## Settings
 
