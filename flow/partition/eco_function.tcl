@@ -117,7 +117,7 @@ proc eco_net {leaf} {
             set bterm [$::block findBTerm $name]
             set net [$bterm getNet]
             set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-            if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
                 return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
             }
             return $net

@@ -114,4 +114,10 @@ Each stage runs again only when the content of its inputs changes.
 - Both partitions are above their utilization targets (46.3% and 52.5%).
 - The top's ECO stage (`engine-eco`) is not in the sign-off chain and was not
   run on this pass's top.
+- The functional revisions' ECO stage (`make eco-NAME-LEVEL`) has taken
+  exact_match into bank's routed database with equivalence, frozen kinds
+  and design passing, but setup misses by 598 ps at SS, because repair runs
+  on placement estimates (`runs/revision_eco_bank.rst`). merge was not run,
+  and the top (crossed_quote) only as far as the global route
+  (`runs/revision_eco_top.rst`).
 - `signoff/pending` lists every open sign-off item with its figure.
