@@ -40,17 +40,18 @@ model = ["rtl/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
 
+# the revised partitions, from make eco-exact_match-merge-views and -bank-views
 [[macro]]
 name = "merge"
-lef = "build/views/merge/merge.lef"
-gds = "build/views/merge/merge.gds"
-lib = { slow = "build/views/merge/merge_slow.lib", fast = "build/views/merge/merge_fast.lib", typical = "build/views/merge/merge_typical.lib" }
+lef = "build/views/exact_match/merge/merge.lef"
+gds = "build/views/exact_match/merge/merge.gds"
+lib = { slow = "build/views/exact_match/merge/merge_slow.lib", fast = "build/views/exact_match/merge/merge_fast.lib", typical = "build/views/exact_match/merge/merge_typical.lib" }
 
 [[macro]]
 name = "bank"
-lef = "build/views/bank/bank.lef"
-gds = "build/views/bank/bank.gds"
-lib = { slow = "build/views/bank/bank_slow.lib", fast = "build/views/bank/bank_fast.lib", typical = "build/views/bank/bank_typical.lib" }
+lef = "build/views/exact_match/bank/bank.lef"
+gds = "build/views/exact_match/bank/bank.gds"
+lib = { slow = "build/views/exact_match/bank/bank_slow.lib", fast = "build/views/exact_match/bank/bank_fast.lib", typical = "build/views/exact_match/bank/bank_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
