@@ -66,6 +66,14 @@ Equivalence passes against the patched netlist, and the ports, pins, pin
 order, outline and clock tree are those of the start. Hold passes at every
 corner (+9.8 ps at FF). Setup misses by 598 ps at SS.
 
+``eco_cones.py`` was also given the patched netlist with one output port
+added (``spare_flag``, tied low). It stopped with exit status 1 before any
+proof:
+
+.. code-block:: text
+
+   eco_cones: new ports spare_flag, which the routed level cannot take
+
 Cause
 -----
 
