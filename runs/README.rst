@@ -324,7 +324,7 @@ Records of the runs that decided something are in this folder:
 * ``revision_eco_bank.rst``: revision exact_match taken into bank's routed
   database by the functional ECO stage, and why its setup misses.
 * ``revision_eco_top.rst``: revision crossed_quote taken into the top's
-  routed database as far as the global route.
+  routed database, where the incremental global route crashed.
 
 The test command (``bash .ci/run`` with an empty HOME, on a clean clone of
 commit 4f5b4b0) passed in 16 min 43 s: the model's tests, the design files,

@@ -4,8 +4,8 @@ Revision crossed_quote on the routed top, up to routing
 The top's functional ECO was run once on crossed_quote, on a copy of the
 top's routed database (the variant ``base`` of this pass, its netlist and
 the partitions' routed views of this pass), as far as the incremental global
-route. The detailed route was left out to fit the time, so the run has no
-final database and no sign-off. The stage was a copy of
+route, which crashed. The detailed route was to be left out to fit the
+time, so the run has no final database and no sign-off. The stage was a copy of
 ``flow/partition/eco_function.tcl`` that stops before the detailed route.
 
 The patch set ``crossed_quote`` does not apply as it stands: hunk 17 of
@@ -45,3 +45,10 @@ endpoints, inserted one buffer and stopped short of its margin (RSZ-0064). The 2
 ones: only nets are held during repair, so an existing driver of a held net
 can still be resized. ``scan_chains.tsv`` has the 72 new registers
 (3,973 rows before, 4,045 after).
+
+The incremental global route (``global_route -end_incremental``) then ran
+for about 13 minutes and stopped with a segmentation fault in
+``GlobalRouter::updateDirtyRoutes``. bank's run passed the same step in
+31 s. The top's run differs in removing 1,039 cells and their nets while
+the incremental route was open, and in the clock nets that the new
+registers join. Which of them the router trips on was not found.

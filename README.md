@@ -118,6 +118,6 @@ Each stage runs again only when the content of its inputs changes.
   exact_match into bank's routed database with equivalence, frozen kinds
   and design passing, but setup misses by 598 ps at SS, because repair runs
   on placement estimates (`runs/revision_eco_bank.rst`). merge was not run,
-  and the top (crossed_quote) only as far as the global route
+  and on the top (crossed_quote) the incremental global route crashed
   (`runs/revision_eco_top.rst`).
 - `signoff/pending` lists every open sign-off item with its figure.
