@@ -24,6 +24,14 @@ max = 200
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
+input_pct = [1.71, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["func", "shift"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_L"
