@@ -379,6 +379,36 @@ parasitics. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - r7
+     - d078089
+     - engine
+     - detailed route, finish on the e6 views
+     - +46.8
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+   * - e6
+     - de1c0bb
+     - engine
+     - routed ECO (3 leaves split, 84 hold cells), GDS
+     - +49.9
+     - 0
+     - -
+     - 0
+     - 0
+     - 17,732 cells, 3,394 hold cells
+   * - s2
+     - de1c0bb
+     - engine
+     - full sign-off of the ECO database: every own check passes, OPEN on levels (merge)
+     - +52.4
+     - 0
+     - +3.0
+     - 0
+     - 0 (214 of 1,066 windows)
+     - IR 1.93%, insertion 579 ps, skew 94 ps, port skew 39 ps
 
 Records of the runs that decided something are in this folder:
 

@@ -74,4 +74,9 @@ up to four rounds. On the tree step's database of commit d1f37dd, with
 placement estimates, this took the earliest port register from 71 ps to
 28 ps before the mean in four rounds (49, 31, 24 and 19 leaves).
 
-The results after these fixes are in the run table (run s2).
+Run s2 repeated the full sign-off on the rebuilt top (ECO database of commit
+de1c0bb, on partition views of commit d078089). Every check of the top's own
+passed: setup +52.4 ps, hold +3.0 ps, port skew 39 ps, clock slew and
+electrical rules met, IR drop 1.93%, the crossings and structure as listed,
+DRC (the V7 markers gone) and LVS. It stays open only on the levels check,
+since merge is not signed off.

@@ -9,47 +9,78 @@ partition, which orders the two ingress streams and hashes the keys, and four
 forwarding window. The top checks the tolerance and restores event order in a
 64-entry egress buffer. There are 30 SRAM macros.
 
-![bank partition, routed](doc/images/bank_routed.png)
+![engine, routed](doc/images/engine_routed.png)
 
-The picture shows one `bank` after its routed ECO: the two quote macros at
-the sides, the two metadata macros at the top and the logic between their
-pin edges, with the routing drawn over them (the flow's final routing
-picture of the ECO database, resized; commit ca321c0). merge routed is in
-`doc/images/merge_routed.png`, the top in `doc/images/engine_routed.png`.
+The picture is the routed top after its ECO stage (the flow's final routing
+picture, resized; commit de1c0bb on the partition views of commit d078089):
+merge is the strip on the west edge, the four banks stand in two rows on
+either side of the spine, and the east strip holds the top's own logic and
+the six egress macros. The partitions are drawn as their abstracts. Their
+own pictures are `doc/images/bank_routed.png` and
+`doc/images/merge_routed.png` (from an earlier build, commit ca321c0).
 
-**Status: not signed off.** RTL freeze: declared at commit 24c451d, with
-the RTL as last changed in commit 7256892; no RTL change has been made
-since, and a later one needs a reason from a report, a review or a failing
-test. All three levels are routed with no violation left and written to
-GDS: both partitions through their routed ECO and views, the top on the
-routed partitions' views. bank's full sign-off fails only the TT clock slew
-limit, by 0.7 ps on 2 pins; merge's is OPEN (setup -5.6 ps on one input
-path, TT clock slew on a split leaf, one unbuffered scan input).
-The top routed clean and its GDS was written at the end of this pass, but its full sign-off, flat timing, the top's scan shift and the targets script were not run on it. `signoff/pending` lists every open item with its figure, and
-the Open list below says what is left.
+**Status: not signed off.** bank signs off (SIGNOFF PASS). The top passes
+every one of its own checks and is open only because merge is not signed
+off. merge is open on two items: clock slew at TT (75.6 ps against 60 ps on
+7 flip-flops of one leaf that its ECO split) and static IR drop (1.24%
+against its 1.0% share). Flat timing misses 2 of its 56 rows by 1.2 and
+5.7 ps of hold at FF. The functional revisions pass their benches on their
+patched RTL, but their routed ECO databases are not finished (see Open).
+RTL freeze: declared at commit 24c451d, with the RTL as last changed in
+commit 7256892; the base RTL has not changed since. `signoff/pending` lists
+every open item with its figure.
+
+The figures below come from one build of this pass, not from a single
+`make signoff` run from a clean checkout: bank and merge through their ECO
+databases of commit d078089 (bank synthesized at 1d875df, merge at
+5cd804f), and the top on those views through its ECO stage at commit
+de1c0bb. Commit de1c0bb also changed the partitions' ECO clock split, which
+has not been built into them, so a clean `make signoff` will run their ECO
+stage again.
 
 ## Targets and results
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup at SS | slack >= 0 at 1.176 ns | bank +38.0 ps, merge -5.6 ps (1 endpoint); top +64.3 ps in the flow's report | full sign-off runs e5 (`runs/README.rst`), commit ca321c0; top run r6, commit d1f37dd |
-| hold at FF | slack >= 0 | bank +13.7 ps, merge +3.3 ps; top -2.4 ps in the flow's report | same |
+| sign-off verdict | SIGNOFF PASS | bank PASS; merge FAIL (clocks, IR); engine OPEN (levels, because of merge) | `signoff run` on each level (runs e6 and s2, `runs/README.rst`) |
+| core clock, setup at SS | slack >= 0 at 1.176 ns | bank +34.4 ps, merge +38.6 ps, engine +52.4 ps | same |
+| hold, worst corner | slack >= 0 | bank +14.0 ps, merge +7.0 ps, engine +3.0 ps | same |
+| flat timing across the levels | slack >= 0, both corners and modes | 54 of 56 rows pass; hold at FF -1.2 ps bank to engine, -5.7 ps `egress_tready` to a top register | `scripts/checks/flat_timing.tcl` |
 | throughput | 1.0 record/cycle | 1.0 | bench, every sign-off run |
 | latency, event beat to egress | 21 cycles | 19 | same |
-| coverage, lines and branches | 90% | 100% lines, 99.5% branches | `--only coverage`, commit 7256892; passes in every full run |
-| mutants | 26 of 30, 14 of 20 control | pass at bank and merge | full runs e5 |
-| outline | 1.6:1 | 400.464 x 250.290 um, 1.6000:1 | top floorplan |
-| plain channels | <= 12 um | 6.048, 10.584, 6.048 um | same |
-| bank utilization (routed) | 46% | 46.3% | `scripts/checks/floorplan_check.py bank` on the ECO database |
-| merge utilization (routed) | 48% | 52.5% | `scripts/checks/floorplan_check.py merge` on the ECO database |
-| SLVT share | <= 32% of cells | not run on this pass's databases (7.5% on the last pass's, `runs/targets.rst`) | `scripts/checks/targets.py` |
-| reserved M7 tracks | every third free | clear on the routed top | `flow/engine/check_tracks.tcl`, run r6 |
-| clock insertion at SS | <= 400 ps | bank 277 ps, merge 278 ps (mean); top registers about 330 to 700 ps | sign-off e5; the top's tree step |
-| clock skew | recorded | bank 80 ps, merge 86 ps | sign-off e5 |
-| static IR drop | partitions 1.0%, engine 2.0% | bank 0.72%, merge 0.86%; top 1.80% in the flow's own analysis, not sign-off's | sign-off e5; run r6 |
-| DRC, LVS | no class beyond a stock block's | bank and merge pass; top not run | sign-off e5 |
-| scan shift | every chain | bank and merge pass on their ECO databases; routed top not run | `scripts/checks/scan_shift.py` |
-| four-state reset | no control output unknown after reset | passes (commit ca321c0 tree) | `scripts/checks/reset_xcheck.py` |
+| coverage, lines and branches | 90% | passes at every level | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 control | pass at every level | sign-off `mutants` |
+| outline | 1.6:1, 100,230 to 100,235 um2 | 400.464 x 250.290 um, 100,232 um2, 1.6000:1 | `targets.py`, sign-off goals |
+| plain channels | <= 12 um | 6.048, 10.584, 6.048 um | `targets.py` |
+| bank utilization (routed) | 46% +- 0.5 | 45.8% | `floorplan_check.py bank` |
+| merge utilization (routed) | 48% +- 0.5 | 48.0% (merge widened to 39.312 um) | `floorplan_check.py merge` |
+| pin sides, macro orientation, routing layers, chains | as planned | pass at every level | `floorplan_check.py` |
+| SLVT share | <= 32% of cells | 8.4% over the block | `targets.py` |
+| reserved M7 tracks | every third free | clear | `targets.py`, `check_tracks.tcl` |
+| clock insertion at SS | partitions <= 400 ps; top <= 650 ps (derived) | bank 273 ps, merge 274 ps, engine 579 ps | `targets.py` from sign-off |
+| clock skew | recorded | bank 65 ps, merge 96 ps, engine 94 ps | same |
+| clock slew at TT | <= 60 ps | bank and engine pass; merge 75.6 ps on 7 pins | sign-off `clocks` |
+| static IR drop | partitions 1.0%, engine 2.0% | bank 0.81%, merge 1.24%, engine 1.93% | sign-off `ir` |
+| DRC, LVS | no class beyond a stock block's | pass at every level | sign-off |
+| scan shift | every chain | passes at every level | `scripts/checks/scan_shift.py` |
+| four-state reset | no control output unknown after reset | passes | `scripts/checks/reset_xcheck.py` |
+
+The full targets table is in `runs/targets.rst`.
+
+## Cell counts
+
+| level | planned | synthesis | placed (routed ECO database) |
+| --- | --- | --- | --- |
+| bank (each of four) | 25,000 | 14,152 | 16,628 |
+| merge | 18,000 | 15,785 | 21,667 |
+| engine, own logic | 10,000 | 11,651 | 17,732 |
+| block | about 128,000 | 84,044 | 105,911 |
+
+The planned figure assumed banks of 25,000 cells; with the window at its
+deepest accepted depth the block synthesizes to about 84,000 cells, and the
+specification (Latency and throughput) states that size. Placed counts leave
+out taps and filler. Hold cells among them: bank 1,561, merge 3,037, top
+3,394 (`runs/c7_scan_restitch.rst`).
 
 ## Using the repository
 
@@ -101,23 +132,36 @@ Each stage runs again only when the content of its inputs changes.
 
 ## Open
 
-- The top's full sign-off, flat timing across the levels, the top's scan
-  shift and the targets script were not run on the routed top.
-- The top's clock tree misses the 400 ps insertion cap: the tree builder
-  pads the top's registers and the partition pins to the partitions' own
-  insertion (about 280 ps), so the top's registers are clocked at about
-  330 to 700 ps at SS (`runs/c4_top_tree.rst`). Meeting the cap needs
-  shallower partition trees as well as a faster top trunk.
-- bank: TT clock slew 60.7 ps on 2 pins (limit 60). merge: setup -5.6 ps on
-  one input path, TT clock slew 68.7 ps on a leaf that the ECO split, and
-  `scan_in[0]` unbuffered (the ECO buffers only the scan outputs).
-- Both partitions are above their utilization targets (46.3% and 52.5%).
-- The top's ECO stage (`engine-eco`) is not in the sign-off chain and was not
-  run on this pass's top.
-- The functional revisions' ECO stage (`make eco-NAME-LEVEL`) has taken
-  exact_match into bank's routed database with equivalence, frozen kinds
-  and design passing, but setup misses by 598 ps at SS, because repair runs
-  on placement estimates (`runs/revision_eco_bank.rst`). merge was not run,
+- merge: clock slew at TT of 75.6 ps on 7 flip-flops of one leaf that its
+  ECO split around a single new buffer. The split now groups far sinks
+  within 30 um (commit de1c0bb), which on that database leaves 23 um of
+  wire at most; it has not been built into merge yet.
+- merge: static IR drop of 1.24% against 1.0%, at a column of six BUFx24 of
+  the clock tree's delay chain stacked in adjacent rows. It was 0.86% before
+  merge was widened and its tree rebuilt. Spreading the delay chain or
+  denser straps over it is the next fix; neither has been tried.
+- The top is open only on the levels check, because merge is not signed
+  off.
+- Flat timing: hold at FF misses by 1.2 ps (bank to engine) and 5.7 ps (the
+  top's input `egress_tready`). The top's own sign-off on the partition
+  views passes both, so the views read these paths about 6 ps better than
+  the flat netlists. A larger hold margin in the top's ECO stage would cover
+  it; it has not been run.
+- Hold cells fell by a fifth in bank and a quarter in merge, but not at the
+  top (3,394), where paths from the partitions' outputs into the top's
+  registers took 1,239 of them. The remaining partition hold cells follow
+  the trees' skew (65 to 96 ps).
+- The functional revisions: both pass their benches on the patched RTL, and
+  the plan's review findings are in the design review. Their routed ECO
+  stage (`make eco-NAME-LEVEL`) has taken exact_match into bank's routed
+  database (an earlier one, commit ca321c0) with equivalence and the frozen
+  checks passing, but setup misses by 598 ps at SS because repair runs on
+  placement estimates (`runs/revision_eco_bank.rst`). merge was not run,
   and on the top (crossed_quote) the incremental global route crashed
-  (`runs/revision_eco_top.rst`).
-- `signoff/pending` lists every open sign-off item with its figure.
+  (`runs/revision_eco_top.rst`). Neither revision has a signed-off
+  database, and the hand-off views of the revisions are not built.
+- The top has no timing view or abstract of its own, and the partitions'
+  SPEF is written once (one extraction), not per corner.
+- Release 1.0 has not been made: no `make signoff` from a clean checkout was
+  run in this pass.
+
