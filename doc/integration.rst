@@ -286,25 +286,25 @@ block, counted from an ideal supply at the M9 straps. The drop of the
 chip's own grid up to those straps is in none of these figures, and the
 chip must budget it separately.
 
-.. list-table:: Static drop
+.. list-table:: Static drop (full sign-off runs e6 and s2)
    :header-rows: 1
 
    * - level
      - limit
      - measured
-     - source
+     - database
    * - ``bank``
      - 1.0%
-     - 0.72%
-     - full sign-off, run e5, commit ca321c0
+     - 0.81%
+     - ECO database, commit d078089
    * - ``merge``
      - 1.0%
-     - 0.86%
-     - full sign-off, run e5, commit ca321c0
+     - 1.24% (open)
+     - ECO database, commit d078089
    * - ``engine`` top
      - 2.0%
-     - 1.80% on VDD (11.3 mV)
-     - the flow's own analysis, run r6, commit d1f37dd (sign-off not run)
+     - 1.93%
+     - ECO database, commit de1c0bb
 
 Clocks
 ------
@@ -342,65 +342,25 @@ top's port registers to 5% of the period (58.8 ps) around the mean
 arrival. The partitions' timing views carry their insertion as clock tree
 path arcs.
 
-.. list-table:: Insertion delay and skew at SS
+.. list-table:: Insertion delay and skew at SS (full sign-off runs e6 and s2)
    :header-rows: 1
 
-   * - figure
-     - value
-     - source
-     - build
-   * - ``bank`` registers, mean insertion
-     - 277 ps
-     - full sign-off, run e5, commit ca321c0
-     - current
-   * - ``bank`` skew
-     - 80 ps
-     - run e5, commit ca321c0
-     - current
-   * - ``merge`` registers, mean insertion
-     - 278 ps
-     - run e5, commit ca321c0
-     - current
-   * - ``merge`` skew
-     - 86 ps
-     - run e5, commit ca321c0
-     - current
-   * - top registers
-     - 509 to 614 ps, mean 584 ps
-     - sign-off of the routed top, commit d1f37dd, as the specification
-       (section Clock tree) records it, not in the run table
-     - current
-   * - top port registers beyond 58.8 ps of the mean
-     - 284 of 400
-     - the same measurement, as ``flow/engine/cts_post.tcl`` records it
-     - current
-   * - top registers
-     - about 330 to 700 ps
-     - the top's tree step, as the README (section Open) gives it
-     - not named
-   * - top registers
-     - 346 to 718 ps
-     - tree step's report, run c6, commit 5dedd99, on the partitions'
-       clock-tree views
-     - older
-   * - top registers, partition clock pins
-     - registers 296 to 868 ps, pins 327 (``merge``) to 400 ps
-       (``u_bank2``)
-     - run c4, commit c909a98, placement parasitics
-     - older
-   * - partition insertion in the timing views
-     - ``bank`` 297 ps, ``merge`` 347 ps
-     - run c4, commit c909a98
-     - older
-   * - ``bank``, ``merge`` mean insertion and skew
-     - 273 ps and 88 ps, 287 ps and 145 ps
-     - targets table, commit 0d1d19c
-     - older
-
-No skew figure of the top is recorded. The flow now gives each leaf whose
-port registers lie more than 25 ps before the mean one more buffer ahead of
-them, up to four times, before timing repair. The routed top of commit
-d1f37dd predates that step.
+   * - level
+     - mean insertion at the registers
+     - skew
+     - port skew
+   * - ``bank`` (commit d078089)
+     - 273 ps
+     - 65 ps
+     - 22 ps
+   * - ``merge`` (commit d078089)
+     - 274 ps
+     - 96 ps
+     - 50 ps
+   * - ``engine`` top (commit de1c0bb)
+     - 579 ps
+     - 94 ps
+     - 39 ps
 
 Resets
 ------
@@ -779,33 +739,21 @@ these classes:
 
    * - item
      - state
-   * - ``engine``, every sign-off class
-     - not run on the routed top of commit d1f37dd (the flow's own report
-       of run r6 reads setup +64.3 ps at SS and hold -2.4 ps at FF)
-   * - ``flat_timing``
-     - not run on the routed netlists
-   * - ``scan_shift``
-     - ``bank`` and ``merge`` pass on their ECO databases (commit
-       ca321c0), the routed top's chains not simulated
-   * - ``targets``
-     - not run on the routed top, ``bank`` at 46.3% and ``merge`` at 52.5%
-       utilization against 46% and 48%, the top's insertion above 400 ps
-   * - ``bank:clocks``
-     - clock slew 60.7 ps at TT on 2 of 4,231 register clock pins (limit
-       60 ps)
-   * - ``merge:slack``
-     - setup -5.6 ps at SS on one input-port path, ``evt_tdata[139]`` to
-       its port register
    * - ``merge:clocks``
-     - clock slew 68.7 ps at TT on 7 of 5,111 register clock pins, on a
-       leaf that the ECO split
-   * - ``merge:electrical``
-     - ``scan_in[0]`` reaches logic with no buffer
-   * - ``bank:record``, ``merge:record``
-     - a failing full run is not recorded
+     - clock slew 75.6 ps at TT on 7 of 5,111 register clock pins (limit
+       60 ps), on a leaf that the ECO split
+   * - ``merge:ir``
+     - static drop 1.24% against the partition's 1.0% share
+   * - ``engine:levels``
+     - the top passes its own checks and is open because ``merge`` is
+   * - ``flat_timing``
+     - hold at FF misses by 1.2 ps (``bank`` to the top) and 5.7 ps
+       (``egress_tready``)
+   * - ``targets``
+     - ``merge``'s drop, as above
+   * - revisions
+     - benches pass on the patched RTL; routed revision databases and
+       their views are not finished
    * - price encoding
      - unsigned assumed by the specification (section Records), customer
        confirmation open
-
-The top's ECO stage has not run on the routed top, and the sign-off
-configuration reads its result.
