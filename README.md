@@ -42,7 +42,7 @@ stage again.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | bank PASS; merge FAIL (clocks, IR); engine OPEN (levels, because of merge) | `signoff run` on each level (runs e6 and s2, `runs/README.rst`) |
+| sign-off verdict | SIGNOFF PASS | bank PASS; merge FAIL (clocks, IR); engine FAIL on levels alone (29 groups pass; merge is not signed off), now a pending row | `signoff run` on each level (runs e6 and s2, `runs/README.rst`) |
 | core clock, setup at SS | slack >= 0 at 1.176 ns | bank +34.4 ps, merge +38.6 ps, engine +52.4 ps | same |
 | hold, worst corner | slack >= 0 | bank +14.0 ps, merge +7.0 ps, engine +3.0 ps | same |
 | flat timing across the levels | slack >= 0, both corners and modes | 54 of 56 rows pass; hold at FF -1.2 ps bank to engine, -5.7 ps `egress_tready` to a top register | `scripts/checks/flat_timing.tcl` |
