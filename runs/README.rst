@@ -448,3 +448,7 @@ with every judged item passed.
 
 The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=2, on
 a clean clone of commit d1f37dd) passed in 527 s.
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=2, on
+a clean clone of commit 97afa3a, which includes both revisions' benches)
+passed in 673 s. Later commits of this pass change documents only.

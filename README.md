@@ -113,6 +113,9 @@ Each stage runs again only when the content of its inputs changes.
 
 `build/` is where every result goes; it may be a link to a cache folder.
 
+The test command passed on a clean clone of commit 97afa3a with an empty
+HOME in 673 s (`runs/README.rst`).
+
 ## Layout
 
 | folder | content |
