@@ -31,7 +31,7 @@ $(1)_$(2)_SOURCE := $(ECO_ROOT)/build/eco/$(1)/src
 $(1)_$(2)_WORK := $(ECO_ROOT)/build/flow/$(2)
 $(1)_$(2)_RESULTS := $$($(1)_$(2)_WORK)/results/asap7/$(2)/$(1)
 $(1)_$(2)_BASE = $(or $(ECO_BASE),$(ECO_BASE_$(2)))
-$(1)_$(2)_ORFS = mkdir -p $$($(1)_$(2)_WORK) && $$(MAKE) --no-print-directory -C $$($(1)_$(2)_WORK) \
+$(1)_$(2)_ORFS = mkdir -p $$($(1)_$(2)_WORK) && $$(MAKE) -j1 --no-print-directory -C $$($(1)_$(2)_WORK) \
     -f $(ECO_FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$$($(1)_$(2)_SOURCE)/flow/$(2)/config.mk \
     WORK_HOME=$$($(1)_$(2)_WORK) \
