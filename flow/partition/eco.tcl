@@ -164,10 +164,16 @@ puts "ECO $split clock leaves split"
 # repaired with a 15% margin: after the first round's reroute, sign-off read
 # 0.421 ns against 0.32 on three long scan links in merge that the global
 # route's estimate had passed.
+# The hold margin is the flow's unless the level sets ECO_HOLD_MARGIN (the
+# top does, flow/engine/config.mk).
+set eco_hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+    set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
 repair_design -slew_margin 15
-repair_timing -setup -setup_margin 15 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_timing -setup -setup_margin 15 -hold_margin $eco_hold_margin \
     -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 15 -repair_tns 100
 
 # Only new and resized cells move: the rest is locked around legalisation.
 proc eco_legalize {before} {

@@ -8,10 +8,17 @@
 # core's lower left corner, in microns. pdngen puts the first strap of a pair
 # with its centre line at the offset and the second strap one width plus the
 # spacing above (or east of) it.
-set ::partition_straps {
-    {M5 0.12  0.072 5.4 0.3}
-    {M6 0.288 0.096 5.4 0.513}
+# A partition may set the pitch and offset of its M5 pairs
+# (STRAP_M5_PITCH, STRAP_M5_OFFSET; merge's floorplan.mk derives its own).
+proc strap_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
 }
+set ::partition_straps [list \
+    [list M5 0.12  0.072 [strap_setting STRAP_M5_PITCH 5.4] [strap_setting STRAP_M5_OFFSET 0.3]] \
+    {M6 0.288 0.096 5.4 0.513}]
 
 # Spans of the strap pairs of one layer along the core, in microns, from
 # low to high: {low high} of each pair across the direction of the strap.
