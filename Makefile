@@ -6,6 +6,7 @@ include flow/Makefile.partition
 include flow/Makefile.engine
 include flow/Makefile.route
 include flow/Makefile.eco
+include flow/Makefile.handoff
 
 BANK_BASE := build/flow/bank/results/asap7/bank/base
 MERGE_BASE := build/flow/merge/results/asap7/merge/base
@@ -101,11 +102,16 @@ eco-function-%: build/eco/$$(basename $$*)/src.stamp
 model:
 	bash formal/run_models.sh
 
-# every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# every level from a clean checkout to GDS, then the sign-off command, the
+# project's own checks and the hand-off views (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv); a level that fails does not stop the others
 SIGNOFF_FLAGS ?=
-signoff: signoff-bank signoff-merge signoff-engine
-	$(MAKE) --no-print-directory checks
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -k signoff-bank signoff-merge signoff-engine || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k views || status=1; \
+	exit $$status
 
 signoff-bank: bank-eco
 	signoff run signoff/bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bank
