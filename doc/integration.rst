@@ -626,16 +626,13 @@ adds.
 Views
 -----
 
-Each partition's hand-off views are written from its routed ECO database
-into ``build/views/LEVEL/`` (``make bank-views merge-views``). The Liberty
-views are written by ``flow/partition/views.tcl`` in one OpenROAD session
-for each corner, since with several corners loaded the fast view takes the
-slow corner's clock-to-output and hides hold misses at the top. They are
-written from a constraint file that holds the clock alone, so they carry
-the partition's own delays, and the top applies its drivers, loads and
-derates.
+``make views`` writes the hand-off views of the base and of each revision
+into ``build/handoff/VARIANT/LEVEL/`` (``flow/Makefile.handoff``), where
+``VARIANT`` is ``base``, ``exact_match`` or ``crossed_quote``. The
+revision ``crossed_quote`` changes only the top, so its partitions are the
+base's. ``make signoff`` ends with the same target.
 
-.. list-table:: Partition views (``build/views/bank/``, ``build/views/merge/``)
+.. list-table:: Hand-off views of each level
    :header-rows: 1
 
    * - view
@@ -645,69 +642,57 @@ derates.
    * - GDS
      - ``LEVEL.gds``
      - any
-     - the top's GDS
+     - the chip's GDS (the top's holds the partitions' GDS merged)
    * - abstract LEF
      - ``LEVEL.lef``
      - any, written in the slow session
-     - the top's placement and routing
+     - placement and routing above the block
    * - Liberty
      - ``LEVEL_slow.lib``
      - SS
      - setup
    * - Liberty
-     - ``LEVEL_fast.lib``
-     - FF
-     - hold
-   * - Liberty
      - ``LEVEL_typical.lib``
      - TT
      - the TT checks, such as the clock slew limit
+   * - Liberty
+     - ``LEVEL_fast.lib``
+     - FF
+     - hold
    * - netlist
      - ``LEVEL.v``
      - any
      - flat timing and gate simulation
    * - SPEF
-     - ``LEVEL.spef``
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - one extraction
      - flat timing
    * - SDC
-     - ``LEVEL.sdc``
-     - any
-     - the flow's constraints of the ECO database
-
-The top's results are written to ``build/flow/engine/results/asap7/engine/``,
-in ``base/`` for the routed database and in ``eco/`` once the ECO stage
-(``make engine-eco``) has run. ``make engine-build`` runs both, and sign-off
-reads the ECO variant. The routed top of commit d1f37dd exists in ``base/``
-only.
-
-.. list-table:: Top views
-   :header-rows: 1
-
-   * - view
-     - file
-     - corner
-   * - GDS, with the partitions' GDS merged
-     - ``6_final.gds``
-     - any
-   * - netlist
-     - ``6_final.v``
-     - any
-   * - SPEF
-     - ``6_final.spef``
-     - one extraction
-   * - DEF
-     - ``6_final.def``
-     - any
-   * - SDC by mode
-     - ``constraints/engine/func.sdc``, ``constraints/engine/shift.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - all
+     - the level's constraints in each mode
 
-The build writes one SPEF for each level, extracted once by the final
-report, and no SPEF for each corner. It writes no abstract LEF and no
-Liberty view of the top itself. ``constraints/engine/engine.sdc`` read
-alone is the flow's own mode, which bounds the mode pins by the shift
-period.
+Each Liberty view is written by ``flow/partition/views.tcl`` in an OpenROAD
+session that loads only its corner, since with several corners loaded the
+fast view takes the slow corner's clock-to-output and hides hold misses one
+level up. The views are written from a constraint file that holds the clocks
+alone (``constraints/LEVEL/view.sdc``), so they carry the level's own
+delays, and the level above applies its drivers, loads and derates. The
+top's views are timed on the partitions' views of the same corner.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction, that of the routed database's final report. The
+SDC of each mode is written by ``flow/partition/handoff_sdc.tcl`` from
+``constraints/LEVEL/MODE.sdc`` on the final database, with every budget
+evaluated to a number. Port budgets refer to a register's clock pin
+(``-reference_pin``), so they follow the block's clock tree.
+
+The top's clock insertion is several hundred picoseconds (section Clocks),
+so an input's hold constraint in the top's Liberty views is large and
+positive. A typical view written for trial from the top's ECO database of
+commit de1c0bb gave ``egress_tready`` a hold constraint of 318 ps and a
+setup constraint of -126 ps. The chip must launch the block's inputs from
+a clock that is skewed to match, as the port budgets describe.
 
 Typical-only SRAM models
 ~~~~~~~~~~~~~~~~~~~~~~~~
