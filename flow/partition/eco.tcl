@@ -92,6 +92,39 @@ proc eco_dummy_load {iterm} {
     set output [[$iterm getInst] findITerm Y]
     return [expr {$output ne "NULL" && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1)}]
 }
+# A group gets a copy of its leaf buffer on the leaf's own input net, so
+# it keeps the leaf's depth. A buffer added below the leaf put a whole stage
+# on its sinks: in merge a port register split off alone arrived 61.4 ps
+# after the port registers' mean at SS, over the 58.8 ps port skew limit.
+# A leaf driven by anything but a buffer gets a buffer below it, as before.
+proc eco_clone_leaf {driver group centre index} {
+    set leaf [$driver getInst]
+    set master [$leaf getMaster]
+    set input [$leaf findITerm A]
+    if {![string match BUF* [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+        insert_buffer -load_pins $group -buffer_cell BUFx24_ASAP7_75t_L -location $centre \
+            -buffer_name clock_split_$index -net_name clock_split_net_$index
+        return
+    }
+    set name clock_split_$index
+    set net_name clock_split_net_$index
+    make_instance $name [lindex [get_lib_cells */[$master getName]] 0]
+    make_net $net_name
+    connect_pin [[$input getNet] getName] $name/A
+    connect_pin $net_name $name/Y
+    foreach pin $group {
+        set load_net [get_full_name [get_nets -of_objects $pin]]
+        disconnect_pin $load_net $pin
+        connect_pin $net_name $pin
+    }
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set inst [$block findInst $name]
+    $inst setLocation [expr {round([lindex $centre 0] * $units)}] [expr {round([lindex $centre 1] * $units)}]
+    $inst setPlacementStatus PLACED
+    [$block findNet $net_name] setSigType CLOCK
+}
+
 set split 0
 foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]]} continue
@@ -150,8 +183,7 @@ foreach net [$block getNets] {
         }
         set far $rest
         set centre [list [expr {double($sum_x) / [llength $group] / $units}] [expr {double($sum_y) / [llength $group] / $units}]]
-        insert_buffer -load_pins $group -buffer_cell BUFx24_ASAP7_75t_L -location $centre \
-            -buffer_name clock_split_$split -net_name clock_split_net_$split
+        eco_clone_leaf $driver $group $centre $split
         incr split
     }
 }
