@@ -106,23 +106,22 @@ proc eco_clone_leaf {driver group centre index} {
             -buffer_name clock_split_$index -net_name clock_split_net_$index
         return
     }
-    set name clock_split_$index
-    set net_name clock_split_net_$index
-    make_instance $name [lindex [get_lib_cells */[$master getName]] 0]
-    make_net $net_name
-    connect_pin [[$input getNet] getName] $name/A
-    connect_pin $net_name $name/Y
-    foreach pin $group {
-        set load_net [get_full_name [get_nets -of_objects $pin]]
-        disconnect_pin $load_net $pin
-        connect_pin $net_name $pin
-    }
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
-    set inst [$block findInst $name]
+    set inst [odb::dbInst_create $block $master clock_split_$index]
+    set net [odb::dbNet_create $block clock_split_net_$index]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [$input getNet]
+    [$inst findITerm Y] connect $net
+    foreach pin $group {
+        set pin_name [get_full_name $pin]
+        set slash [string last / $pin_name]
+        set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        $iterm disconnect
+        $iterm connect $net
+    }
     $inst setLocation [expr {round([lindex $centre 0] * $units)}] [expr {round([lindex $centre 1] * $units)}]
     $inst setPlacementStatus PLACED
-    [$block findNet $net_name] setSigType CLOCK
 }
 
 set split 0
