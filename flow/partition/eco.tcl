@@ -97,7 +97,7 @@ proc eco_dummy_load {iterm} {
 # on its sinks: in merge a port register split off alone arrived 61.4 ps
 # after the port registers' mean at SS, over the 58.8 ps port skew limit.
 # A leaf driven by anything but a buffer gets a buffer below it, as before.
-proc eco_clone_leaf {driver group centre index} {
+proc eco_clone_leaf {driver group iterms centre index} {
     set leaf [$driver getInst]
     set master [$leaf getMaster]
     set input [$leaf findITerm A]
@@ -113,10 +113,7 @@ proc eco_clone_leaf {driver group centre index} {
     $net setSigType CLOCK
     [$inst findITerm A] connect [$input getNet]
     [$inst findITerm Y] connect $net
-    foreach pin $group {
-        set pin_name [get_full_name $pin]
-        set slash [string last / $pin_name]
-        set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $net
     }
@@ -146,7 +143,7 @@ foreach net [$block getNets] {
     foreach iterm $sinks {
         lassign [$iterm getAvgXY] ok x y
         if {abs($x - $driver_x) + abs($y - $driver_y) > 40 * $units} {
-            lappend far [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+            lappend far [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $iterm]
         }
     }
 
@@ -167,13 +164,15 @@ foreach net [$block getNets] {
         }
         lassign $seed seed_x seed_y
         set group {}
+        set group_iterms {}
         set rest {}
         set sum_x 0
         set sum_y 0
         foreach entry $far {
-            lassign $entry x y pin
+            lassign $entry x y pin iterm
             if {abs($x - $seed_x) + abs($y - $seed_y) <= 30 * $units} {
                 lappend group $pin
+                lappend group_iterms $iterm
                 set sum_x [expr {$sum_x + $x}]
                 set sum_y [expr {$sum_y + $y}]
             } else {
@@ -182,7 +181,7 @@ foreach net [$block getNets] {
         }
         set far $rest
         set centre [list [expr {double($sum_x) / [llength $group] / $units}] [expr {double($sum_y) / [llength $group] / $units}]]
-        eco_clone_leaf $driver $group $centre $split
+        eco_clone_leaf $driver $group $group_iterms $centre $split
         incr split
     }
 }
