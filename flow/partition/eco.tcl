@@ -187,6 +187,12 @@ foreach net [$block getNets] {
 }
 puts "ECO $split clock leaves split"
 
+# the leaf copies are made in odb, which the parasitics estimate does not follow
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $source/6_final.spef
+}
+
 # Slew and capacitance first (the scan enable tree among them), then setup
 # with the flow's hold margin kept, then hold. The setup margin covers the
 # difference between this extraction and sign-off's: after the first round
