@@ -121,10 +121,12 @@ signoff-engine: engine-build
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine
 
 # The top is built on the routed partitions' views to its GDS and through
-# its routed ECO (flow/partition/eco.tcl), whose database sign-off reads.
+# its routed ECO (flow/partition/eco.tcl) in two rounds, the second on the
+# first's extraction, whose database sign-off reads.
 engine-build: bank-views merge-views
 	$(MAKE) --no-print-directory engine-gds
 	$(MAKE) --no-print-directory engine-eco
+	$(MAKE) --no-print-directory engine-hold
 
 # Early views from the partitions' clock-tree databases let the top be
 # placed and routed while the partitions are routed. The routed abstract
