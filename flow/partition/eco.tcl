@@ -291,7 +291,13 @@ set kept 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { incr kept }
 }
-puts "ECO [eco_destroy_wires 1] data nets to route again from their guides, $kept clock nets keep their wires"
+# ECO_KEEP_WIRES=1 keeps every untouched wire, for a round of few changes
+# whose parasitics must stand as extracted (the top's second round).
+if {[env_var_exists_and_non_empty ECO_KEEP_WIRES] && $::env(ECO_KEEP_WIRES)} {
+    puts "ECO untouched wires kept, $kept clock nets among them"
+} else {
+    puts "ECO [eco_destroy_wires 1] data nets to route again from their guides, $kept clock nets keep their wires"
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
