@@ -142,7 +142,9 @@ def check_utilization(level, rules, stage, growth, report):
         report.add("utilization", True, f"{now:.1f}% (no target at this level)")
         return
     if stage == "routing":
-        report.add("utilization", now <= target, f"{now:.1f}% at routing, target {target:.0f}%")
+        band = rules.get("utilization_band_pct", 0.0)
+        report.add("utilization", abs(now - target) <= band,
+                   f"{now:.1f}% at routing, target {target:.0f}% +- {band:g}")
         return
     routed = now * (1 + growth / 100)
     report.add("utilization", routed <= target,

@@ -19,24 +19,21 @@ the six egress macros. The partitions are drawn as their abstracts. Their
 own pictures are `doc/images/bank_routed.png` and
 `doc/images/merge_routed.png` (from an earlier build, commit ca321c0).
 
-**Status: not signed off.** bank signs off (SIGNOFF PASS). The top passes
-every one of its own checks and is open only because merge is not signed
-off. merge is open on two items: clock slew at TT (75.6 ps against 60 ps on
-7 flip-flops of one leaf that its ECO split) and static IR drop (1.24%
-against its 1.0% share). Flat timing misses 2 of its 56 rows by 1.2 and
-5.7 ps of hold at FF. The functional revisions pass their benches on their
-patched RTL, but their routed ECO databases are not finished (see Open).
-RTL freeze: declared at commit 24c451d, with the RTL as last changed in
-commit 7256892; the base RTL has not changed since. `signoff/pending` lists
-every open item with its figure.
+**Status: not signed off.** bank and merge sign off (SIGNOFF PASS) on the
+ECO databases of the release candidate run. The top's first ECO round
+fails hold at sign-off (-16.0 ps at FF on 12 paths from `u_bank1`'s result
+outputs into `u_result_capture1`), and its second round (variant `hold`,
+commit 8514cc1) is being built. The functional revisions pass
+their benches on their patched RTL, but their routed ECO databases are not
+finished (see Open). RTL freeze: declared at commit 24c451d, with the RTL
+as last changed in commit 7256892; the base RTL has not changed since.
+`signoff/pending` lists every open item with its figure.
 
-The figures below come from one build of this pass, not from a single
-`make signoff` run from a clean checkout: bank and merge through their ECO
-databases of commit d078089 (bank synthesized at 1d875df, merge at
-5cd804f), and the top on those views through its ECO stage at commit
-de1c0bb. Commit de1c0bb also changed the partitions' ECO clock split, which
-has not been built into them, so a clean `make signoff` will run their ECO
-stage again.
+The figures below come from the release candidate run r1: a clean clone of
+commit bb80069 built with `make -j3 signoff PARTITION_CORES=7
+ENGINE_THREADS=10 SIGNOFF_JOBS=3`, whose partition ECO stage was run again
+at commit 61aca04 after merge's port skew miss (`runs/c8_merge_grid.rst`),
+and whose top was built on those partitions' views.
 
 ## Targets and results
 
