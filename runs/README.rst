@@ -409,6 +409,36 @@ parasitics. A dash means the stage did not produce the figure.
      - 0
      - 0 (214 of 1,066 windows)
      - IR 1.93%, insertion 579 ps, skew 94 ps, port skew 39 ps
+   * - r1
+     - bb80069, 61aca04
+     - bank
+     - release candidate from a clean clone; ECO again at 61aca04 (leaf copies); full sign-off PASS
+     - +35.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 16,627 cells, 1,560 hold cells, IR 0.81%, utilization 45.8%
+   * - r1
+     - bb80069, 61aca04
+     - merge
+     - release candidate; M5 straps at 4.05 um; first sign-off FAIL on port skew (61.4 ps at SS) after a one-sink split; ECO again at 61aca04; full sign-off PASS
+     - +15.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 21,711 cells, 3,075 hold cells, IR 0.70%, TT slew 33.2 ps, port skew 37.0 ps, utilization 48.1%
+   * - r1
+     - bb80069
+     - engine
+     - release candidate on the r1 partition views; first ECO round (hold margin 30 ps, 3,824 cells changed, every data net routed again); sign-off stopped after its timing groups
+     - +20.1 (read on the extraction by the second round)
+     - 0
+     - -16.0 at sign-off (12 endpoints, u_bank1 to u_result_capture1)
+     - 0
+     - not run
+     - LVS and IR passed in the stopped run
 
 Records of the runs that decided something are in this folder:
 
@@ -437,6 +467,8 @@ Records of the runs that decided something are in this folder:
   the exact-match rules.
 * ``revision_eco_bank.rst``: revision exact_match taken into bank's routed
   database by the functional ECO stage, and why its setup misses.
+* ``c8_merge_grid.rst``: merge's static drop and its M5 straps, and the ECO
+  clock split that now copies a leaf buffer.
 * ``revision_eco_top.rst``: revision crossed_quote taken into the top's
   routed database, where the incremental global route crashed.
 

@@ -132,36 +132,31 @@ HOME in 673 s (`runs/README.rst`).
 
 ## Open
 
-- merge: clock slew at TT of 75.6 ps on 7 flip-flops of one leaf that its
-  ECO split around a single new buffer. The split now groups far sinks
-  within 30 um (commit de1c0bb), which on that database leaves 23 um of
-  wire at most; it has not been built into merge yet.
-- merge: static IR drop of 1.24% against 1.0%, at a column of six BUFx24 of
-  the clock tree's delay chain stacked in adjacent rows. It was 0.86% before
-  merge was widened and its tree rebuilt. Spreading the delay chain or
-  denser straps over it is the next fix; neither has been tried.
-- The top is open only on the levels check, because merge is not signed
-  off.
-- Flat timing: hold at FF misses by 1.2 ps (bank to engine) and 5.7 ps (the
-  top's input `egress_tready`). The top's own sign-off on the partition
-  views passes both, so the views read these paths about 6 ps better than
-  the flat netlists. A larger hold margin in the top's ECO stage would cover
-  it; it has not been run.
-- Hold cells fell by a fifth in bank and a quarter in merge, but not at the
-  top (3,394), where paths from the partitions' outputs into the top's
-  registers took 1,239 of them. The remaining partition hold cells follow
-  the trees' skew (65 to 96 ps).
+- The top: hold at sign-off misses by 16.0 ps at FF on the first ECO
+  round's database, on 12 paths from `u_bank1`'s result outputs into
+  `u_result_capture1`. The round repaired hold to a 30 ps margin on its
+  estimates (3,824 cells changed) and then routed every data net again,
+  and the reroute moved these short paths. A second round on the first
+  round's own extraction, which routes only the nets that it changes, is
+  in the flow (`make engine-hold`, variant `hold`) and is what sign-off
+  reads. Its result is not in this table yet.
+- Flat timing and `targets.py` have not run on the release candidate
+  build. On the build before it, flat timing missed hold at FF by 1.2 ps
+  and 5.7 ps.
 - The functional revisions: both pass their benches on the patched RTL, and
   the plan's review findings are in the design review. Their routed ECO
   stage (`make eco-NAME-LEVEL`) has taken exact_match into bank's routed
   database (an earlier one, commit ca321c0) with equivalence and the frozen
-  checks passing, but setup misses by 598 ps at SS because repair runs on
-  placement estimates (`runs/revision_eco_bank.rst`). merge was not run,
-  and on the top (crossed_quote) the incremental global route crashed
-  (`runs/revision_eco_top.rst`). Neither revision has a signed-off
-  database, and the hand-off views of the revisions are not built.
-- The top has no timing view or abstract of its own, and the partitions'
-  SPEF is written once (one extraction), not per corner.
-- Release 1.0 has not been made: no `make signoff` from a clean checkout was
-  run in this pass.
-
+  checks passing, but setup missed by 598 ps at SS because repair ran on
+  placement estimates (`runs/revision_eco_bank.rst`). Repair after the
+  detailed route on extracted wires is being written on a branch. merge was
+  not run, and on the top (crossed_quote) the incremental global route
+  crashed (`runs/revision_eco_top.rst`). Neither revision has a signed-off
+  database, and their hand-off views are not built.
+- `make views` writes the hand-off views of every level, the top's own LEF
+  and Liberty among them. The kit has one set of extraction rules, so the
+  SPEF of each corner is the one extraction. The views of the release
+  candidate have not been written yet.
+- Hold cells: bank 1,560, merge 3,075; the top's first round added about
+  3,800 to its 3,394.
+- Release 1.0 has not been made.
