@@ -39,30 +39,30 @@ and whose top was built on those partitions' views.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | bank PASS; merge FAIL (clocks, IR); engine FAIL on levels alone (29 groups pass; merge is not signed off), now a pending row | `signoff run` on each level (runs e6 and s2, `runs/README.rst`) |
-| core clock, setup at SS | slack >= 0 at 1.176 ns | bank +34.4 ps, merge +38.6 ps, engine +52.4 ps | same |
-| hold, worst corner | slack >= 0 | bank +14.0 ps, merge +7.0 ps, engine +3.0 ps | same |
-| flat timing across the levels | slack >= 0, both corners and modes | 54 of 56 rows pass; hold at FF -1.2 ps bank to engine, -5.7 ps `egress_tready` to a top register | `scripts/checks/flat_timing.tcl` |
+| sign-off verdict | SIGNOFF PASS | bank PASS; merge PASS; engine: first ECO round misses hold (see Open), second round not yet signed off | `signoff run` on each level (run r1, `runs/README.rst`) |
+| core clock, setup at SS | slack >= 0 at 1.176 ns | bank +35.4 ps, merge +15.5 ps, engine +20.1 ps (first round, on its extraction) | same |
+| hold, worst corner | slack >= 0 | bank +9.2 ps, merge +7.6 ps, engine -16.0 ps (first round) | same |
+| flat timing across the levels | slack >= 0, both corners and modes | not run on r1 | `scripts/checks/flat_timing.tcl` |
 | throughput | 1.0 record/cycle | 1.0 | bench, every sign-off run |
 | latency, event beat to egress | 21 cycles | 19 | same |
 | coverage, lines and branches | 90% | passes at every level | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | pass at every level | sign-off `mutants` |
 | outline | 1.6:1, 100,230 to 100,235 um2 | 400.464 x 250.290 um, 100,232 um2, 1.6000:1 | `targets.py`, sign-off goals |
 | plain channels | <= 12 um | 6.048, 10.584, 6.048 um | `targets.py` |
-| bank utilization (routed) | 46% +- 0.5 | 45.8% | `floorplan_check.py bank` |
-| merge utilization (routed) | 48% +- 0.5 | 48.0% (merge widened to 39.312 um) | `floorplan_check.py merge` |
+| bank utilization (routed) | 46% +- 0.5 | 45.8% | `floorplan_check.py bank` (r1) |
+| merge utilization (routed) | 48% +- 0.5 | 48.1% | `floorplan_check.py merge` (r1) |
 | pin sides, macro orientation, routing layers, chains | as planned | pass at every level | `floorplan_check.py` |
 | SLVT share | <= 32% of cells | 8.4% over the block | `targets.py` |
 | reserved M7 tracks | every third free | clear | `targets.py`, `check_tracks.tcl` |
-| clock insertion at SS | partitions <= 400 ps; top <= 650 ps (derived) | bank 273 ps, merge 274 ps, engine 579 ps | `targets.py` from sign-off |
-| clock skew | recorded | bank 65 ps, merge 96 ps, engine 94 ps | same |
-| clock slew at TT | <= 60 ps | bank and engine pass; merge 75.6 ps on 7 pins | sign-off `clocks` |
-| static IR drop | partitions 1.0%, engine 2.0% | bank 0.81%, merge 1.24%, engine 1.93% | sign-off `ir` |
+| clock insertion at SS | partitions <= 400 ps; top <= 650 ps (derived) | bank 273 ps, merge 274 ps; top not measured on r1 | sign-off `clocks` (r1) |
+| clock skew | recorded | bank 45 ps, merge 80 ps | same |
+| clock slew at TT | <= 60 ps | bank 44.9 ps, merge 33.2 ps | sign-off `clocks` (r1) |
+| static IR drop | partitions 1.0%, engine 2.0% | bank 0.81%, merge 0.70%, engine passed in the first round's stopped run | sign-off `ir` (r1) |
 | DRC, LVS | no class beyond a stock block's | pass at every level | sign-off |
 | scan shift | every chain | passes at every level | `scripts/checks/scan_shift.py` |
 | four-state reset | no control output unknown after reset | passes | `scripts/checks/reset_xcheck.py` |
 
-The full targets table is in `runs/targets.rst`.
+The full targets table in `runs/targets.rst` is from the build before r1; `targets.py` has not run on r1.
 
 ## Cell counts
 
