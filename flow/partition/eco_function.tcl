@@ -240,38 +240,55 @@ while {[llength $work]} {
 }
 puts "ECO $removed cells removed with no load left"
 
-# Each new cell starts at the centre of the pins it connects to, placed
-# cells first, then again with the new cells' first places.
+# Each new cell starts at the centre of the nets it connects to, placed
+# cells first, then again with the new cells' first places. An input net
+# counts at its driver and the output net at its loads, each net once: with
+# every pin counted, a wide input net (a timestamp bit with twenty loads)
+# drew a gate 14 um away from its only load.
+proc eco_pin_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+    }
+    return [list $x $y]
+}
+
 proc eco_centre {inst placed} {
     set sum_x 0
     set sum_y 0
     set count 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        set input [$iterm isInputSignal]
+        set net_x 0
+        set net_y 0
+        set pins 0
         foreach other [$net getITerms] {
             set other_inst [$other getInst]
             if {$other_inst eq $inst || ![dict exists $placed [$other_inst getName]]} continue
-            if {[$net getSigType] eq "CLOCK"} continue
-            lassign [$other getAvgXY] ok x y
-            if {!$ok} {
-                set box [$other_inst getBBox]
-                set x [$box xCenter]
-                set y [$box yCenter]
-            }
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
+            if {$input != [$other isOutputSignal]} continue
+            lassign [eco_pin_xy $other] x y
+            set net_x [expr {$net_x + $x}]
+            set net_y [expr {$net_y + $y}]
+            incr pins
         }
         foreach bterm [$net getBTerms] {
+            if {$input != ([$bterm getIoType] eq "INPUT")} continue
             set box [[lindex [$bterm getBPins] 0] getBBox]
-            set sum_x [expr {$sum_x + [$box xCenter]}]
-            set sum_y [expr {$sum_y + [$box yCenter]}]
-            incr count
+            set net_x [expr {$net_x + [$box xCenter]}]
+            set net_y [expr {$net_y + [$box yCenter]}]
+            incr pins
         }
+        if {!$pins} continue
+        set sum_x [expr {$sum_x + double($net_x) / $pins}]
+        set sum_y [expr {$sum_y + double($net_y) / $pins}]
+        incr count
     }
     if {!$count} { return {} }
-    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
 
 set placed {}
