@@ -2,6 +2,8 @@
 # synthesized from the patched tree (make eco-NAME-src) with the level's own
 # configuration, and the changed cones are copied into the level's routed
 # database (flow/partition/eco_function.tcl), in the ORFS variant NAME.
+# Setup and hold are then repaired on the extracted routes
+# (flow/partition/eco_repair.tcl).
 #
 # ECO_BASE picks another routed database folder (6_final.odb, .spef, .sdc
 # and scan_chains.tsv), ECO_NETLIST the base netlist that it was built
@@ -10,7 +12,9 @@ ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ECO_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 ECO_CORES ?= 3
 ECO_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ECO_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_function.tcl $(ECO_ROOT)/flow/partition/eco_cones.py
+ECO_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_function.tcl $(ECO_ROOT)/flow/partition/eco_cones.py \
+    $(ECO_ROOT)/flow/partition/eco_procs.tcl
+ECO_REPAIR_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_repair.tcl $(ECO_ROOT)/flow/partition/eco_procs.tcl
 
 ECO_BASE_bank = $(ECO_ROOT)/build/flow/bank/results/asap7/bank/eco
 ECO_BASE_merge = $(ECO_ROOT)/build/flow/merge/results/asap7/merge/eco
@@ -47,12 +51,18 @@ eco-$(1)-$(2)-synth: $$($(1)_$(2)_RESULTS)/1_2_yosys.v
 $$($(1)_$(2)_RESULTS)/1_2_yosys.v: $(ECO_ROOT)/build/eco/$(1)/src.stamp
 	$$($(1)_$(2)_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$$($(1)_$(2)_RESULTS)/6_1_fill.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2)_BASE)/6_final.odb $(ECO_SCRIPTS)
+$$($(1)_$(2)_RESULTS)/6_0_eco.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2)_BASE)/6_final.odb $(ECO_SCRIPTS)
 	$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) \
 	    ECO_BASE_NETLIST=$(or $(ECO_NETLIST),$(ECO_NETLIST_$(2))) \
 	    ECO_SDC=$$($(1)_$(2)_SOURCE)/constraints/$(2)/$(2).sdc \
-	    ECO_CONES=$(ECO_ROOT)/flow/partition/eco_cones.py \
+	    ECO_CONES=$(ECO_ROOT)/flow/partition/eco_cones.py ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl \
 	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
+$$($(1)_$(2)_RESULTS)/6_1_fill.odb: $$($(1)_$(2)_RESULTS)/6_0_eco.odb $(ECO_REPAIR_SCRIPTS)
+	$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) \
+	    ECO_SDC=$$($(1)_$(2)_SOURCE)/constraints/$(2)/$(2).sdc \
+	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl \
+	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco_repair run
 
 $$($(1)_$(2)_RESULTS)/6_final.gds: $$($(1)_$(2)_RESULTS)/6_1_fill.odb
 	$$($(1)_$(2)_ORFS) do-6_report do-gds

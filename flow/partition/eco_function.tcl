@@ -15,7 +15,6 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
 }
 set block [ord::get_db_block]
 set db [ord::get_db]
-set units [$block getDbUnitsPerMicron]
 
 # patch from the two netlists
 set net_list $::env(OBJECTS_DIR)/eco_nets.txt
@@ -45,18 +44,10 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_ROOT)/flow/partition/delay_cells.tcl
 
-proc eco_slack {label} {
-    puts "ECO slack $label"
-    report_worst_slack -max -digits 2
-    report_tns -digits 2
-    report_worst_slack -min -digits 2
-}
+source $::env(ECO_PROCS)
 eco_slack before
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [eco_places]
 
 # names without the escapes that the database keeps
 set instances {}
@@ -392,21 +383,6 @@ foreach row $scan_rows {
 }
 close $order
 
-# Only new and resized cells move: the rest is locked around legalisation.
-proc eco_legalize {before} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
-            [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-}
 eco_legalize $before
 estimate_parasitics -placement
 eco_slack patched
@@ -455,47 +431,10 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] { eco_touch [$iterm getNet] }
 }
 
-# Routed with their wires kept, the data nets of cells beside new ones
-# stopped the router with DRT-1231 (no access point) on their pins, so the
-# data nets of every cell within a micron of a changed one are routed again.
-set bucket_size [expr {5 * $units}]
-set buckets {}
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend buckets [expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}] $inst
-}
-set halo $units
-set beside {}
-foreach inst $changed_insts {
-    set box [$inst getBBox]
-    set x_low [expr {[$box xMin] - $halo}]
-    set x_high [expr {[$box xMax] + $halo}]
-    set y_low [expr {[$box yMin] - 1}]
-    set y_high [expr {[$box yMax] + 1}]
-    for {set i [expr {$x_low / $bucket_size - 1}]} {$i <= $x_high / $bucket_size} {incr i} {
-        for {set j [expr {$y_low / $bucket_size - 1}]} {$j <= $y_high / $bucket_size} {incr j} {
-            if {![dict exists $buckets $i,$j]} continue
-            foreach other [dict get $buckets $i,$j] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high ||
-                    [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-                    if {![dict exists $touched [$net getName]]} { dict set beside [$net getName] $net }
-                }
-            }
-        }
-    }
-}
+set beside [eco_beside $changed_insts $touched]
+eco_unroute $touched
+eco_unroute $beside
 
-foreach group [list $touched $beside] {
-    dict for {name net} $group {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-}
 set report [open $::env(REPORTS_DIR)/eco_function.rpt w]
 foreach line [list "cells added $added" "cells moved $moved" "cells resized $resized" \
                   "cells removed $removed" "nets rerouted [expr {[dict size $touched] + [dict size $beside]}]" \
@@ -535,11 +474,8 @@ if {[catch {log_cmd detailed_route {*}$route_args} message]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-foreach stem {6_1_fill 6_final} {
-    file copy -force $source/6_final.sdc $::env(RESULTS_DIR)/$stem.sdc
-}
+# the changed nets, for the repair after routing
+set listing [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] { puts $listing $name }
+close $listing
+write_db $::env(RESULTS_DIR)/6_0_eco.odb

@@ -1,0 +1,146 @@
+# Timing repair of a functional ECO on its routed wires. Each round extracts
+# the routed database, repairs setup and hold on the changed logic alone,
+# legalizes with the rest locked and routes again what it changed, until
+# both slacks are met or three rounds are spent.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/6_0_eco.odb
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT_ROOT)/flow/partition/delay_cells.tcl
+source $::env(ECO_PROCS)
+
+set changed {}
+set listing [open $::env(RESULTS_DIR)/6_0_eco_nets.txt]
+while {[gets $listing name] >= 0} { dict set changed $name 1 }
+close $listing
+
+# Routed wires are extracted with the platform's RCX rules, as the final
+# report and sign-off do. Nets that repair changes are estimated from their
+# placement until the next round extracts them.
+define_process_corner -ext_model_index 0 X
+proc eco_extract {label} {
+    set spef $::env(OBJECTS_DIR)/eco_$label.spef
+    log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+    log_cmd write_spef $spef
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        log_cmd read_spef -corner $corner $spef
+    }
+    eco_slack $label
+    return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+}
+
+set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set route_args [list -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+set report [open $::env(REPORTS_DIR)/eco_repair.rpt w]
+set totals {added 0 moved 0 resized 0 rerouted 0}
+
+for {set round 1} {$round <= 3} {incr round} {
+    if {[eco_extract routed_$round]} break
+    log_cmd global_route -start_incremental
+    set before [eco_places]
+
+    # Only new cells and cells on changed nets may change. Clock nets are
+    # held with the rest, so the frozen tree stays as it is.
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        if {[$net getSigType] eq "CLOCK" || ![dict exists $changed [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+        set free 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" &&
+                [dict exists $changed [$net getName]]} {
+                set free 1
+                break
+            }
+        }
+        if {!$free} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    repair_design -slew_margin 15
+    repair_timing -setup -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -repair_tns 100 -max_passes 20
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -repair_tns 100
+    foreach object $held { $object setDoNotTouch 0 }
+    eco_legalize $before
+
+    set touched {}
+    set changed_insts {}
+    set added 0
+    set moved 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            incr added
+        } else {
+            lassign [dict get $before $name] master location
+            if {$master ne [[$inst getMaster] getName]} {
+                incr resized
+            } elseif {$location ne [$inst getLocation]} {
+                incr moved
+            } else {
+                continue
+            }
+        }
+        lappend changed_insts $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+            dict set changed [$net getName] 1
+        }
+    }
+    set beside [eco_beside $changed_insts $touched]
+    eco_unroute $touched
+    eco_unroute $beside
+    set rerouted [expr {[dict size $touched] + [dict size $beside]}]
+    foreach line [list "round $round cells added $added" "round $round cells moved $moved" \
+                      "round $round cells resized $resized" "round $round nets rerouted $rerouted" \
+                      "round $round nets rerouted, changed [dict size $touched]"] {
+        puts "ECO $line"
+        puts $report $line
+    }
+    foreach {key value} [list added $added moved $moved resized $resized rerouted $rerouted] {
+        dict incr totals $key $value
+    }
+    flush $report
+
+    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_repair_congestion_$round.rpt
+    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_route_drc_$round.rpt {*}$route_args
+    write_db $::env(OBJECTS_DIR)/eco_repair_$round.odb
+}
+if {$round > 3} { eco_extract routed_final }
+puts $report "rounds run [expr {min($round, 4) - 1}]"
+dict for {key value} $totals { puts $report "cells or nets $key $value" }
+close $report
+check_antennas -report_file $::env(REPORTS_DIR)/eco_repair_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach stem {6_1_fill 6_final} {
+    file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/$stem.sdc
+}
