@@ -78,8 +78,13 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     repair_design -slew_margin 15
+
+    # Pin swaps, clones and buffer removal reconnect the held nets on a free
+    # cell's other pins, which the database refuses (ODB-0372), so repair
+    # sizes and buffers.
+    set moves "vt_swap,sizeup,buffer"
     repair_timing -setup -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) \
-        -repair_tns 100 -max_passes 20
+        -repair_tns 100 -max_passes 20 -sequence $moves
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -repair_tns 100
     foreach object $held { $object setDoNotTouch 0 }
     eco_legalize $before
