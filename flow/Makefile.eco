@@ -14,7 +14,8 @@ ECO_CORES ?= 3
 ECO_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ECO_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_function.tcl $(ECO_ROOT)/flow/partition/eco_cones.py \
     $(ECO_ROOT)/flow/partition/eco_procs.tcl
-ECO_REPAIR_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_repair.tcl $(ECO_ROOT)/flow/partition/eco_procs.tcl
+ECO_REPAIR_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_repair.tcl $(ECO_ROOT)/flow/partition/eco_procs.tcl \
+    $(ECO_ROOT)/flow/partition/eco_extract.tcl
 
 ECO_BASE_bank = $(ECO_ROOT)/build/flow/bank/results/asap7/bank/eco
 ECO_BASE_merge = $(ECO_ROOT)/build/flow/merge/results/asap7/merge/eco
@@ -61,7 +62,7 @@ $$($(1)_$(2)_RESULTS)/6_0_eco.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2
 $$($(1)_$(2)_RESULTS)/6_1_fill.odb: $$($(1)_$(2)_RESULTS)/6_0_eco.odb $(ECO_REPAIR_SCRIPTS)
 	$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) \
 	    ECO_SDC=$$($(1)_$(2)_SOURCE)/constraints/$(2)/$(2).sdc \
-	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl \
+	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl ECO_EXTRACT=$(ECO_ROOT)/flow/partition/eco_extract.tcl \
 	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco_repair run
 
 $$($(1)_$(2)_RESULTS)/6_final.gds: $$($(1)_$(2)_RESULTS)/6_1_fill.odb

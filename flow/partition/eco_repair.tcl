@@ -26,15 +26,20 @@ close $listing
 
 # Routed wires are extracted with the platform's RCX rules, as the final
 # report and sign-off do. Nets that repair changes are estimated from their
-# placement until the next round extracts them.
-define_process_corner -ext_model_index 0 X
+# placement until the next round extracts them. Extraction runs on a copy in
+# its own session, because it rewrites the wires that it reads: the router
+# then read zero-length segments and broken nets (DRT "pin not visited",
+# 688,000 markers in its first pass).
 proc eco_extract {label} {
-    set spef $::env(OBJECTS_DIR)/eco_$label.spef
-    log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-    log_cmd write_spef $spef
+    set ::env(ECO_EXTRACT_DB) $::env(OBJECTS_DIR)/eco_$label.odb
+    set ::env(ECO_EXTRACT_SPEF) $::env(OBJECTS_DIR)/eco_$label.spef
+    write_db $::env(ECO_EXTRACT_DB)
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        $::env(ECO_EXTRACT) >@ stdout 2>@ stderr
+    file delete $::env(ECO_EXTRACT_DB)
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
-        log_cmd read_spef -corner $corner $spef
+        log_cmd read_spef -corner $corner $::env(ECO_EXTRACT_SPEF)
     }
     eco_slack $label
     return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]

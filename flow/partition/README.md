@@ -17,7 +17,7 @@ The top Makefile includes `flow/Makefile.partition`.
 | `LEVEL-route` | 5_1 to 5_3 | `5_route.odb` |
 | `LEVEL-finish` | 6_1 and the final report | `6_final.odb`, `6_final.spef` |
 | `LEVEL-eco` | `eco.tcl`, then 6_report and the GDS in the variant `eco` | `eco/6_final.odb`, `eco/6_final.gds` |
-| `eco-NAME-LEVEL` | synthesis of the patched tree, `eco_function.tcl`, then 6_report and the GDS in the variant `NAME` | `NAME/6_final.odb`, `NAME/6_final.gds` |
+| `eco-NAME-LEVEL` | synthesis of the patched tree, `eco_function.tcl`, `eco_repair.tcl`, then 6_report and the GDS in the variant `NAME` | `NAME/6_0_eco.odb` (routed, before repair), `NAME/6_final.odb`, `NAME/6_final.gds` |
 | `LEVEL-views` | `views.tcl` once for each corner | `build/views/LEVEL/` |
 | `LEVEL-views-cts` | `views.tcl` on `4_cts.odb`, placement parasitics | early views in `build/views/LEVEL/` |
 | `LEVEL-clean` | | removes the level's build folder |
@@ -72,8 +72,11 @@ variant `NAME` of the level's build folder. The stage synthesizes the
 patched tree (`make eco-NAME-src`) with the level's own configuration,
 taken from the tree's copy of `flow/LEVEL/config.mk`, and then runs
 `eco_function.tcl` on the level's routed database, by default the variant
-`eco` (the top's as well). ORFS's 6_report and gds steps write the final
-database, SPEF, netlist and GDS of the variant.
+`eco` (the top's as well). It writes the routed database `6_0_eco.odb` and
+its changed nets (`6_0_eco_nets.txt`), on which `eco_repair.tcl` repairs
+timing and places the fillers, so a change to the repair restarts there.
+ORFS's 6_report and gds steps write the final database, SPEF, netlist and
+GDS of the variant.
 
 | variable | default | use |
 | --- | --- | --- |
@@ -102,7 +105,11 @@ removes the cells left with no load. New registers become the `SDFH` twin,
 join the nearest leaf of their own clock, and enter the scan chain ahead of
 the nearest flip-flop on that leaf, so the link needs no hold delay, and
 `scan_chains.tsv` is written again. Each new cell starts at the centre of
-its connections and is legalized with every existing cell locked. Repair
+the nets it connects to, an input net at its driver and the output net at
+its loads, each net counted once, and is legalized with every existing cell
+locked. With every pin counted, a wide input net drew its gates toward its
+far loads (bank, exact_match: a NAND2x1 14 um from its only load, whose
+two-pin net cost 358 ps at SS). Repair
 (slew with a 15% margin, setup with `SETUP_SLACK_MARGIN`, hold with
 `HOLD_SLACK_MARGIN`) reaches only the new logic, since every net that the
 patch did not touch is dont_touch. Held by instance instead, `repair_design`
@@ -116,16 +123,30 @@ the level is routed again from its guides, as in `eco.tcl`, and
 `reports/.../NAME/eco_function.rpt` says so. It also lists the cells added,
 moved, resized and removed and the nets routed again.
 
+Repair before routing sees only placement estimates, which miss the detours
+that new nets take around the kept wiring. `eco_repair.tcl` therefore
+extracts the routed database with the platform's RCX rules (`RCX_RULES`,
+the rules of the final report and of sign-off) and repairs on that SPEF.
+OpenROAD has no estimate from detailed wires, and the global-route estimate
+read the old bank route 65 ps better than its extraction. A round holds
+every net outside the changed set and every cell with no pin on it,
+repairs slew, setup and hold with the margins above, legalizes with every
+cell that repair left alone locked, and routes the nets of the cells that it
+changed, with their neighbours as above, through the incremental global
+route and the detailed route. Nets that repair rewires are estimated from
+placement until the next round extracts them. Rounds stop when setup and
+hold slack are both met, after three at most, and
+`reports/.../NAME/eco_repair.rpt` lists each round's cells and nets. Repair
+sizes and buffers only: a pin swap on a cell of a changed net reconnects a
+held net on its other pins, which the database refuses (ODB-0372).
+
 The floorplan, pins, macros, supply grid and clock tree are not changed,
 apart from new registers on existing clock leaves. A clock or scan enable
 change at a register, and a new port, are refused before any cone is
 proved. Registers that the patched netlist no longer has stay in place and
 on their chains, and the stage says so.
 
-Repair works on placement estimates, which miss the detours that the new
-nets take around the kept wiring. On bank (exact_match) they read no setup
-miss and sign-off read -598 ps, so the stage does not yet close setup
-(`runs/revision_eco_bank.rst`). Each revision's sign-off configuration for
+Each revision's sign-off configuration for
 its layout is `signoff/eco/NAME/LEVEL.layout.toml`. Its `[frozen]` start is
 the base's routed database, it keeps ports, pins, pin order, outline and
 clock tree, and it bounds `cells_moved` at 200. The bench-only
