@@ -1,104 +1,156 @@
 Revision exact_match on the routed bank
 =======================================
 
-The functional ECO stage (``make eco-exact_match-bank``, commit 1929d3e)
-was run on a copy of bank's routed ECO database of this pass, given as
-``ECO_BASE`` with its base netlist as ``ECO_NETLIST``, three threads. The
-revision changes ``update_wins`` from ``>`` to ``>=``.
+The revision changes ``update_wins`` from ``>`` to ``>=``. It reaches bank's
+routed ECO database through ``make eco-exact_match-bank``, run on a copy of
+that database of this pass (``ECO_BASE``) with its base netlist
+(``ECO_NETLIST``), three threads. The stage patches and routes
+(``eco_function.tcl``, written to ``6_0_eco.odb``) and then repairs setup
+and hold on the extracted routes (``eco_repair.tcl``). The patched netlist
+is the one synthesized for the earlier run, because the patched tree has not
+changed.
 
-Synthesis of the patched tree took 35 s. Synthesis of the base tree with
-the same settings gave the base netlist byte for byte, so the two netlists
-differ by the change and by what ABC made of it. ABC restructured far beyond
-the change: 674 of 9,181 points differ in structure, and 174 in function
-once the rest were proved equal. The changed points are the window's age
-order (``older``, 90 points), its hold, newest, used, visible and written
-flags and its ten clock-gate enables, the lookup's win and way flags, the
-credit counter, and the metadata and quote write enables. The write data
-(``meta_wdata``, ``quote_wdata``) differ in structure only. Their cones came to 2,300 gates when copied down to registers with
-structural matches alone, and to 1,224 with 283 nets proved equal to a net
-of the routed database. The copy is mostly the new compares (about a
-hundred gates for each of the window entries and lookup ways), since
-``T >= S`` is not held anywhere in the base.
+Synthesis of the patched tree took 35 s in the earlier run. Run on the base
+tree, it gives the base netlist byte for byte, so the two netlists differ by
+the change and by what ABC made of it. ABC restructured far beyond the change: 674 of
+9,181 points differ in structure, and 174 in function once the rest were
+proved equal. The changed points are the window's age order (``older``, 90
+points), its hold, newest, used, visible and written flags and its ten
+clock-gate enables, the lookup's win and way flags, the credit counter, and
+the metadata and quote write enables. Their cones came to 1,224 gates, with
+283 nets proved equal to a net of the routed database. The copy is mostly
+the new compares (about a hundred gates for each window entry and lookup
+way), since ``T >= S`` is not held anywhere in the base.
 
-.. list-table:: ECO on bank, exact_match
+Results
+-------
+
+The earlier run is that of commit 1929d3e, with the base database of its
+day. The run of this record is the patch and route of commit 0779299 and
+the repair of commit 3cd4e7f, whose scripts for the patch and route are the
+same. Sign-off figures are from ``signoff run`` with ``--only
+lock,design,equiv,frozen,slack`` on a copy of
+``signoff/eco/exact_match/bank.layout.toml`` whose ``[frozen]`` start names
+the base database.
+
+.. list-table:: ECO on bank, exact_match, sign-off figures
    :header-rows: 1
 
    * - figure
-     - stage report
-     - sign-off (frozen)
+     - earlier run (1929d3e)
+     - this run (0779299, 3cd4e7f)
    * - cells added
-     - 1,234 (1,224 copied, 10 repair buffers)
      - 1,234
+     - 1,252 (1,224 copied, 28 repair buffers)
    * - cells removed
      - 677
      - 677
-   * - cells moved, resized
-     - 0, 0
-     - 0, 0
+   * - cells moved
+     - 0
+     - 0
+   * - cells resized
+     - 0
+     - 1
    * - nets rerouted
-     - 4,987 (2,268 changed, 2,719 beside changed cells)
      - 5,328
-   * - detailed route
-     - 1 h 7 min, 0 violations after 6,779 in the first iteration
-     -
-   * - whole stage, then 6_report and GDS
-     - 69 min, then 2 min
-     -
-
-``signoff run`` with ``--only lock,design,equiv,frozen,slack`` on a copy of
-``signoff/eco/exact_match/bank.layout.toml`` whose ``[frozen]`` start names
-the development database took 1 min 47 s:
+     - 5,466
+   * - setup slack SS, TT, FF (ps)
+     - -598.4, -135.7, +111.2
+     - +23.1, +204.1, +275.7
+   * - hold slack SS, TT, FF (ps)
+     - +30.0, +21.5, +9.8
+     - +31.1, +23.0, +13.7
 
 .. code-block:: text
 
    PASS  lock         1 of 1 items passed, 0 s
-   PASS  design       14 of 14 items passed, 43 s
-   PASS  frozen       5 of 5 items passed, 49 s
-   PASS  equiv        6 of 6 items passed, 62 s
-   FAIL  slack        34 of 36 items passed, 104 s
-           fail setup/func/SS: -0.59835 ns (at least 0), decide_ts[26]$_DFF_P_/QN
-             to u_window.g_entry[9].u_gate.u_icg/ENA; 169 of 8902 endpoints miss,
-             by 31.75 ns in all
-           fail setup/func/TT: -0.13569 ns (at least 0), ...
-   figures: period_ns=1.176 setup_slack_ns=-0.59835 hold_slack_ns=0.009782
+   PASS  design       14 of 14 items passed, 38 s
+   PASS  frozen       5 of 5 items passed, 41 s
+   PASS  equiv        6 of 6 items passed, 50 s
+   PASS  slack        36 of 36 items passed, 92 s
+   figures: period_ns=1.176 setup_slack_ns=0.023116 hold_slack_ns=0.013679
 
-Equivalence passes against the patched netlist, and the ports, pins, pin
-order, outline and clock tree are those of the start. Hold passes at every
-corner (+9.8 ps at FF). Setup misses by 598 ps at SS.
+The worst setup path runs from ``read_meta[109]`` to
+``u_window.visible[9]``, and the worst hold path at FF from
+``u_window.g_entry[5].set[1]`` to ``memory_address[1]``.
+The stage's figures on OpenROAD's slow and fast corners were:
 
-``eco_cones.py`` was also given the patched netlist with one output port
-added (``spare_flag``, tied low). It stopped with exit status 1 before any
-proof:
+.. list-table:: Stage steps of this run
+   :header-rows: 1
 
-.. code-block:: text
+   * - step
+     - setup (ps)
+     - hold (ps)
+     - change
+   * - base, its SPEF
+     - +34.4
+     - +14.0
+     -
+   * - patch, placement estimate
+     - -176.4
+     - +4.2
+     - 1,224 copied, 677 removed, 8 repair buffers
+   * - global route estimate
+     - +0.9
+     - -41.4
+     - 5,066 nets to route (2,266 changed, 2,800 beside changed cells)
+   * - detailed route, extracted
+     - -38.5
+     - +10.3
+     -
+   * - repair round 1, extracted after its route
+     - +23.1
+     - +10.2
+     - 20 buffers on 19 slew violations, 1 VT swap, 644 nets rerouted (40 changed)
 
-   eco_cones: new ports spare_flag, which the routed level cannot take
+The patch and route took 70 min (65 min of it the detailed route, 0
+violations after 6,024 in the first pass), the repair 47 min (43 min of it
+the detailed route, 0 violations after 2,267), and 6_report and GDS 2 min.
+The sign-off subset took 1 min 35 s. The router's first passes cover the
+whole block however few nets are open, so a repair round costs about as
+much as the first route. Antenna checks after both routes found no
+violation.
 
-Cause
------
+Cause and fix
+-------------
 
-Repair did not see the miss. Before repair the placement estimate read
--123.5 ps, and after ``repair_design`` had buffered three nets
-``repair_timing`` found no setup violation on the placement estimate. The
-routed paths are far slower. On the worst path a new ``NAND2x1``
-(``eco_cell_100``) takes 358 ps to drive a two-pin net whose pins are 14 um
-apart, so its wire runs a long way round the kept wiring. On the final
-database with its SPEF, ``repair_timing`` with the same nets held found 171
-endpoints to repair.
+The miss came from placement. A new cell started at the mean of every pin
+on every net it touched, so a wide input net outweighed the cell's own
+load. ``eco_cell_100`` (``NAND2x1``) reads ``decide_ts[26]``, a 22-pin net
+whose ten window registers sit near y = 60 um, and it was placed at y =
+47.3 um, 14 um from its only load (``eco_cell_99``, y = 33.5 um). Its
+two-pin net cost 358 ps at SS. Each net now counts once, an input net at
+its driver and the output net at its loads. With that, the routed and
+extracted slack after the patch was -38.5 ps.
 
-A second setup round on the global route's estimate, before the detailed
-route, was tried on the same database: the estimate read +75.5 ps and
-``repair_timing`` again found nothing to repair, so that round was taken
-out. The miss only shows with the detailed routes. The stage needs a repair
-after the detailed route on extracted parasitics, with the held nets, then
-an incremental detailed route of what it changed. That was not written or
-run in this pass.
+Repair had run only on placement estimates, which miss the detours around
+the kept wiring. Each repair round now extracts the routed database with
+the platform's RCX rules, as the final report and sign-off do. OpenROAD's
+``estimate_parasitics`` has only placement and global-route estimates, and
+the global route read this run +0.9 ps where the extraction read -38.5 ps.
+A trial extraction of the earlier run's database read -598.35 ps, the
+figure of sign-off at SS. A round holds every net outside the changed set, and every
+cell with no pin on it, so only new cells and cells on changed nets change.
+It legalizes with every cell that repair left alone locked, destroys the
+wires of the nets it changed and of their neighbours' data nets, and
+routes them through the incremental global route and the detailed route.
+Rounds stop when both slacks are met, after three at most. One was needed.
+
+Two hazards were met on the way. A pin swap on a cell of a changed net
+reconnects a held net on its other pins, which the database refuses
+(ODB-0372), so repair sizes and buffers only. RCX rewrites the wires that
+it reads. The repair of commit 44238f3 extracted in the session that
+routes, and its first detailed route then read zero-length segments and
+broken nets (3,232 pins not visited, 688,202 markers in its first pass) and
+stopped. The extraction now runs on a written copy in a session of its own.
 
 Not run
 -------
 
 The rest of the sign-off (bench, DRC, LVS, antenna, power, the goals among
-them) was not run on the revision. The scan shift check was not run, but
-the chains are unchanged (``scan_chains.tsv`` equals the base's), since the
-revision adds no register. merge and the top were not taken through the
-stage.
+them) was not run on the revision. The scan chains are unchanged
+(``scan_chains.tsv`` equals the base's), since the revision adds no
+register, but the scan shift check was not run. Hold at FF keeps 13.7 ps,
+under the flow's 15 ps hold margin, and hold repair reported that it could
+not reach the margin everywhere (RSZ-0064). The second and third repair
+rounds were not exercised.

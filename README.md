@@ -156,11 +156,13 @@ HOME in 673 s (`runs/README.rst`).
   the trees' skew (65 to 96 ps).
 - The functional revisions: both pass their benches on the patched RTL, and
   the plan's review findings are in the design review. Their routed ECO
-  stage (`make eco-NAME-LEVEL`) has taken exact_match into bank's routed
-  database (an earlier one, commit ca321c0) with equivalence and the frozen
-  checks passing, but setup misses by 598 ps at SS because repair runs on
-  placement estimates (`runs/revision_eco_bank.rst`). merge was not run,
-  and on the top (crossed_quote) the incremental global route crashed
+  stage (`make eco-NAME-LEVEL`) takes exact_match into bank's routed
+  database with equivalence, the frozen checks and setup and hold at every
+  corner passing (setup +23.1 ps at SS, hold +13.7 ps at FF, no cell moved),
+  after one repair round on the extracted routes
+  (`runs/revision_eco_bank.rst`). merge's run is recorded in
+  `runs/revision_eco_merge.rst`. On the top (crossed_quote) the incremental
+  global route crashed and has not been run again
   (`runs/revision_eco_top.rst`). Neither revision has a signed-off
   database, and the hand-off views of the revisions are not built.
 - The top has no timing view or abstract of its own, and the partitions'

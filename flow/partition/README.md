@@ -109,36 +109,40 @@ the nets it connects to, an input net at its driver and the output net at
 its loads, each net counted once, and is legalized with every existing cell
 locked. With every pin counted, a wide input net drew its gates toward its
 far loads (bank, exact_match: a NAND2x1 14 um from its only load, whose
-two-pin net cost 358 ps at SS). Repair
-(slew with a 15% margin, setup with `SETUP_SLACK_MARGIN`, hold with
-`HOLD_SLACK_MARGIN`) reaches only the new logic, since every net that the
-patch did not touch is dont_touch. Held by instance instead, `repair_design`
-stopped with RSZ-3006 on a reused net whose old loads it could not buffer.
-The nets of new, moved and resized cells lose their wires, and so do the
-data nets of every cell within 1 um of one, because the router stopped with
-DRT-1231 (no access point) on such a cell's pin when those nets kept their
-wires. The incremental global route and the detailed route then route those
-nets alone. Should the router still stop, every data wire is destroyed and
-the level is routed again from its guides, as in `eco.tcl`, and
-`reports/.../NAME/eco_function.rpt` says so. It also lists the cells added,
-moved, resized and removed and the nets routed again.
+two-pin net cost 358 ps at SS). Repair (slew with a 15% margin, setup with
+`SETUP_SLACK_MARGIN`, hold with `HOLD_SLACK_MARGIN`) reaches only the new
+logic, since every net that the patch did not touch is dont_touch. Held by
+instance instead, `repair_design` stopped with RSZ-3006 on a reused net
+whose old loads it could not buffer. The nets of new, moved and resized
+cells lose their wires, and so do the data nets of every cell within 1 um
+of one, because the router stopped with DRT-1231 (no access point) on such
+a cell's pin when those nets kept their wires. The incremental global route
+and the detailed route then route those nets alone. Should the router still
+stop, every data wire is destroyed and the level is routed again from its
+guides, as in `eco.tcl`, and `reports/.../NAME/eco_function.rpt` says so.
+It also lists the cells added, moved, resized and removed and the nets
+routed again.
 
 Repair before routing sees only placement estimates, which miss the detours
 that new nets take around the kept wiring. `eco_repair.tcl` therefore
 extracts the routed database with the platform's RCX rules (`RCX_RULES`,
 the rules of the final report and of sign-off) and repairs on that SPEF.
-OpenROAD has no estimate from detailed wires, and the global-route estimate
-read the old bank route 65 ps better than its extraction. A round holds
-every net outside the changed set and every cell with no pin on it,
-repairs slew, setup and hold with the margins above, legalizes with every
-cell that repair left alone locked, and routes the nets of the cells that it
-changed, with their neighbours as above, through the incremental global
-route and the detailed route. Nets that repair rewires are estimated from
-placement until the next round extracts them. Rounds stop when setup and
-hold slack are both met, after three at most, and
-`reports/.../NAME/eco_repair.rpt` lists each round's cells and nets. Repair
-sizes and buffers only: a pin swap on a cell of a changed net reconnects a
-held net on its other pins, which the database refuses (ODB-0372).
+OpenROAD has no estimate from detailed wires, and on bank (exact_match) the
+global route read +0.9 ps where the extraction of the routed database read
+-38.5 ps. The extraction runs on a written copy in a session of its own,
+because RCX rewrites the wires that it reads and the router then finds
+broken nets. A round holds every net outside the changed set and every cell
+with no pin on it, repairs slew, setup and hold with the margins above,
+legalizes with every cell that repair left alone locked, and routes the
+nets of the cells that it changed, with their neighbours as above, through
+the incremental global route and the detailed route. Nets that repair
+rewires are estimated from placement until the next round extracts them.
+Rounds stop when setup and hold slack are both met, after three at most,
+and `reports/.../NAME/eco_repair.rpt` lists each round's cells and nets.
+Repair sizes and buffers only: a pin swap on a cell of a changed net
+reconnects a held net on its other pins, which the database refuses
+(ODB-0372). On bank (exact_match) one round took setup from -38.5 to +23.1
+ps at SS (`runs/revision_eco_bank.rst`).
 
 The floorplan, pins, macros, supply grid and clock tree are not changed,
 apart from new registers on existing clock leaves. A clock or scan enable
@@ -146,11 +150,11 @@ change at a register, and a new port, are refused before any cone is
 proved. Registers that the patched netlist no longer has stay in place and
 on their chains, and the stage says so.
 
-Each revision's sign-off configuration for
-its layout is `signoff/eco/NAME/LEVEL.layout.toml`. Its `[frozen]` start is
-the base's routed database, it keeps ports, pins, pin order, outline and
-clock tree, and it bounds `cells_moved` at 200. The bench-only
-configurations beside it are the ones `make eco-function` and CI run.
+Each revision's sign-off configuration for its layout is
+`signoff/eco/NAME/LEVEL.layout.toml`. Its `[frozen]` start is the base's
+routed database, it keeps ports, pins, pin order, outline and clock tree,
+and it bounds `cells_moved` at 200. The bench-only configurations beside it
+are the ones `make eco-function` and CI run.
 
 ## Settings
 
