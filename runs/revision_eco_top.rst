@@ -52,3 +52,19 @@ for about 13 minutes and stopped with a segmentation fault in
 31 s. The top's run differs in removing 1,039 cells and their nets while
 the incremental route was open, and in the clock nets that the new
 registers join. Which of them the router trips on was not found.
+
+State after the repair step
+---------------------------
+
+The patch set now applies: ``make eco-crossed_quote-src`` wrote the tree
+with all four patches at commit 0779299. The top was not run again, because
+its stage would not have ended in the time of this pass, so the crash is
+not resolved. Two facts from bank bear on it. A session that resized cells
+with no incremental route open stopped in ``GlobalRouter::addDirtyNet``
+(called from ``dbInst::swapMaster``), while bank's repair step, which opens
+the incremental route before any change, resized and buffered and then
+ended the route without fault. The top's run removed 1,039 cells and their
+nets and resized 29 existing ones while the route was open, which bank's
+patch (677 removed, none resized) did not. Sweeping the dead cells before
+the incremental route opens, or a full ``global_route`` after the patch,
+was not tried.
