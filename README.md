@@ -145,14 +145,18 @@ HOME in 673 s (`runs/README.rst`).
   and 5.7 ps.
 - The functional revisions: both pass their benches on the patched RTL, and
   the plan's review findings are in the design review. Their routed ECO
-  stage (`make eco-NAME-LEVEL`) has taken exact_match into bank's routed
-  database (an earlier one, commit ca321c0) with equivalence and the frozen
-  checks passing, but setup missed by 598 ps at SS because repair ran on
-  placement estimates (`runs/revision_eco_bank.rst`). Repair after the
-  detailed route on extracted wires is being written on a branch. merge was
-  not run, and on the top (crossed_quote) the incremental global route
-  crashed (`runs/revision_eco_top.rst`). Neither revision has a signed-off
-  database, and their hand-off views are not built.
+  stage (`make eco-NAME-LEVEL`) takes exact_match into the routed
+  databases of bank and merge of the build before r1 (commit d078089),
+  with one repair round on the extracted routes after the detailed route.
+  The sign-off subset lock, design, equiv, frozen and slack passes on both
+  (bank setup +23.1 ps at SS and hold +13.7 ps at FF, merge +39.3 ps and
+  +11.0 ps, at most one existing cell moved; `runs/revision_eco_bank.rst`,
+  `runs/revision_eco_merge.rst`). The rest of their sign-off was not run,
+  and they were not run on the r1 databases. On the top (crossed_quote) the
+  incremental global route crashed and has not been run again
+  (`runs/revision_eco_top.rst`), and exact_match has not been taken into
+  the top. Neither revision has a signed-off database, and their hand-off
+  views are not built.
 - `make views` writes the hand-off views of every level, the top's own LEF
   and Liberty among them. The kit has one set of extraction rules, so the
   SPEF of each corner is the one extraction. The views of the release
