@@ -342,21 +342,21 @@ top's port registers to 5% of the period (58.8 ps) around the mean
 arrival. The partitions' timing views carry their insertion as clock tree
 path arcs.
 
-.. list-table:: Insertion delay and skew at SS (full sign-off runs e6 and s2)
+.. list-table:: Insertion delay and skew at SS (full sign-off runs r1 for the partitions, s2 for the top)
    :header-rows: 1
 
    * - level
      - mean insertion at the registers
      - skew
      - port skew
-   * - ``bank`` (commit d078089)
+   * - ``bank`` (commit 61aca04)
      - 273 ps
-     - 65 ps
+     - 45 ps
      - 22 ps
-   * - ``merge`` (commit d078089)
+   * - ``merge`` (commit 61aca04)
      - 274 ps
-     - 96 ps
-     - 50 ps
+     - 80 ps
+     - 37 ps
    * - ``engine`` top (commit de1c0bb)
      - 579 ps
      - 94 ps
@@ -724,21 +724,16 @@ these classes:
 
    * - item
      - state
-   * - ``merge:clocks``
-     - clock slew 75.6 ps at TT on 7 of 5,111 register clock pins (limit
-       60 ps), on a leaf that the ECO split
-   * - ``merge:ir``
-     - static drop 1.24% against the partition's 1.0% share
-   * - ``engine:levels``
-     - the top passes its own checks and is open because ``merge`` is
-   * - ``flat_timing``
-     - hold at FF misses by 1.2 ps (``bank`` to the top) and 5.7 ps
-       (``egress_tready``)
-   * - ``targets``
-     - ``merge``'s drop, as above
+   * - ``engine:slack``
+     - the top's first ECO round misses hold by 16.0 ps at FF on 12 paths
+       from ``u_bank1``'s result outputs; a second round on its extraction
+       is in the flow
+   * - ``flat_timing``, ``targets``
+     - not yet run on the release candidate build
    * - revisions
-     - benches pass on the patched RTL; routed revision databases and
-       their views are not finished
+     - exact_match closes timing on bank and merge in a sign-off subset;
+       the top's revision runs and the revisions' full sign-off and views
+       are not finished
    * - price encoding
      - unsigned assumed by the specification (section Records), customer
        confirmation open
