@@ -689,10 +689,11 @@ evaluated to a number. Port budgets refer to a register's clock pin
 
 The top's clock insertion is several hundred picoseconds (section Clocks),
 so an input's hold constraint in the top's Liberty views is large and
-positive. A typical view written for trial from the top's ECO database of
-commit de1c0bb gave ``egress_tready`` a hold constraint of 318 ps and a
-setup constraint of -126 ps. The chip must launch the block's inputs from
-a clock that is skewed to match, as the port budgets describe.
+positive. In the views of run r1 (``make views`` on the second ECO round's
+database of commit 8514cc1), ``egress_tready`` has a hold constraint of
+359 ps at SS, 294 ps at TT and 276 ps at FF. The chip must launch the
+block's inputs from a clock that is skewed to match, as the port budgets
+describe.
 
 Typical-only SRAM models
 ~~~~~~~~~~~~~~~~~~~~~~~~
