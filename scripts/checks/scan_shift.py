@@ -540,9 +540,11 @@ def read_record(path):
 
 def latest_database(level):
     folder = ROOT / "build" / "flow" / level / "results" / "asap7" / level / "base"
-    eco = folder.parent / "eco" / "6_final.odb"
-    if eco.exists():
-        return eco
+    # the top's second ECO round (hold) comes after the first (eco)
+    for variant in ("hold", "eco"):
+        final = folder.parent / variant / "6_final.odb"
+        if final.exists():
+            return final
     for stage in STAGES:
         if (folder / f"{stage}.odb").exists():
             return folder / f"{stage}.odb"

@@ -58,9 +58,11 @@ class Table:
 
 def database(folder, level):
     results = folder / level / "results" / "asap7" / level / "base"
-    eco = results.parent / "eco" / "6_final.odb"
-    if eco.exists():
-        return eco
+    # the top's second ECO round (hold) comes after the first (eco)
+    for variant in ("hold", "eco"):
+        final = results.parent / variant / "6_final.odb"
+        if final.exists():
+            return final
     for stage in STAGES:
         if (results / f"{stage}.odb").exists():
             return results / f"{stage}.odb"
