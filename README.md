@@ -19,65 +19,71 @@ the six egress macros. The partitions are drawn as their abstracts. Their
 own pictures are `doc/images/bank_routed.png` and
 `doc/images/merge_routed.png` (from an earlier build, commit ca321c0).
 
-**Status: not signed off.** bank and merge sign off (SIGNOFF PASS) on the
-ECO databases of the release candidate run. The top's first ECO round
-fails hold at sign-off (-16.0 ps at FF on 12 paths from `u_bank1`'s result
-outputs into `u_result_capture1`), and its second round (variant `hold`,
-commit 8514cc1) is being built. The functional revisions pass
-their benches on their patched RTL, but their routed ECO databases are not
-finished (see Open). RTL freeze: declared at commit 24c451d, with the RTL
-as last changed in commit 7256892; the base RTL has not changed since.
-`signoff/pending` lists every open item with its figure.
+**Status: the base is signed off.** `bank`, `merge` and `engine` each
+give SIGNOFF PASS at every corner and in both modes, and the project's own
+checks pass (floorplan and scan at every level, scan shift through every
+chain, four-state reset, flat timing across the levels, targets). The
+functional revisions are not signed off (see Open). RTL freeze: declared at
+commit 24c451d, with the RTL as last changed in commit 7256892; the base RTL
+has not changed since. `signoff/pending` is empty.
 
-The figures below come from the release candidate run r1: a clean clone of
+The figures below come from run r1 (`runs/README.rst`): a clean clone of
 commit bb80069 built with `make -j3 signoff PARTITION_CORES=7
-ENGINE_THREADS=10 SIGNOFF_JOBS=3`, whose partition ECO stage was run again
-at commit 61aca04 after merge's port skew miss (`runs/c8_merge_grid.rst`),
-and whose top was built on those partitions' views.
+ENGINE_THREADS=10 SIGNOFF_JOBS=3`, continued in the same build as fixes
+landed. merge's first sign-off failed port skew by 2.6 ps, so the
+partitions' ECO stage ran again at commit 61aca04
+(`runs/c8_merge_grid.rst`). The top was built on those partitions' views,
+and its first ECO round failed hold, so a second round (variant `hold`,
+commit 8514cc1) was added and signed off (`runs/e7_top_hold_round.rst`).
+The checks and `make views VIEW_VARIANTS=base` ran on that build at commit
+8122c90, with the checks' database choice of commit 2d566ec. A second
+`make signoff` from a clean checkout of the final commit has not been run.
 
 ## Targets and results
 
-| target | limit | measured | source |
+| target | limit | measured (run r1) | source |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | bank PASS; merge PASS; engine: first ECO round misses hold (see Open), second round not yet signed off | `signoff run` on each level (run r1, `runs/README.rst`) |
-| core clock, setup at SS | slack >= 0 at 1.176 ns | bank +35.4 ps, merge +15.5 ps, engine +20.1 ps (first round, on its extraction) | same |
-| hold, worst corner | slack >= 0 | bank +9.2 ps, merge +7.6 ps, engine -16.0 ps (first round) | same |
-| flat timing across the levels | slack >= 0, both corners and modes | not run on r1 | `scripts/checks/flat_timing.tcl` |
+| sign-off verdict | SIGNOFF PASS | bank PASS, merge PASS, engine PASS | `signoff run` on each level |
+| core clock, setup at SS | slack >= 0 at 1.176 ns | bank +35.4 ps, merge +15.5 ps, engine +19.4 ps | same |
+| hold, worst corner | slack >= 0 | bank +9.2 ps, merge +7.6 ps, engine +19.7 ps | same |
+| flat timing across the levels | slack >= 0, both corners and modes | every row passes; worst hold +3.6 ps at FF inside merge, bank to engine +13.6 ps, merge to bank +37.1 ps; worst setup +28.3 ps | `scripts/checks/flat_timing.tcl` |
 | throughput | 1.0 record/cycle | 1.0 | bench, every sign-off run |
 | latency, event beat to egress | 21 cycles | 19 | same |
 | coverage, lines and branches | 90% | passes at every level | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | pass at every level | sign-off `mutants` |
 | outline | 1.6:1, 100,230 to 100,235 um2 | 400.464 x 250.290 um, 100,232 um2, 1.6000:1 | `targets.py`, sign-off goals |
 | plain channels | <= 12 um | 6.048, 10.584, 6.048 um | `targets.py` |
-| bank utilization (routed) | 46% +- 0.5 | 45.8% | `floorplan_check.py bank` (r1) |
-| merge utilization (routed) | 48% +- 0.5 | 48.1% | `floorplan_check.py merge` (r1) |
+| bank utilization (routed) | 46% +- 0.5 | 45.8% | `floorplan_check.py bank` |
+| merge utilization (routed) | 48% +- 0.5 | 48.1% | `floorplan_check.py merge` |
 | pin sides, macro orientation, routing layers, chains | as planned | pass at every level | `floorplan_check.py` |
-| SLVT share | <= 32% of cells | 8.4% over the block | `targets.py` |
+| SLVT share | <= 32% of cells | 8.1% over the block | `targets.py` |
 | reserved M7 tracks | every third free | clear | `targets.py`, `check_tracks.tcl` |
-| clock insertion at SS | partitions <= 400 ps; top <= 650 ps (derived) | bank 273 ps, merge 274 ps; top not measured on r1 | sign-off `clocks` (r1) |
-| clock skew | recorded | bank 45 ps, merge 80 ps | same |
-| clock slew at TT | <= 60 ps | bank 44.9 ps, merge 33.2 ps | sign-off `clocks` (r1) |
-| static IR drop | partitions 1.0%, engine 2.0% | bank 0.81%, merge 0.70%, engine passed in the first round's stopped run | sign-off `ir` (r1) |
+| clock insertion at SS | partitions <= 400 ps; top <= 650 ps (derived) | bank 273 ps, merge 273 ps, engine 560 ps | `targets.py` from sign-off |
+| clock skew | recorded | bank 45 ps, merge 80 ps, engine 92 ps | same |
+| port skew at SS | <= 58.8 ps | bank 22 ps, merge 37 ps, engine 47 ps | sign-off `clocks` |
+| clock slew at TT | <= 60 ps | bank 44.9 ps, merge 33.2 ps, engine 34.2 ps | sign-off `clocks` |
+| static IR drop | partitions 1.0%, engine 2.0% | bank 0.81%, merge 0.70%, engine 1.93% | sign-off `ir` |
 | DRC, LVS | no class beyond a stock block's | pass at every level | sign-off |
 | scan shift | every chain | passes at every level | `scripts/checks/scan_shift.py` |
 | four-state reset | no control output unknown after reset | passes | `scripts/checks/reset_xcheck.py` |
 
-The full targets table in `runs/targets.rst` is from the build before r1; `targets.py` has not run on r1.
+The full targets table is in `runs/targets.rst`.
 
 ## Cell counts
 
-| level | planned | synthesis | placed (routed ECO database) |
+| level | planned | synthesis | placed (final database) |
 | --- | --- | --- | --- |
-| bank (each of four) | 25,000 | 14,152 | 16,628 |
-| merge | 18,000 | 15,785 | 21,667 |
-| engine, own logic | 10,000 | 11,651 | 17,732 |
-| block | about 128,000 | 84,044 | 105,911 |
+| bank (each of four) | 25,000 | 14,152 | 16,627 |
+| merge | 18,000 | 15,785 | 21,711 |
+| engine, own logic | 10,000 | 11,651 | 21,061 |
+| block | about 128,000 | 84,044 | 109,280 |
 
 The planned figure assumed banks of 25,000 cells; with the window at its
 deepest accepted depth the block synthesizes to about 84,000 cells, and the
 specification (Latency and throughput) states that size. Placed counts leave
-out taps and filler. Hold cells among them: bank 1,561, merge 3,037, top
-3,394 (`runs/c7_scan_restitch.rst`).
+out taps and filler. Hold cells among them: bank 1,560, merge 3,075, top
+6,740. The top's count doubled from 3,394 on the build before, because its
+first ECO round repairs hold to a 30 ps margin (`runs/e7_top_hold_round.rst`).
 
 ## Using the repository
 
@@ -132,35 +138,28 @@ HOME in 673 s (`runs/README.rst`).
 
 ## Open
 
-- The top: hold at sign-off misses by 16.0 ps at FF on the first ECO
-  round's database, on 12 paths from `u_bank1`'s result outputs into
-  `u_result_capture1`. The round repaired hold to a 30 ps margin on its
-  estimates (3,824 cells changed) and then routed every data net again,
-  and the reroute moved these short paths. A second round on the first
-  round's own extraction, which routes only the nets that it changes, is
-  in the flow (`make engine-hold`, variant `hold`) and is what sign-off
-  reads. Its result is not in this table yet.
-- Flat timing and `targets.py` have not run on the release candidate
-  build. On the build before it, flat timing missed hold at FF by 1.2 ps
-  and 5.7 ps.
-- The functional revisions: both pass their benches on the patched RTL, and
-  the plan's review findings are in the design review. Their routed ECO
-  stage (`make eco-NAME-LEVEL`) takes exact_match into the routed
-  databases of bank and merge of the build before r1 (commit d078089),
-  with one repair round on the extracted routes after the detailed route.
-  The sign-off subset lock, design, equiv, frozen and slack passes on both
-  (bank setup +23.1 ps at SS and hold +13.7 ps at FF, merge +39.3 ps and
-  +11.0 ps, at most one existing cell moved; `runs/revision_eco_bank.rst`,
-  `runs/revision_eco_merge.rst`). The rest of their sign-off was not run,
-  and they were not run on the r1 databases. On the top (crossed_quote) the
+- The functional revisions are not signed off. Both pass their benches on
+  the patched RTL, and the plan's review findings are in the design
+  review. The routed ECO stage (`make eco-NAME-LEVEL`) takes exact_match
+  into the routed databases of bank and merge of the build before r1
+  (commit d078089), with one repair round on the extracted routes after
+  the detailed route. The sign-off subset lock, design, equiv, frozen and
+  slack passes on both (bank setup +23.1 ps at SS and hold +13.7 ps at FF,
+  merge +39.3 ps and +11.0 ps, at most one existing cell moved;
+  `runs/revision_eco_bank.rst`, `runs/revision_eco_merge.rst`). The rest of
+  their sign-off was not run, and they were not run on the r1 databases.
+  exact_match has not been taken into the top. On the top, crossed_quote's
   incremental global route crashed and has not been run again
-  (`runs/revision_eco_top.rst`), and exact_match has not been taken into
-  the top. Neither revision has a signed-off database, and their hand-off
-  views are not built.
-- `make views` writes the hand-off views of every level, the top's own LEF
-  and Liberty among them. The kit has one set of extraction rules, so the
-  SPEF of each corner is the one extraction. The views of the release
-  candidate have not been written yet.
-- Hold cells: bank 1,560, merge 3,075; the top's first round added about
-  3,800 to its 3,394.
-- Release 1.0 has not been made.
+  (`runs/revision_eco_top.rst`). The revisions' hand-off views are not
+  built, so `make views` with every variant fails.
+- Release 1.0 is not made: the revisions are not signed off, and
+  `signoff run --release` has not been run.
+- The r1 figures come from one build continued across commits bb80069 to
+  8122c90, not from one uninterrupted `make signoff`. A clean rebuild at
+  the final commit would also run the partitions' ECO stage again, because
+  the ECO script gained the top's keep-wires switch after they were built;
+  the switch does not change what the script does at the partitions.
+- merge's setup slack fell from +38.6 ps to +15.5 ps at SS with the denser
+  M5 straps and the rebuilt tree; the cause was not studied.
+- The kit has one set of extraction rules, so the hand-off SPEF of each
+  corner is the one extraction.
