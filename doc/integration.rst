@@ -342,7 +342,7 @@ top's port registers to 5% of the period (58.8 ps) around the mean
 arrival. The partitions' timing views carry their insertion as clock tree
 path arcs.
 
-.. list-table:: Insertion delay and skew at SS (full sign-off runs r1 for the partitions, s2 for the top)
+.. list-table:: Insertion delay and skew at SS (full sign-off run r1)
    :header-rows: 1
 
    * - level
@@ -357,10 +357,10 @@ path arcs.
      - 274 ps
      - 80 ps
      - 37 ps
-   * - ``engine`` top (commit de1c0bb)
-     - 579 ps
-     - 94 ps
-     - 39 ps
+   * - ``engine`` top (commit 8514cc1)
+     - 560 ps
+     - 92 ps
+     - 47 ps
 
 Resets
 ------
@@ -716,21 +716,14 @@ cells, since the flow allows empty cells for ``fake.*``.
 Open items
 ----------
 
-The block is not signed off. The current list of open sign-off items, each
-with its figure, is ``signoff/pending``. At the time of writing it holds
-these classes:
+The base is signed off at every level (run r1) and ``signoff/pending`` is
+empty. These items remain open:
 
 .. list-table:: Open items
    :header-rows: 1
 
    * - item
      - state
-   * - ``engine:slack``
-     - the top's first ECO round misses hold by 16.0 ps at FF on 12 paths
-       from ``u_bank1``'s result outputs; a second round on its extraction
-       is in the flow
-   * - ``flat_timing``, ``targets``
-     - not yet run on the release candidate build
    * - revisions
      - exact_match closes timing on bank and merge in a sign-off subset;
        the top's revision runs and the revisions' full sign-off and views

@@ -439,6 +439,26 @@ parasitics. A dash means the stage did not produce the figure.
      - 0
      - not run
      - LVS and IR passed in the stopped run
+   * - r1
+     - 8514cc1, 8122c90
+     - engine
+     - second ECO round (variant hold: 15 hold buffers, 30 nets routed, untouched wires kept), GDS; full sign-off PASS
+     - +19.4
+     - 0
+     - +19.7
+     - 0
+     - 0 (214 of 1,066 windows)
+     - 21,061 cells, 6,740 hold cells, IR 1.93%, insertion 560 ps, skew 92 ps, port skew 47 ps
+   * - r1
+     - 8122c90, 2d566ec
+     - all
+     - project checks: floorplan_check, scan_shift, reset_xcheck, flat_timing and targets.py all pass; make views VIEW_VARIANTS=base in 143 s
+     - +28.3 (flat, SS)
+     - 0
+     - +3.6 (flat, FF)
+     - -
+     - -
+     - 18 of 18 targets pass
 
 Records of the runs that decided something are in this folder:
 
@@ -469,6 +489,8 @@ Records of the runs that decided something are in this folder:
   database by the functional ECO stage, and why its setup misses.
 * ``c8_merge_grid.rst``: merge's static drop and its M5 straps, and the ECO
   clock split that now copies a leaf buffer.
+* ``e7_top_hold_round.rst``: the top's first ECO round's hold miss after its
+  full reroute, and the second round on its extraction.
 * ``revision_eco_top.rst``: revision crossed_quote taken into the top's
   routed database, where the incremental global route crashed.
 
@@ -484,3 +506,9 @@ a clean clone of commit d1f37dd) passed in 527 s.
 The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=2, on
 a clean clone of commit 97afa3a, which includes both revisions' benches)
 passed in 673 s. Later commits of this pass change documents only.
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=2, on
+a clean clone of commit 73f957b) passed in 1,007 s, and on commit c630778,
+after the sub-makes were made to run their goals in order, in 719 s. The run
+before them on commit 8f33170 had failed, because synthesis started before
+canonicalization in a parallel make.
