@@ -286,7 +286,7 @@ block, counted from an ideal supply at the M9 straps. The drop of the
 chip's own grid up to those straps is in none of these figures, and the
 chip must budget it separately.
 
-.. list-table:: Static drop (full sign-off runs e6 and s2)
+.. list-table:: Static drop (full sign-off run r1)
    :header-rows: 1
 
    * - level
@@ -296,15 +296,15 @@ chip must budget it separately.
    * - ``bank``
      - 1.0%
      - 0.81%
-     - ECO database, commit d078089
+     - ECO database, commit 61aca04
    * - ``merge``
      - 1.0%
-     - 1.24% (open)
-     - ECO database, commit d078089
+     - 0.70%
+     - ECO database, commit 61aca04
    * - ``engine`` top
      - 2.0%
      - 1.93%
-     - ECO database, commit de1c0bb
+     - second ECO round, commit 8514cc1
 
 Clocks
 ------
