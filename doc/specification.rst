@@ -975,7 +975,9 @@ With partition trees of 270 to 300 ps the top's registers are expected at
 about 600 ps, and 650 ps is the bound that the targets script holds them to.
 Sign-off of the routed top on commit d1f37dd measured a mean of 584 ps at
 SS, with its registers between 509 and 614 ps, and on commit de1c0bb (after
-the port registers were aligned) a mean of 579 ps with 94 ps of skew. Hold across every level
+the port registers were aligned) a mean of 579 ps with 94 ps of skew. On
+the signed-off top of run r1 (commit 8514cc1) the mean is 560 ps with
+92 ps of skew. Hold across every level
 crossing is held by flat timing at both corners, with the 5% OCV derate on
 the paths' non-common clock branches.
 
