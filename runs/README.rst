@@ -512,3 +512,10 @@ a clean clone of commit 73f957b) passed in 1,007 s, and on commit c630778,
 after the sub-makes were made to run their goals in order, in 719 s. The run
 before them on commit 8f33170 had failed, because synthesis started before
 canonicalization in a parallel make.
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=2, on
+a clean clone of commit 122f331) passed in 679 s. Later commits change
+documents only.
+
+``signoff run --release`` on the r1 build at commit 122f331 gave SIGNOFF
+PASS for bank and merge (28 passed each).

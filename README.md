@@ -152,8 +152,10 @@ HOME in 673 s (`runs/README.rst`).
   incremental global route crashed and has not been run again
   (`runs/revision_eco_top.rst`). The revisions' hand-off views are not
   built, so `make views` with every variant fails.
-- Release 1.0 is not made: the revisions are not signed off, and
-  `signoff run --release` has not been run.
+- Release 1.0 is not made, because the revisions are not signed off.
+  `signoff run --release` on the r1 build (commit 122f331) gave SIGNOFF
+  PASS for bank and merge; the top's release run had not finished when
+  this was written.
 - The r1 figures come from one build continued across commits bb80069 to
   8122c90, not from one uninterrupted `make signoff`. A clean rebuild at
   the final commit would also run the partitions' ECO stage again, because
