@@ -518,4 +518,5 @@ a clean clone of commit 122f331) passed in 679 s. Later commits change
 documents only.
 
 ``signoff run --release`` on the r1 build at commit 122f331 gave SIGNOFF
-PASS for bank and merge (28 passed each).
+PASS for bank and merge (28 passed each) and engine (30 passed; its DRC
+took 4,235 s).

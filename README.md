@@ -154,8 +154,7 @@ HOME in 673 s (`runs/README.rst`).
   built, so `make views` with every variant fails.
 - Release 1.0 is not made, because the revisions are not signed off.
   `signoff run --release` on the r1 build (commit 122f331) gave SIGNOFF
-  PASS for bank and merge; the top's release run had not finished when
-  this was written.
+  PASS for bank, merge and engine.
 - The r1 figures come from one build continued across commits bb80069 to
   8122c90, not from one uninterrupted `make signoff`. A clean rebuild at
   the final commit would also run the partitions' ECO stage again, because
