@@ -108,8 +108,9 @@ model:
 SIGNOFF_FLAGS ?=
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k signoff-bank signoff-merge signoff-engine || status=1; \
+	$(MAKE) --no-print-directory -k signoff-bank signoff-merge signoff-engine signoff-revisions || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-revisions || status=1; \
 	$(MAKE) --no-print-directory -k views || status=1; \
 	exit $$status
 
@@ -135,6 +136,35 @@ engine-build: bank-views merge-views
 # top starts again when the routed views replace the early ones.
 .PHONY: early-views
 early-views: bank-views-cts merge-views-cts
+
+# Each revision's layout, built by its ECO on the base's routed databases
+# (flow/Makefile.eco), signed off with signoff/eco/NAME/LEVEL.layout.toml.
+REVISION_LAYOUTS := exact_match.bank exact_match.merge exact_match.engine crossed_quote.engine
+.PHONY: signoff-revisions checks-revisions
+signoff-revisions: $(addprefix signoff-eco-,$(REVISION_LAYOUTS))
+signoff-eco-%: eco-$$(basename $$*)-$$(subst .,,$$(suffix $$*))
+	signoff run signoff/eco/$(basename $*)/$(subst .,,$(suffix $*)).layout.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/eco/$*.layout
+
+# scan shift through every chain of each revised level, the revised top on
+# the partitions' netlists that it was built on
+REVISION_RESULTS = build/flow/$(2)/results/asap7/$(2)/$(1)
+checks-revisions:
+	status=0; \
+	for name in exact_match.bank exact_match.merge; do \
+	    level=$${name#*.}; revision=$${name%.*}; \
+	    python3 scripts/checks/scan_shift.py $$level --work build/checks/scan_shift/$$name \
+	        --odb build/flow/$$level/results/asap7/$$level/$$revision/6_final.odb || status=1; \
+	done; \
+	python3 scripts/checks/scan_shift.py engine --work build/checks/scan_shift/exact_match.engine \
+	    --odb $(call REVISION_RESULTS,exact_match,engine)/6_final.odb \
+	    --block bank=build/checks/scan_shift/exact_match.bank/netlist.v \
+	    --block merge=build/checks/scan_shift/exact_match.merge/netlist.v || status=1; \
+	python3 scripts/checks/scan_shift.py engine --work build/checks/scan_shift/crossed_quote.engine \
+	    --odb $(call REVISION_RESULTS,crossed_quote,engine)/6_final.odb \
+	    --block bank=build/checks/scan_shift/bank/netlist.v \
+	    --block merge=build/checks/scan_shift/merge/netlist.v || status=1; \
+	exit $$status
 
 # Every check runs, and the target fails if any of them missed.
 checks:

@@ -5,30 +5,39 @@
 # Setup and hold are then repaired on the extracted routes
 # (flow/partition/eco_repair.tcl).
 #
-# ECO_BASE picks another routed database folder (6_final.odb, .spef, .sdc
-# and scan_chains.tsv), ECO_NETLIST the base netlist that it was built
-# from, and BANK_VIEWS and MERGE_VIEWS the partition views of the top.
+# ECO_BASE picks another routed database folder (6_final.odb, .gds, .spef,
+# .sdc and scan_chains.tsv), ECO_NETLIST the base netlist that it was built
+# from, and BANK_VIEWS and MERGE_VIEWS the partition views of the top. By
+# default each level starts from the base database that sign-off reads:
+# the partitions' variant eco and the top's second round, hold.
 ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ECO_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 ECO_CORES ?= 3
 ECO_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ECO_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_function.tcl $(ECO_ROOT)/flow/partition/eco_cones.py \
-    $(ECO_ROOT)/flow/partition/eco_procs.tcl
+    $(ECO_ROOT)/flow/partition/eco_procs.tcl $(ECO_ROOT)/flow/partition/eco_route.tcl
 ECO_REPAIR_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_repair.tcl $(ECO_ROOT)/flow/partition/eco_procs.tcl \
     $(ECO_ROOT)/flow/partition/eco_extract.tcl
 
 ECO_BASE_bank = $(ECO_ROOT)/build/flow/bank/results/asap7/bank/eco
 ECO_BASE_merge = $(ECO_ROOT)/build/flow/merge/results/asap7/merge/eco
-ECO_BASE_engine = $(ECO_ROOT)/build/flow/engine/results/asap7/engine/eco
+ECO_BASE_engine = $(ECO_ROOT)/build/flow/engine/results/asap7/engine/hold
 ECO_NETLIST_bank = $(ECO_ROOT)/build/flow/bank/results/asap7/bank/base/1_2_yosys.v
 ECO_NETLIST_merge = $(ECO_ROOT)/build/flow/merge/results/asap7/merge/base/1_2_yosys.v
 ECO_NETLIST_engine = $(ECO_ROOT)/build/flow/engine/results/asap7/engine/base/1_2_yosys.v
 
-# The top takes the revision's own partition views when it has them.
+# The top takes the revision's own partition views where the revision
+# changes the partitions (exact_match), and the base's where it does not
+# (crossed_quote).
 ECO_VIEWS = $(ECO_ROOT)/build/views
+ECO_PARTITION_VIEWS_exact_match = $(ECO_VIEWS)/exact_match
+ECO_PARTITION_VIEWS_crossed_quote = $(ECO_VIEWS)
 ECO_TOP_ARGS = MAKE_TRACKS=$(ECO_ROOT)/flow/engine/tracks.tcl \
-    BANK_VIEWS=$(or $(BANK_VIEWS),$(ECO_VIEWS)/$(1)/bank) \
-    MERGE_VIEWS=$(or $(MERGE_VIEWS),$(ECO_VIEWS)/$(1)/merge)
+    BANK_VIEWS=$(or $(BANK_VIEWS),$(ECO_PARTITION_VIEWS_$(1))/bank) \
+    MERGE_VIEWS=$(or $(MERGE_VIEWS),$(ECO_PARTITION_VIEWS_$(1))/merge)
+# the views that a revised top is built on are inputs of its ECO
+ECO_TOP_VIEWS = $(if $(filter engine,$(2)),$(or $(BANK_VIEWS),$(ECO_PARTITION_VIEWS_$(1))/bank)/bank.gds \
+    $(or $(MERGE_VIEWS),$(ECO_PARTITION_VIEWS_$(1))/merge)/merge.gds)
 
 # $(1) revision, $(2) level
 define eco_level_rules
@@ -49,15 +58,19 @@ $(1)_$(2)_ORFS = mkdir -p $$($(1)_$(2)_WORK) && $$(MAKE) -j1 --no-print-director
 eco-$(1)-$(2): $$($(1)_$(2)_RESULTS)/6_final.gds
 eco-$(1)-$(2)-synth: $$($(1)_$(2)_RESULTS)/1_2_yosys.v
 
-$$($(1)_$(2)_RESULTS)/1_2_yosys.v: $(ECO_ROOT)/build/eco/$(1)/src.stamp
+$$($(1)_$(2)_RESULTS)/1_2_yosys.v: $(ECO_ROOT)/build/eco/$(1)/src.stamp $(call ECO_TOP_VIEWS,$(1),$(2))
 	$$($(1)_$(2)_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$$($(1)_$(2)_RESULTS)/6_0_eco.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2)_BASE)/6_final.odb $(ECO_SCRIPTS)
+$$($(1)_$(2)_RESULTS)/6_0_eco.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2)_BASE)/6_final.gds $(ECO_SCRIPTS) \
+        $(call ECO_TOP_VIEWS,$(1),$(2))
 	$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) \
 	    ECO_BASE_NETLIST=$(or $(ECO_NETLIST),$(ECO_NETLIST_$(2))) \
 	    ECO_SDC=$$($(1)_$(2)_SOURCE)/constraints/$(2)/$(2).sdc \
 	    ECO_CONES=$(ECO_ROOT)/flow/partition/eco_cones.py ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl \
 	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$$($(1)_$(2)_ORFS) ECO_SDC=$$($(1)_$(2)_SOURCE)/constraints/$(2)/$(2).sdc \
+	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl \
+	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 
 $$($(1)_$(2)_RESULTS)/6_1_fill.odb: $$($(1)_$(2)_RESULTS)/6_0_eco.odb $(ECO_REPAIR_SCRIPTS)
 	$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) \

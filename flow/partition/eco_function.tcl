@@ -446,36 +446,17 @@ foreach line [list "cells added $added" "cells moved $moved" "cells resized $res
 }
 close $report
 
-# the patched, legalized database before routing, for a look at the change
-write_db $::env(RESULTS_DIR)/6_0_eco_patched.odb
-
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-estimate_parasitics -global_routing
-eco_slack groute
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-if {[catch {log_cmd detailed_route {*}$route_args} message]} {
-    puts "ECO detailed route with the other wires kept stopped: $message"
-    set count 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    puts "ECO $count data nets to route again from their guides"
-    set report [open $::env(REPORTS_DIR)/eco_function.rpt a]
-    puts $report "data nets routed again after DRT stop $count"
-    close $report
-    log_cmd detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+# The patched, legalized database goes to a session of its own for routing
+# (flow/partition/eco_route.tcl). On the top (crossed_quote), ending the
+# incremental global route in this session, after 1,039 cells and their nets
+# had been removed with it open, stopped with a segmentation fault in
+# GlobalRouter::updateDirtyRoutes.
+set listing [open $::env(RESULTS_DIR)/6_0_eco_route.txt w]
+foreach name [lsort [concat [dict keys $touched] [dict keys $beside]]] { puts $listing $name }
+close $listing
 
 # the changed nets, for the repair after routing
 set listing [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
 foreach name [lsort [dict keys $touched]] { puts $listing $name }
 close $listing
-write_db $::env(RESULTS_DIR)/6_0_eco.odb
+write_db $::env(RESULTS_DIR)/6_0_eco_patched.odb

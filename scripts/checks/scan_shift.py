@@ -607,12 +607,13 @@ def main():
     parser.add_argument("--block", action="append", default=[], metavar="MASTER=NETLIST",
                         help="netlist of a partition the level instantiates (default: its own scan_shift export)")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
+    parser.add_argument("--work", type=Path, help="work folder (default: build/checks/scan_shift/LEVEL)")
     args = parser.parse_args()
 
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise CannotRun(f"{tool} is not on PATH")
-    work = WORK / args.level
+    work = args.work or WORK / args.level
     work.mkdir(parents=True, exist_ok=True)
     odb = (args.odb or latest_database(args.level)).resolve()
     if not odb.exists():

@@ -71,18 +71,19 @@ A revision (`eco/NAME/`) reaches a routed level through its own stage,
 variant `NAME` of the level's build folder. The stage synthesizes the
 patched tree (`make eco-NAME-src`) with the level's own configuration,
 taken from the tree's copy of `flow/LEVEL/config.mk`, and then runs
-`eco_function.tcl` on the level's routed database, by default the variant
-`eco` (the top's as well). It writes the routed database `6_0_eco.odb` and
-its changed nets (`6_0_eco_nets.txt`), on which `eco_repair.tcl` repairs
+`eco_function.tcl` and then `eco_route.tcl` on the level's signed-off
+routed database: the partitions' variant `eco`, the top's variant `hold`.
+They write the routed database `6_0_eco.odb` and its changed nets
+(`6_0_eco_nets.txt`), on which `eco_repair.tcl` repairs
 timing and places the fillers, so a change to the repair restarts there.
 ORFS's 6_report and gds steps write the final database, SPEF, netlist and
 GDS of the variant.
 
 | variable | default | use |
 | --- | --- | --- |
-| `ECO_BASE` | `build/flow/LEVEL/results/asap7/LEVEL/eco` | folder of the routed database, with its SPEF, SDC and `scan_chains.tsv` |
+| `ECO_BASE` | `build/flow/LEVEL/results/asap7/LEVEL/eco` (`.../engine/hold` at the top) | folder of the routed database, with its GDS, SPEF, SDC and `scan_chains.tsv` |
 | `ECO_NETLIST` | `build/flow/LEVEL/results/asap7/LEVEL/base/1_2_yosys.v` | the base netlist that the routed database was built from |
-| `BANK_VIEWS`, `MERGE_VIEWS` | `build/views/NAME/bank`, `build/views/NAME/merge` | the revision's partition views, for the top |
+| `BANK_VIEWS`, `MERGE_VIEWS` | `build/views/exact_match/bank` and `.../merge` for exact_match, the base's `build/views/bank` and `.../merge` for crossed_quote | the partition views that the revised top is built on |
 
 `eco_cones.py` compares the two synthesized netlists point by point. A
 point is the data input of a register, the enable of a clock gate, a macro
@@ -116,12 +117,22 @@ instance instead, `repair_design` stopped with RSZ-3006 on a reused net
 whose old loads it could not buffer. The nets of new, moved and resized
 cells lose their wires, and so do the data nets of every cell within 1 um
 of one, because the router stopped with DRT-1231 (no access point) on such
-a cell's pin when those nets kept their wires. The incremental global route
-and the detailed route then route those nets alone. Should the router still
-stop, every data wire is destroyed and the level is routed again from its
-guides, as in `eco.tcl`, and `reports/.../NAME/eco_function.rpt` says so.
-It also lists the cells added, moved, resized and removed and the nets
-routed again.
+a cell's pin when those nets kept their wires. The session writes the
+patched database (`6_0_eco_patched.odb`) and the lists of those nets, and
+`eco_route.tcl` routes them in a session of its own, in which no cell is
+removed: on the top (crossed_quote), ending the incremental global route in
+the patching session, after 1,039 cells and their nets had gone with it
+open, stopped with a segmentation fault. A net read from the database is
+not routed again by the incremental global route when its pins are taken
+off and put back, or when a cell on it moves ("rerouting 0 nets", seen on
+merge); a net made while the route is open is. So each changed data net and
+each new net is made again under its own name, with the same pins, kind and
+rule, and gets new guides; the nets beside changed cells and the changed
+clock leaves keep their stored guides. The detailed route then routes the
+listed nets alone. Should the router still stop, every data wire is
+destroyed and the level is routed again from its guides, as in `eco.tcl`,
+and `reports/.../NAME/eco_function.rpt` says so. It also lists the cells
+added, moved, resized and removed and the nets routed again.
 
 Repair before routing sees only placement estimates, which miss the detours
 that new nets take around the kept wiring. `eco_repair.tcl` therefore
