@@ -613,7 +613,7 @@ def main():
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise CannotRun(f"{tool} is not on PATH")
-    work = args.work or WORK / args.level
+    work = (args.work or WORK / args.level).resolve()
     work.mkdir(parents=True, exist_ok=True)
     odb = (args.odb or latest_database(args.level)).resolve()
     if not odb.exists():
