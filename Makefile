@@ -166,6 +166,12 @@ checks-revisions:
 	    --block merge=build/checks/scan_shift/merge/netlist.v || status=1; \
 	exit $$status
 
+# The README's picture: the flow's final routing picture of the signed-off
+# top (its second ECO round), resized by ImageMagick.
+.PHONY: readme-picture
+readme-picture:
+	convert build/flow/engine/reports/asap7/engine/hold/final_routing.webp.png -resize 900x doc/images/engine_routed.png
+
 # Every check runs, and the target fails if any of them missed.
 checks:
 	status=0; \

@@ -2,21 +2,22 @@ Revision exact_match on the routed merge
 ========================================
 
 In merge the revision changes ``event_first`` from ``<=`` to ``<``, so that
-on equal timestamps the reference leaves first. It reaches merge's routed
-ECO database through ``make eco-exact_match-merge`` of commit 3cd4e7f, run
-on a copy of that database of this pass (``ECO_BASE``) with its base
-netlist (``ECO_NETLIST``), three threads. The stage is the one that closed
-bank (``runs/revision_eco_bank.rst``), unchanged.
+on equal timestamps the reference leaves first.
 
-Synthesis of the patched tree took 25 s. ABC restructured 1,447 of 12,525
-points, and 3 differ in function: the data inputs of the arbiter's
-``event_floor_first``, ``floor_reference_first`` and ``heads_first``
-registers. Their cones came to 743 gates, with 218 nets proved equal to a
-net of the routed database, and the sweep removed 831 cells that were left
-without a load.
+Run on the r2 base (commit 2122678)
+------------------------------------
 
-Results
--------
+``make eco-exact_match-merge`` of commit 2122678 ran on merge's signed-off
+database of run r2 (variant ``eco``, given as ``ECO_BASE``, with its base
+netlist as ``ECO_NETLIST``), three threads, beside run r2's top. It is the
+first run of the stage with the route in a session of its own
+(``flow/partition/eco_route.tcl``).
+
+ABC restructured 1,447 of 12,525 points, and 3 differ in function: the data
+inputs of the arbiter's ``event_floor_first``, ``floor_reference_first`` and
+``heads_first`` registers. Their cones came to 743 gates, with 218 nets
+proved equal to a net of the routed database, and the sweep removed 829
+cells that were left without a load.
 
 .. list-table:: Stage steps on merge, OpenROAD's slow and fast corners
    :header-rows: 1
@@ -26,75 +27,77 @@ Results
      - hold (ps)
      - change
    * - base, its SPEF
-     - +38.2
-     - +7.3
+     - +19.9 (sign-off: +15.5)
+     - +7.6
      -
    * - patch, placement estimate
-     - +58.2
-     - -21.2
-     - 743 copied, 831 removed, 7 repair buffers
+     - +43.3
+     - -20.6
+     - 754 cells added, 829 removed, none moved or resized
    * - global route estimate
-     - +63.2
-     - -57.7
-     - 3,906 nets to route (1,547 changed, 2,359 beside changed cells)
+     - +39.8
+     - -20.5
+     - 3,995 nets to route: 1,556 changed, made again for new guides; 2,439 beside changed cells, on their stored guides
    * - detailed route, extracted
-     - -9.5
-     - +10.7
-     - one endpoint misses (``u_arbiter.heads_first``)
-   * - repair round 1
-     - +37.0
-     - +10.7
-     - 31 buffers on 27 slew and 18 capacitance violations, 2 cells resized, 734 nets rerouted (67 changed)
+     - +16.4
+     - +6.3
+     - 0 violations after 5,316 in the first pass and 17 at the fifth; both slacks met, so no repair round ran
 
-As on bank, the global-route estimate read setup better than the
-extraction of the routed database (+63.2 against -9.5 ps), and repair on
-the extracted routes was needed. Hold on the estimates reads far worse than
-on the extraction. Hold repair before routing found 843 endpoints under its
-15 ps margin and stopped short of it (RSZ-0064) after 4 buffers. The base
-itself keeps 7.3 ps.
+In the route session the incremental global route took seconds and the
+detailed route 4,435 s (74 minutes) at three threads, beside run r2's top on
+the same machine. The whole stage took 78 minutes. Antenna checks found no violation.
 
-The whole stage took 78 min: synthesis, then the patch and route in 42 min
-(36 min of it the detailed route, 0 violations after 4,793 in the first
-pass), then one repair round in 42 min (0 violations after 2,671), then
-6_report and GDS. Antenna checks after both routes found no violation.
+A first try of the route session marked the listed nets by taking one pin
+off each and putting it back. The incremental global route then reported
+"rerouting 0 nets", and ``estimate_parasitics -global_routing`` stopped
+with EST-0005. A probe on the same database showed the same for a cell
+moved one site and back, and 10 nets made again under their own names
+routed ("rerouting 10 nets"). The session now makes each changed net again.
 
-``signoff run`` with ``--only lock,design,equiv,frozen,slack`` on a copy of
-``signoff/eco/exact_match/merge.layout.toml`` whose ``[frozen]`` start names
-the base database took 1 min 16 s:
+Sign-off
+--------
+
+``signoff run signoff/eco/exact_match/merge.layout.toml -j 3`` gave SIGNOFF
+FAIL on ``record`` alone ("runs/signoff.csv has no row"); run again with
+``--record`` it gave:
 
 .. code-block:: text
 
-   PASS  lock         1 of 1 items passed, 0 s
-   PASS  design       14 of 14 items passed, 34 s
-   PASS  frozen       5 of 5 items passed, 39 s
-   PASS  equiv        6 of 6 items passed, 39 s
-   PASS  slack        36 of 36 items passed, 73 s
-   figures: period_ns=1.176 setup_slack_ns=0.039305 hold_slack_ns=0.011011
+   SIGNOFF PASS merge-exact_match-layout: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-.. list-table:: Sign-off figures, merge, exact_match
+.. list-table:: Sign-off figures, merge, exact_match (run r2 base)
    :header-rows: 1
 
    * - figure
      - value
    * - cells added, removed
-     - 781, 831
+     - 754, 829
    * - cells moved, resized
-     - 1, 2
+     - 0, 0
    * - nets rerouted
-     - 4,428
+     - 3,995
    * - setup slack SS, TT, FF (ps)
-     - +39.3, +186.7, +265.2
+     - +14.8, +169.8, +253.1
    * - hold slack SS, TT, FF (ps)
-     - +22.7, +15.5, +11.0
+     - +28.7, +22.1, +6.3
+   * - IR drop, clock slew at TT, port skew
+     - 0.70%, 34.0 ps, 37.1 ps
+   * - placed cells
+     - 21,636
 
-The worst setup path runs from ``ref_tdata[25]`` to
-``u_reference.port_tdata[25]``, and the worst hold path at FF from
-``scan_in[0]`` to ``u_event.port_tdata[64]``.
+``python3 scripts/checks/scan_shift.py merge --work
+build/checks/scan_shift/exact_match.merge --odb
+build/flow/merge/results/asap7/merge/exact_match/6_final.odb`` passed: two
+chains of 2,555 and 2,556 flip-flops. The first try failed as unable to run,
+because the relative ``--work`` folder reached iverilog as a relative path;
+the script now resolves it.
 
-Not run
--------
+Earlier run (d078089 base)
+--------------------------
 
-The rest of the sign-off (bench, DRC, LVS, antenna, power, the goals among
-them) was not run on the revision. The scan chains are unchanged
-(``scan_chains.tsv`` equals the base's), but the scan shift check was not
-run. The revision's merge views, and the top with them, were not built.
+The stage first ran on merge's routed ECO database of commit d078089, with
+the route in the patching session. The global-route estimate then read
++63.2 ps of setup where the extraction read -9.5 ps, and one repair round
+on the extracted routes took setup to +39.3 ps and hold to +11.0 ps at FF
+(781 cells added, 831 removed, 1 moved, 2 resized, 4,428 nets rerouted).
+Only lock, design, equiv, frozen and slack were run on it.

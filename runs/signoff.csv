@@ -52,3 +52,20 @@ merge,setup_slack_ns,0.015526
 merge,synth_cells,15785
 merge,timed_endpoints,23790
 merge,wire_length_um,166353
+merge-exact_match-layout,bench_cycles,5258
+merge-exact_match-layout,bench_latency_cycles,19
+merge-exact_match-layout,bench_throughput_rpc,1
+merge-exact_match-layout,bench_workload_end_ns,3981.3
+merge-exact_match-layout,bench_workload_start_ns,466.3
+merge-exact_match-layout,cell_area_um2,3446
+merge-exact_match-layout,core_area_um2,9068.06
+merge-exact_match-layout,die_area_um2,9680.19
+merge-exact_match-layout,excepted_endpoints,0
+merge-exact_match-layout,exceptions,2
+merge-exact_match-layout,hold_slack_ns,0.006323
+merge-exact_match-layout,period_ns,1.176
+merge-exact_match-layout,power_mw,57.7589
+merge-exact_match-layout,setup_slack_ns,0.014834
+merge-exact_match-layout,synth_cells,15535
+merge-exact_match-layout,timed_endpoints,23790
+merge-exact_match-layout,wire_length_um,178020
