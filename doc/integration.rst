@@ -14,8 +14,8 @@ registers are given in the specification and in the interface
 specification. This manual gives what chip integration needs to place and
 connect the block.
 
-The block is not signed off. The open items are listed at the end of this
-manual.
+The base block is signed off at every level; its functional revisions are
+not all signed off. The open items are listed at the end of this manual.
 
 Placement, pin and supply figures below are read from the routed top of
 commit d1f37dd, and partition figures from the routed ECO databases of
@@ -716,8 +716,10 @@ cells, since the flow allows empty cells for ``fake.*``.
 Open items
 ----------
 
-The base is signed off at every level (run r1) and ``signoff/pending`` is
-empty. These items remain open:
+The base is signed off at every level (runs r1 and r8, the second one
+uninterrupted ``make signoff`` from a clean checkout, with equal figures).
+``signoff/pending`` lists the revisions' open items. These items remain
+open:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -725,9 +727,10 @@ empty. These items remain open:
    * - item
      - state
    * - revisions
-     - exact_match closes timing on bank and merge in a sign-off subset;
-       the top's revision runs and the revisions' full sign-off and views
-       are not finished
+     - on the r8 base, exact_match signs off at merge, and at bank fails
+       only the mutant score of its bench (83.3% against 85%); the top's
+       revision runs (both revisions) were not signed off, and the
+       revisions' hand-off views are not built
    * - price encoding
      - unsigned assumed by the specification (section Records), customer
        confirmation open

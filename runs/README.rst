@@ -459,6 +459,86 @@ parasitics. A dash means the stage did not produce the figure.
      - -
      - -
      - 18 of 18 targets pass
+   * - r8
+     - 0374980
+     - bank
+     - one uninterrupted ``make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record VIEW_VARIANTS=base`` on a clean clone, empty build; full sign-off PASS; every figure equals r1's
+     - +35.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 16,627 cells, IR 0.81%, TT slew 44.9 ps, port skew 22 ps
+   * - r8
+     - 0374980
+     - merge
+     - same run; full sign-off PASS; every figure equals r1's
+     - +15.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 21,711 cells, IR 0.70%, TT slew 33.2 ps, port skew 37.0 ps
+   * - r8
+     - 0374980
+     - engine
+     - same run, on r8's partition views, both ECO rounds; full sign-off PASS (its DRC ran from 05:48 to 07:10 on 214 windows); every figure equals r1's
+     - +19.4
+     - 0
+     - +19.7
+     - 0
+     - 0 (214 of 1,066 windows)
+     - 21,061 cells, IR 1.93%, insertion 560 ps, skew 92 ps, port skew 47 ps, TT slew 34.2 ps
+   * - r8
+     - 0374980
+     - all
+     - project checks in the r8 build: floorplan_check, scan_shift, reset_xcheck, flat_timing and targets.py all pass (the make's own checks step, 07:10 to 07:24), then make views VIEW_VARIANTS=base; the whole run took 5 h 28 min (01:58 to 07:26)
+     - +28.3 (flat, SS)
+     - 0
+     - +3.6 (flat, FF)
+     - -
+     - -
+     - 18 of 18 targets pass; equal to r1's table
+   * - x1
+     - 2122678, c0d6549
+     - merge, exact_match
+     - functional ECO on r8's merge database, route in its own session; full sign-off PASS (first run FAIL on ``record`` alone, before its row was written)
+     - +14.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 754 added, 829 removed, 0 moved, 3,995 nets rerouted; scan shift passes
+   * - x1
+     - 2122678
+     - bank, exact_match
+     - functional ECO on r8's bank database; full sign-off FAIL on mutants alone (25 of 30, 83.3% against 85%)
+     - +4.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 1,235 added, 677 removed, 0 moved, 5,074 nets rerouted; scan shift passes
+   * - x1
+     - 2122678
+     - engine, crossed_quote
+     - functional ECO on r8's top (variant hold); the incremental global route now passes; in repair round 1's detailed route at the end of the pass; no sign-off
+     - -227.8 after the route, extracted; -22.3 (estimate) after round 1's repair
+     - -
+     - -55.9 after the route; -28.1 (estimate) after round 1's repair
+     - -
+     - 0 after the ECO route (2,740 s)
+     - 1,796 added, 912 removed, 11 resized, 5,705 nets rerouted
+   * - x1
+     - 2122678
+     - engine, exact_match
+     - functional ECO on r8's top with the revised partitions' views; in repair round 1's detailed route at the end of the pass; no sign-off
+     - -5.8 after the route, extracted; one resize mends it
+     - -
+     - -9.2 after the route (``egress_tdata[268]``, untouched by the ECO)
+     - -
+     - 0 after the ECO route (2,468 s)
+     - 40 added, 15 removed, 2 resized, 347 nets rerouted
 
 Records of the runs that decided something are in this folder:
 
@@ -520,3 +600,7 @@ documents only.
 ``signoff run --release`` on the r1 build at commit 122f331 gave SIGNOFF
 PASS for bank and merge (28 passed each) and engine (30 passed; its DRC
 took 4,235 s).
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=2, on
+a clean clone of commit c0d6549) passed in 858 s, beside run r8's top
+sign-off and the revisions' ECO runs on the same machine.

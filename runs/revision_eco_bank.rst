@@ -1,6 +1,98 @@
 Revision exact_match on the routed bank
 =======================================
 
+The revision changes ``update_wins`` from ``>`` to ``>=``.
+
+Run on the r8 base (commit 2122678)
+------------------------------------
+
+``make eco-exact_match-bank`` of commit 2122678 ran on bank's signed-off
+database of run r8 (variant ``eco``, as ``ECO_BASE``, with its base netlist
+as ``ECO_NETLIST``), three threads, beside run r8's top and merge's
+revision, with the route in its own session (``eco_route.tcl``).
+
+ABC restructured 674 of 9,181 points and 174 differ in function, as in the
+earlier runs. Their cones came to 1,224 gates (283 nets proved equal to a
+net of the routed database); the sweep removed 677 cells.
+
+.. list-table:: Stage steps on bank, OpenROAD's slow and fast corners
+   :header-rows: 1
+
+   * - step
+     - setup (ps)
+     - hold (ps)
+     - change
+   * - base, its SPEF
+     - +35.4
+     - +9.2
+     -
+   * - patch, placement estimate
+     - -176.4
+     - +1.6
+     - 1,235 cells added, 677 removed, none moved or resized
+   * - global route estimate
+     - +74.4
+     - -41.4
+     - 5,074 nets to route: 2,269 changed, made again for new guides; 2,805 beside changed cells, on their stored guides
+   * - detailed route, extracted
+     - +4.4
+     - +9.2
+     - 0 violations after 9,479 in the first pass (nine passes); both slacks met, so no repair round ran
+
+The detailed route took 8,888 s (148 minutes) at three threads on a loaded
+machine, and the whole stage 153 minutes. The earlier run's detailed route
+of about the same nets took 65 minutes: the nets made again get guides
+from an incremental global route that sees no other net's usage, and the
+router then starts from far more violations (9,479 against about 4,800).
+
+``signoff run signoff/eco/exact_match/bank.layout.toml -j 3 --record``:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1244 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+           note: survivor 1 (all): bank_decide.sv:90: u_lookup.window_way[0] stuck at 0 as the condition of 'window_way[0] ? prior_before_window0 : prior_before_read0', in the logic of u_decide.older1
+           note: survivor 3 (all): bank_lookup.sv:79: u_lookup.prior_before_window0 stuck at 0
+           note: survivor 5 (all): clock_gate.sv:12: '~reset_n' stuck at 0, in the logic of u_window.g_entry[1].u_gate.open
+           note: survivor 19 (all): bank_decide.sv:113: the value after 'end else if (way_hit[1]) begin' stuck at 1, in the logic of u_decide.wins
+           note: survivor 33 (all): bit 1 of a constant inverted in 'memwr_v2', in the logic of u_window.older
+   SIGNOFF FAIL bank-exact_match-layout (not signed off): 28 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+Every layout, timing, power and equivalence check passed. The miss is the
+revision bench's: five of the drawn mutants of the patched RTL survive it,
+where the base bench catches 26 of 30 on the base RTL. Three of them sit in
+the ordering of a window entry against the stored record
+(``prior_before_window0``, ``window_way[0]``, the ``way_hit[1]`` branch of
+``wins``), which equal timestamps now decide. The bench needs directed runs
+that tell these apart; they were not written in this pass, and the row
+stands in ``signoff/pending``.
+
+.. list-table:: Sign-off figures, bank, exact_match (run r8 base)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells added, removed
+     - 1,235, 677
+   * - cells moved, resized
+     - 0, 0
+   * - nets rerouted
+     - 5,074
+   * - setup slack SS, TT, FF (ps)
+     - +4.4, +207.2, +276.5
+   * - hold slack SS, TT, FF (ps)
+     - +30.8, +20.6, +9.2
+   * - IR drop, clock slew at TT, port skew
+     - 0.83%, 45.0 ps, 23.0 ps
+   * - placed cells
+     - 17,185
+
+``scripts/checks/scan_shift.py bank`` on the revision passed: three chains of 1,410,
+1,410 and 1,411 flip-flops, as in the base.
+
+Earlier runs (d078089 base)
+---------------------------
+
 The revision changes ``update_wins`` from ``>`` to ``>=``. It reaches bank's
 routed ECO database through ``make eco-exact_match-bank``, run on a copy of
 that database of this pass (``ECO_BASE``) with its base netlist
@@ -22,8 +114,8 @@ the metadata and quote write enables. Their cones came to 1,224 gates, with
 the new compares (about a hundred gates for each window entry and lookup
 way), since ``T >= S`` is not held anywhere in the base.
 
-Results
--------
+Results of the earlier runs
+---------------------------
 
 The earlier run is that of commit 1929d3e, with the base database of its
 day. The run of this record is the patch and route of commit 0779299 and
@@ -144,8 +236,8 @@ routes, and its first detailed route then read zero-length segments and
 broken nets (3,232 pins not visited, 688,202 markers in its first pass) and
 stopped. The extraction now runs on a written copy in a session of its own.
 
-Not run
--------
+Not run in the earlier runs
+---------------------------
 
 The rest of the sign-off (bench, DRC, LVS, antenna, power, the goals among
 them) was not run on the revision. The scan chains are unchanged

@@ -4,12 +4,12 @@ Revision exact_match on the routed merge
 In merge the revision changes ``event_first`` from ``<=`` to ``<``, so that
 on equal timestamps the reference leaves first.
 
-Run on the r2 base (commit 2122678)
+Run on the r8 base (commit 2122678)
 ------------------------------------
 
 ``make eco-exact_match-merge`` of commit 2122678 ran on merge's signed-off
-database of run r2 (variant ``eco``, given as ``ECO_BASE``, with its base
-netlist as ``ECO_NETLIST``), three threads, beside run r2's top. It is the
+database of run r8 (variant ``eco``, given as ``ECO_BASE``, with its base
+netlist as ``ECO_NETLIST``), three threads, beside run r8's top. It is the
 first run of the stage with the route in a session of its own
 (``flow/partition/eco_route.tcl``).
 
@@ -44,7 +44,7 @@ cells that were left without a load.
      - 0 violations after 5,316 in the first pass and 17 at the fifth; both slacks met, so no repair round ran
 
 In the route session the incremental global route took seconds and the
-detailed route 4,435 s (74 minutes) at three threads, beside run r2's top on
+detailed route 4,435 s (74 minutes) at three threads, beside run r8's top on
 the same machine. The whole stage took 78 minutes. Antenna checks found no violation.
 
 A first try of the route session marked the listed nets by taking one pin
@@ -65,7 +65,7 @@ FAIL on ``record`` alone ("runs/signoff.csv has no row"); run again with
 
    SIGNOFF PASS merge-exact_match-layout: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-.. list-table:: Sign-off figures, merge, exact_match (run r2 base)
+.. list-table:: Sign-off figures, merge, exact_match (run r8 base)
    :header-rows: 1
 
    * - figure

@@ -1,5 +1,88 @@
-Revision crossed_quote on the routed top, up to routing
-=======================================================
+Revisions on the routed top
+===========================
+
+Runs on the r8 base (commit 2122678)
+-------------------------------------
+
+Both top revisions ran on run r8's signed-off top (variant ``hold``), with
+the route in a session of its own (``flow/partition/eco_route.tcl``), in a
+clone of commit 2122678 whose ``build/`` took r8's databases by
+``ECO_BASE_LEVEL`` and ``ECO_NETLIST_LEVEL``. crossed_quote ran on six
+threads and on r8's partition views; exact_match on four threads and on
+the revised bank and merge views (``make eco-exact_match-bank-views``,
+``make eco-exact_match-merge-views``).
+
+crossed_quote
+~~~~~~~~~~~~~
+
+``eco_cones.py`` found 294 points changed in function: the data inputs of
+the 96 outcome counter bits (their enable moved into the outcome pulses),
+of the 64 egress flag registers and of the three outcome pulses, 128 write
+data bits of the egress quote register files, two register read bits and
+``egress_tuser[3]``, with two new registers (``crossed_en`` and
+``output_crossed``). Each new register joined its nearest clock leaf and
+chain 14.
+
+.. list-table:: crossed_quote on the top, OpenROAD's slow and fast corners
+   :header-rows: 1
+
+   * - step
+     - setup (ps)
+     - hold (ps)
+     - change
+   * - base, its SPEF
+     - +18.2
+     - +19.7
+     -
+   * - patch, placement estimate
+     - -638.6
+     - -185.2
+     - 1,095 gates copied, 912 cells removed
+   * - repair before routing
+     - +1.0 (estimate)
+     - -182.5 (estimate; RSZ-0064 after one buffer)
+     - 124 buffers for slew, 13 for setup, 47 cells resized; 1,796 cells added and 11 existing ones resized in all
+   * - global route estimate
+     - -281.8
+     - -43.2
+     - 5,705 nets to route (2,392 changed, 3,313 beside changed cells); 2,390 made again for new guides
+   * - detailed route, extracted
+     - -227.8
+     - -55.9
+     - 0 violations after 5,702 in the first pass, in 2,740 s
+   * - repair round 1, on the extraction
+     - -22.3 (estimate, 3 endpoints)
+     - -28.1 (estimate, at ``u_egress_buffer.quote_word[0]`` write address; RSZ-0064)
+     - 94 cells added, 150 resized, 2,008 nets routed again
+
+The incremental global route that crashed in the earlier run ended in
+5 s: in the route session no cell is removed, and the nets are made again
+before it ends. Repair round 1 routed its 2,008 nets again; the stage was
+still in that round's detailed route when this record was written, so it
+has no final database and no sign-off yet.
+
+exact_match
+~~~~~~~~~~~
+
+The top's only change is the identifier constant (``ID_VALUE``
+0x414A4502): two points changed in function, 33 gates copied, 15 cells
+removed, 40 added and 2 resized, 347 nets to route (99 changed, 248
+beside). On the revised partition views and the base's SPEF the top reads
++18.2 ps of setup and +19.7 ps of hold, as on the base views. The detailed route of the 347 nets took 2,468 s (0
+violations). On the extraction of the routed database the top then read
+-5.8 ps of setup (``u_egress_output.queue_count[0]``, mended by one
+resize) and -9.2 ps of hold at ``egress_tdata[268]``, an output path that
+the ECO did not touch: 221 endpoints were under the 15 ps margin, and repair,
+which holds every net outside the changed set, could not reach them
+(RSZ-0064). crossed_quote's round shows the same kind of miss at the
+egress quote register file's write address. Why the top's own extraction
+after the ECO reads hold on untouched paths below the base's sign-off
+(+19.7 ps) was not found. The stage was in its first repair round's
+detailed route when this record was written; it has no final database and
+no sign-off yet.
+
+Earlier run (an earlier pass's base)
+----------------------------------------
 
 The top's functional ECO was run once on crossed_quote, on a copy of the
 top's routed database (the variant ``base`` of this pass, its netlist and
@@ -53,7 +136,7 @@ for about 13 minutes and stopped with a segmentation fault in
 the incremental route was open, and in the clock nets that the new
 registers join. Which of them the router trips on was not found.
 
-State after the repair step
+State after the earlier run
 ---------------------------
 
 The patch set now applies: ``make eco-crossed_quote-src`` wrote the tree

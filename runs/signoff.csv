@@ -16,6 +16,23 @@ bank,setup_slack_ns,0.035426
 bank,synth_cells,14152
 bank,timed_endpoints,18270
 bank,wire_length_um,160396
+bank-exact_match-layout,bench_cycles,5258
+bank-exact_match-layout,bench_latency_cycles,19
+bank-exact_match-layout,bench_throughput_rpc,1
+bank-exact_match-layout,bench_workload_end_ns,3981.3
+bank-exact_match-layout,bench_workload_start_ns,466.3
+bank-exact_match-layout,cell_area_um2,3068.9
+bank-exact_match-layout,core_area_um2,10775.1
+bank-exact_match-layout,die_area_um2,11233.7
+bank-exact_match-layout,excepted_endpoints,0
+bank-exact_match-layout,exceptions,2
+bank-exact_match-layout,hold_slack_ns,0.009198
+bank-exact_match-layout,period_ns,1.176
+bank-exact_match-layout,power_mw,25.6206
+bank-exact_match-layout,setup_slack_ns,0.004386
+bank-exact_match-layout,synth_cells,14226
+bank-exact_match-layout,timed_endpoints,18270
+bank-exact_match-layout,wire_length_um,172151
 engine,bench_cycles,5258
 engine,bench_latency_cycles,19
 engine,bench_throughput_rpc,1

@@ -1,10 +1,11 @@
 Targets table
 =============
 
-Written by ``python3 scripts/checks/targets.py`` on run r1: the
-partitions' ECO databases of commit 61aca04 and the top's second ECO round
-(variant ``hold``, commit 8514cc1, on those partitions' views), each with
-its full sign-off run. Copied unchanged from ``build/checks/targets.txt``.
+Written by ``python3 scripts/checks/targets.py`` in run r8, the
+uninterrupted ``make signoff`` on a clean clone of commit 0374980: the
+partitions' ECO databases (variant ``eco``) and the top's second ECO round
+(variant ``hold``), each with its full sign-off run. Copied unchanged from
+``build/checks/targets.txt``; it equals run r1's table line for line.
 Utilization is held by ``floorplan_check.py`` (bank 45.8%, merge 48.1% at
 the routed ECO databases).
 

@@ -11,8 +11,8 @@ forwarding window. The top checks the tolerance and restores event order in a
 
 ![engine, routed](doc/images/engine_routed.png)
 
-The picture is the routed top after its ECO stage (the flow's final routing
-picture, resized; commit de1c0bb on the partition views of commit d078089):
+The picture is the routed top after its second ECO round (the flow's final
+routing picture, resized by `make readme-picture`; run r8, commit 0374980):
 merge is the strip on the west edge, the four banks stand in two rows on
 either side of the spine, and the east strip holds the top's own logic and
 the six egress macros. The partitions are drawn as their abstracts. Their
@@ -23,25 +23,28 @@ own pictures are `doc/images/bank_routed.png` and
 give SIGNOFF PASS at every corner and in both modes, and the project's own
 checks pass (floorplan and scan at every level, scan shift through every
 chain, four-state reset, flat timing across the levels, targets). The
-functional revisions are not signed off (see Open). RTL freeze: declared at
-commit 24c451d, with the RTL as last changed in commit 7256892; the base RTL
-has not changed since. `signoff/pending` is empty.
+functional revisions are not all signed off: exact_match passes at merge,
+and is open at bank and the top; crossed_quote is open at the top (see
+Open). Release 1.0 is not made. RTL freeze: declared at commit 24c451d,
+with the RTL as last changed in commit 7256892; the base RTL has not
+changed since. `signoff/pending` holds the revisions' open items only.
 
-The figures below come from run r1 (`runs/README.rst`): a clean clone of
-commit bb80069 built with `make -j3 signoff PARTITION_CORES=7
-ENGINE_THREADS=10 SIGNOFF_JOBS=3`, continued in the same build as fixes
-landed. merge's first sign-off failed port skew by 2.6 ps, so the
-partitions' ECO stage ran again at commit 61aca04
-(`runs/c8_merge_grid.rst`). The top was built on those partitions' views,
-and its first ECO round failed hold, so a second round (variant `hold`,
-commit 8514cc1) was added and signed off (`runs/e7_top_hold_round.rst`).
-The checks and `make views VIEW_VARIANTS=base` ran on that build at commit
-8122c90, with the checks' database choice of commit 2d566ec. A second
-`make signoff` from a clean checkout of the final commit has not been run.
+The figures below come from run r8 (`runs/README.rst`): one uninterrupted
+`make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 SIGNOFF_JOBS=3
+SIGNOFF_FLAGS=--record VIEW_VARIANTS=base` on a clean clone of commit
+0374980, with `build/` empty, in 5 h 28 min (01:58 to 07:26 UTC on
+2026-12-24); every level gave SIGNOFF PASS, `make checks` passed and the
+base's hand-off views were built. At that commit `make signoff` covered
+the base alone. The later commits add the revisions to it; they
+change no file that a base stage or a base sign-off configuration reads,
+and `scripts/checks/scan_shift.py` gained only a `--work` option that the
+base's checks do not use. Every sign-off figure of r8 equals
+that of run r1 (a build continued across commits bb80069 to 8122c90), so
+the flow repeats exactly at fixed thread counts.
 
 ## Targets and results
 
-| target | limit | measured (run r1) | source |
+| target | limit | measured (run r8) | source |
 | --- | --- | --- | --- |
 | sign-off verdict | SIGNOFF PASS | bank PASS, merge PASS, engine PASS | `signoff run` on each level |
 | core clock, setup at SS | slack >= 0 at 1.176 ns | bank +35.4 ps, merge +15.5 ps, engine +19.4 ps | same |
@@ -110,14 +113,22 @@ rewrites the patches. `make eco-function` runs the bench of every revision
 configuration in `signoff/eco/`.
 
 `make signoff` builds every level to GDS (partitions through their routed
-ECO and views, then the top), runs the sign-off command on each level and
-then the project's own checks (`make checks`). It takes several hours.
-Each stage runs again only when the content of its inputs changes.
+ECO and views, then the top), and each revision's layout by its functional
+ECO on the base's routed databases (`make eco-NAME-LEVEL`). It runs the
+sign-off command on each base level (`signoff/LEVEL.toml`) and on each
+revision's layout (`signoff/eco/NAME/LEVEL.layout.toml`), then the
+project's own checks (`make checks`, and `make checks-revisions` for the
+revisions' scan chains), then the hand-off views of the base and both
+revisions (`make views`). A level that fails does not stop the others. It
+takes several hours; `VIEW_VARIANTS=base` leaves the revisions' views out.
+Each base stage runs again only when the content of its inputs changes; the
+revisions' stages run again when an input is newer.
 
 `build/` is where every result goes; it may be a link to a cache folder.
 
-The test command passed on a clean clone of commit 97afa3a with an empty
-HOME in 673 s (`runs/README.rst`).
+The test command passed on a clean clone of commit c0d6549 with an empty
+HOME and `SIGNOFF_JOBS=2` in 858 s (`runs/README.rst`); later commits
+change documents and the pending list only.
 
 ## Layout
 
@@ -138,29 +149,34 @@ HOME in 673 s (`runs/README.rst`).
 
 ## Open
 
-- The functional revisions are not signed off. Both pass their benches on
-  the patched RTL, and the plan's review findings are in the design
-  review. The routed ECO stage (`make eco-NAME-LEVEL`) takes exact_match
-  into the routed databases of bank and merge of the build before r1
-  (commit d078089), with one repair round on the extracted routes after
-  the detailed route. The sign-off subset lock, design, equiv, frozen and
-  slack passes on both (bank setup +23.1 ps at SS and hold +13.7 ps at FF,
-  merge +39.3 ps and +11.0 ps, at most one existing cell moved;
-  `runs/revision_eco_bank.rst`, `runs/revision_eco_merge.rst`). The rest of
-  their sign-off was not run, and they were not run on the r1 databases.
-  exact_match has not been taken into the top. On the top, crossed_quote's
-  incremental global route crashed and has not been run again
-  (`runs/revision_eco_top.rst`). The revisions' hand-off views are not
-  built, so `make views` with every variant fails.
+- The functional revisions are not all signed off. Both pass their
+  benches on the patched RTL, and the plan's review findings are in the
+  design review. The ECO stage (`make eco-NAME-LEVEL`) now routes in a
+  session of its own, and was run on the r8 base databases (commit
+  2122678; `runs/revision_eco_bank.rst`, `runs/revision_eco_merge.rst`,
+  `runs/revision_eco_top.rst`):
+
+  | revision, level | cells added | moved | resized | removed | nets rerouted | sign-off |
+  | --- | --- | --- | --- | --- | --- | --- |
+  | exact_match, merge | 754 | 0 | 0 | 829 | 3,995 | SIGNOFF PASS (setup +14.8 ps, hold +6.3 ps) |
+  | exact_match, bank | 1,235 | 0 | 0 | 677 | 5,074 | SIGNOFF FAIL on mutants alone: 25 of 30 (83.3%) against 85% (setup +4.4 ps, hold +9.2 ps) |
+  | exact_match, engine | 40 | 0 | 2 | 15 | 347 | not run: the stage was in its first repair round at the end of the pass (after the route, setup -5.8 ps, hold -9.2 ps on an untouched output path) |
+  | crossed_quote, engine | 1,796 | 0 | 11 | 912 | 5,705 | not run: the stage was in its first repair round at the end of the pass (after the route, setup -227.8 ps, hold -55.9 ps); the incremental global route no longer crashes |
+
+  The scan shift check passes on the revised bank and merge. The revised
+  top's sign-off was not run, so their verdicts stand in
+  `signoff/pending`, with bank's mutants. The revisions' hand-off views
+  are not built (the revised partitions' timing views for the top are).
 - Release 1.0 is not made, because the revisions are not signed off.
   `signoff run --release` on the r1 build (commit 122f331) gave SIGNOFF
-  PASS for bank, merge and engine.
-- The r1 figures come from one build continued across commits bb80069 to
-  8122c90, not from one uninterrupted `make signoff`. A clean rebuild at
-  the final commit would also run the partitions' ECO stage again, because
-  the ECO script gained the top's keep-wires switch after they were built;
-  the switch does not change what the script does at the partitions.
-- merge's setup slack fell from +38.6 ps to +15.5 ps at SS with the denser
-  M5 straps and the rebuilt tree; the cause was not studied.
+  PASS for bank, merge and engine; it was not run on r8.
+- merge's setup slack is +15.5 ps at SS, against +38.6 ps before the denser
+  M5 straps and the rebuilt tree. The worst path, read in r8's sign-off
+  report, is an ingress input (`evt_tdata[244]` to
+  `u_event.port_tdata[244]`): three hold delay cells (`HB4xp67`, about
+  350 ps together) stand on it for the input's minimum delay, and the
+  capture register's clock arrives 282 ps after the edge through four
+  delay buffers of the register tree. Why the slack moved between the two
+  builds was not studied.
 - The kit has one set of extraction rules, so the hand-off SPEF of each
   corner is the one extraction.

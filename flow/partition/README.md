@@ -83,6 +83,7 @@ GDS of the variant.
 | --- | --- | --- |
 | `ECO_BASE` | `build/flow/LEVEL/results/asap7/LEVEL/eco` (`.../engine/hold` at the top) | folder of the routed database, with its GDS, SPEF, SDC and `scan_chains.tsv` |
 | `ECO_NETLIST` | `build/flow/LEVEL/results/asap7/LEVEL/base/1_2_yosys.v` | the base netlist that the routed database was built from |
+| `ECO_BASE_LEVEL`, `ECO_NETLIST_LEVEL` | as above | the same for one level alone, where one make builds several (the top's exact_match builds bank's and merge's first) |
 | `BANK_VIEWS`, `MERGE_VIEWS` | `build/views/exact_match/bank` and `.../merge` for exact_match, the base's `build/views/bank` and `.../merge` for crossed_quote | the partition views that the revised top is built on |
 
 `eco_cones.py` compares the two synthesized netlists point by point. A
