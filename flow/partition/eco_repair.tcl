@@ -11,10 +11,7 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 set block [ord::get_db_block]
-
 set ::clock_tree_built 1
-log_cmd read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_ROOT)/flow/partition/delay_cells.tcl
 source $::env(ECO_PROCS)
@@ -41,8 +38,47 @@ proc eco_extract {label} {
     foreach corner $::env(CORNERS) {
         log_cmd read_spef -corner $corner $::env(ECO_EXTRACT_SPEF)
     }
+
+    # The port budgets take their reference register from the clock
+    # arrivals at the time the SDC is read. Read before any parasitics, they
+    # named a register 29 ps later than the routed layout's mean and read
+    # -9.2 ps of hold at an untouched output (exact_match, egress_tdata[268],
+    # +18.2 ps once read after them). Later rounds change no clock net.
+    if {![info exists ::eco_sdc_read]} {
+        log_cmd read_sdc $::env(ECO_SDC)
+        set_propagated_clock [all_clocks]
+        set ::eco_sdc_read 1
+    }
     eco_slack $label
     return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+}
+
+# The router can stop with DRT-1231 (a pin with no access point) on a net
+# whose wires were kept beside the repair. Each such net is routed again
+# from its guides, with the data nets of the cells beside its pin, and the
+# route run again. The pin is read from this session's log.
+proc eco_detailed_route {drc_report route_args} {
+    set block [ord::get_db_block]
+    set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        if {![catch {log_cmd detailed_route -output_drc $drc_report {*}$route_args} message]} return
+        if {$attempt == 4 || ![string match *DRT-1231* $message]} { error $message }
+        set log_file [open $log_path]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log_file]]
+        close $log_file
+        set unrouted {}
+        foreach {line pin} $pins {
+            set pin [string map {\\ {}} $pin]
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} { error "ECO route: pin $pin of DRT-1231 is not in the database" }
+            set inst [$iterm getInst]
+            dict set unrouted [[$iterm getNet] getName] [$iterm getNet]
+            dict for {name net} [eco_beside [list $inst] {}] { dict set unrouted $name $net }
+        }
+        if {![dict size $unrouted]} { error "ECO route: DRT-1231 named no pin in $log_path" }
+        puts "ECO detailed route stopped with DRT-1231, attempt $attempt: [dict size $unrouted] nets routed again"
+        eco_unroute $unrouted
+    }
 }
 
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
@@ -137,7 +173,7 @@ for {set round 1} {$round <= 3} {incr round} {
     flush $report
 
     log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_repair_congestion_$round.rpt
-    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_route_drc_$round.rpt {*}$route_args
+    eco_detailed_route $::env(REPORTS_DIR)/eco_repair_route_drc_$round.rpt $route_args
     write_db $::env(OBJECTS_DIR)/eco_repair_$round.odb
 }
 if {$round > 3} { eco_extract routed_final }

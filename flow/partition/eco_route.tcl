@@ -24,9 +24,6 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-log_cmd read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 source $::env(ECO_PROCS)
 
 proc eco_read_names {path} {
@@ -72,8 +69,13 @@ foreach name $names {
 puts "ECO route: $remade nets remade for the global route, $kept keep their stored guides"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 # with no net remade the global route has nothing of its own to estimate
+# the SDC follows the parasitics, as its port budgets take their reference
+# register from the clock arrivals when it is read
 if {$remade} {
     estimate_parasitics -global_routing
+    set ::clock_tree_built 1
+    log_cmd read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
     eco_slack groute
 }
 
