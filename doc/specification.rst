@@ -811,6 +811,12 @@ reads the revision's ``ID``.
        between them, so the middle window entry is dropped unwritten or
        written and then hidden. The event after them must see the last
        quote, and a full window behind them must show every credit back.
+       Then, in each bank, nine references fill window slots 0 to 8 and a
+       tenth updates the ninth, so it takes slot 9 and drops slot 8. Events
+       to the bank keep its port busy until an eleventh reference takes the
+       freed slot 8 while slot 9 is still unwritten, so the write order
+       must follow age and not slot number, and a full window after them
+       must show every credit back.
        Then random traffic over a small key pool with most timestamps tied.
        Then the case ``exact_match``: a reference and an event of equal
        timestamp for one key in both arrival orders, an event held by a

@@ -563,8 +563,8 @@ Records of the runs that decided something are in this folder:
 * ``c7_scan_restitch.rst``: the chains stitched again after the tree, the
   register-launched input minimum, and hold cells by level.
 * ``revision_benches.rst``: the benches of the functional revisions on their
-  patched RTL, the same benches on wrong RTL, and the protocol models with
-  the exact-match rules.
+  patched RTL, the same benches on wrong RTL, the protocol models with the
+  exact-match rules, and the bank mutants that the exact_match bench missed.
 * ``revision_eco_bank.rst``: revision exact_match taken into bank's routed
   database by the functional ECO stage, and why its setup misses.
 * ``c8_merge_grid.rst``: merge's static drop and its M5 straps, and the ECO

@@ -181,3 +181,90 @@ three threads this run was held to). The flip-flop count of
 ``crossed_quote`` (two added) is read from the RTL, not from synthesis. The
 revisions have no layout, so their configurations carry no ``[files]`` or
 ``[frozen]`` table.
+
+Bank mutants of exact_match
+---------------------------
+
+The mutant check of ``signoff/eco/exact_match/bank.layout.toml`` caught 25
+of 30 drawn mutants (83.3% against 85%). Survivor 33 moves one write address
+of the window's age matrix from 8 to 10, so ``older[8][9]`` is not cleared
+when slot 8 is taken again. That matters only when slot 8 is taken while
+slot 9 holds an older unwritten entry. Each of the two then sees the other
+as older, neither is picked for its write, and their credits never return.
+
+No run reached that order. Slots are taken lowest first, so slot 9 is taken
+only while slots 0 to 8 are in use. In ``test=hot_bank`` the reference meant
+for the freed slot 8 waits about eight cycles for the drop's credit, the
+bank's port is idle meanwhile, the oldest entries are written and retire,
+and the reference lands in slot 0.
+
+``test=exact_match`` now runs ``slot_reuse`` in each bank after the equal
+updates. Nine references fill slots 0 to 8, a tenth updates the ninth (slot
+9, slot 8 dropped), twelve events to the same bank keep its port busy while
+the eleventh reference waits for its credit, and the eleventh takes slot 8.
+A read-back of the eleven keys and a full window follow. A scratch probe of
+the four windows saw slot 8 taken beside an unwritten slot 9 once in each
+bank, only in ``test=exact_match``, for bench seeds 1 to 8. The run grew
+from 14,570 to 16,900 cycles. With the mutant written into a scratch copy
+of ``bank_window``, the run fails at the full window after bank 0:
+
+.. code-block:: text
+
+   BENCH FAIL exact_match: timed event never left on egress (at 7381.164 ns, core cycle 6276)
+
+``signoff run signoff/eco/exact_match/bank.toml --only
+lock,design,bench,mutants -j 4``, before and after, on a clone of commit
+9305886 with the bench as it was and as this commit leaves it:
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+   pass all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent, 1 set aside)
+
+.. list-table:: Bank mutants, exact_match
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - bench (15 items)
+     - pass, 90 s
+     - pass, 113 s
+   * - mutants, all
+     - 25 of 30, 83.3%
+     - 26 of 30, 86.7%
+   * - mutants, control logic
+     - 20 of 20
+     - 20 of 20
+   * - survivor 33
+     - survived
+     - caught by ``test=exact_match``
+
+The engine and merge configurations of the revision pass their benches with
+the new run (``--only lock,design,bench``).
+
+The other four survivors change no output that the engine's inputs can
+reach, because references reach a bank in stream order and a late one is
+raised to its stream's floor.
+
+* Survivors 1 and 3 change the eviction compare of a prior decision in way
+  1 against way 0, where ``prior_before_window0`` is replaced by the read
+  data's compare or held at 0. The window entry and the stored record are
+  both older than the prior decision, so both compares are 0. A scratch
+  probe of ``u_bank0`` over the twelve runs met the branch three times
+  (``test=hot_bank`` once, ``test=exact_match`` twice), always with both
+  compares at 0.
+* Survivor 19 forces ``wins`` for a hit in way 1. With ``update_wins`` at
+  ``>=`` every hit wins (section Exact match of the specification), and the
+  probe saw 186 such hits and no loss.
+* Survivor 5 keeps window entry 1's payload gate shut during reset. The
+  payload registers have no reset value, and an entry's payload is read only
+  while the entry is used or visible, which starts with the allocation that
+  loads it.
+
+The bank-level proof does not know the stream order, so these four stay
+survivors within the bar.
+
+Not run: ``bank.layout.toml`` (this tree has no layout), coverage and gate
+simulation. The row ``bank-exact_match-layout:mutants`` in
+``signoff/pending`` stays until the layout configuration is run again.
