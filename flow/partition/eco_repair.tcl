@@ -81,6 +81,37 @@ proc eco_detailed_route {drc_report route_args} {
     }
 }
 
+# An endpoint can fail on a net outside the changed set, where its path
+# shares cells that repair sped up (crossed_quote: -28 ps of hold at a
+# register file's write address after setup repair on its write data), so
+# the net into each failing endpoint joins the changed set. Within a round,
+# where the rest is already held, the net and its driver are released too.
+proc eco_free_failing {sides release} {
+    upvar changed changed
+    set freed {}
+    foreach side $sides {
+        foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 10000 \
+                              -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set sta_net [get_nets -quiet -of_objects [get_property $path_end endpoint]]
+            if {$sta_net eq ""} continue
+            set net [sta::sta_to_db_net $sta_net]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $changed [$net getName]]} continue
+            dict set changed [$net getName] 1
+            lappend freed $net
+            if {!$release} continue
+            $net setDoNotTouch 0
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] && [$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+                    $inst setDoNotTouch 0
+                    lappend freed $inst
+                }
+            }
+        }
+    }
+    return $freed
+}
+
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set route_args [list -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
@@ -89,6 +120,10 @@ set totals {added 0 moved 0 resized 0 rerouted 0}
 
 for {set round 1} {$round <= 3} {incr round} {
     if {[eco_extract routed_$round]} break
+
+    set freed [llength [eco_free_failing {min max} 0]]
+    puts "ECO round $round endpoint nets freed $freed"
+    puts $report "round $round endpoint nets freed $freed"
     log_cmd global_route -start_incremental
     set before [eco_places]
 
@@ -126,6 +161,9 @@ for {set round 1} {$round <= 3} {incr round} {
     set moves "vt_swap,sizeup,buffer"
     repair_timing -setup -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) \
         -repair_tns 100 -max_passes 20 -sequence $moves
+    set late [eco_free_failing min 1]
+    puts "ECO round $round hold endpoint nets freed after setup repair [llength $late]"
+    puts $report "round $round hold endpoint nets freed after setup repair [llength $late]"
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -repair_tns 100
     foreach object $held { $object setDoNotTouch 0 }
     eco_legalize $before

@@ -631,7 +631,7 @@ def main():
     sources = [netlist]
     for cell, name, pins in modules[args.level].instances:
         if cell in ("bank", "merge") and cell not in modules:
-            path = Path(blocks.get(cell, WORK / cell / "netlist.v"))
+            path = Path(blocks.get(cell, WORK / cell / "netlist.v")).resolve()
             if not path.exists():
                 raise CannotRun(f"{name} needs the {cell} netlist {shown(path)}; run scan_shift {cell} first")
             modules.update(read_netlist(path))
