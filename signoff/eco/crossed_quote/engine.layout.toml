@@ -59,3 +59,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis; test_mode only bypasses the reset synchronizers"
+
+# The egress flags' bits [7:4] are spare and drive 0 (specification, table
+# Egress flags); crossed_quote drives bit 3.
+[[allow]]
+what = "constant_output"
+names = ["egress_tuser[4]", "egress_tuser[5]", "egress_tuser[6]", "egress_tuser[7]"]
+reason = "spare egress flags, zero in this revision"
+
+# register port and resets (specification, sections Clocks and Resets)
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.u_sync.stage1"]
+reason = "asynchronous core reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.u_sync.stage1"]
+reason = "asynchronous register-port reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.acknowledge"]
+reason = "four-phase handshake: the request and the acknowledge each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_addr", "u_register_port.access_write", "u_register_port.access_wdata"]
+reason = "address and write data are held from the request's rise until the acknowledge has fallen, and are taken in clk_core only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.core_rdata"]
+to = ["u_register_port.reg_rdata"]
+reason = "read data is held while the acknowledge is high, and is taken in clk_reg only behind the synchronized acknowledge"
