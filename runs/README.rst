@@ -539,6 +539,36 @@ parasitics. A dash means the stage did not produce the figure.
      - -
      - 0 after the ECO route (2,468 s)
      - 40 added, 15 removed, 2 resized, 347 nets rerouted
+   * - x2
+     - b1b4283 to b4da770
+     - engine, exact_match
+     - ECO repair on x1's routed database with the SDC read after the extraction: no repair round; sign-off passes every check but ``record`` in the release run (power counted without, then with, the partitions' runs)
+     - +29.1
+     - 0
+     - +18.0
+     - -
+     - 0
+     - 40 added, 15 removed, 2 resized, 0 moved, 311 nets rerouted; scan shift passes
+   * - x2
+     - b1b4283 to b4da770
+     - engine, crossed_quote
+     - ECO repair on x1's routed database, three rounds, failing endpoint nets freed; sign-off FAIL on ``frozen`` (register name in the configuration) and ``levels``
+     - +0.5
+     - 0
+     - +16.8
+     - -
+     - 0 (three repair routes of 1,674, 1,682 and 1,523 s)
+     - 1,897 added, 912 removed, 45 resized, 12 moved, 6,138 nets rerouted; scan shift passes
+   * - x2
+     - b4da770
+     - bank and merge, exact_match
+     - sign-off again with the new bench step, then ``--release``: SIGNOFF PASS at both
+     - +4.4, +14.8
+     - 0
+     - +9.2, +6.3
+     - -
+     - 0
+     - bank mutants 26 of 30, merge 29 of 30
 
 Records of the runs that decided something are in this folder:
 
@@ -571,8 +601,8 @@ Records of the runs that decided something are in this folder:
   clock split that now copies a leaf buffer.
 * ``e7_top_hold_round.rst``: the top's first ECO round's hold miss after its
   full reroute, and the second round on its extraction.
-* ``revision_eco_top.rst``: revision crossed_quote taken into the top's
-  routed database, where the incremental global route crashed.
+* ``revision_eco_top.rst``: both revisions taken into the top's routed
+  database, the port budgets' reference register, and the repair rounds.
 
 The test command (``bash .ci/run`` with an empty HOME, on a clean clone of
 commit 4f5b4b0) passed in 16 min 43 s: the model's tests, the design files,
@@ -604,3 +634,6 @@ took 4,235 s).
 The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=2, on
 a clean clone of commit c0d6549) passed in 858 s, beside run r8's top
 sign-off and the revisions' ECO runs on the same machine.
+
+``signoff run --release`` on r8's base (clone at commit b1b4283) gave
+SIGNOFF PASS for bank and merge (28 passed each) and engine (30 passed).

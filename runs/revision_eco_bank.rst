@@ -58,14 +58,26 @@ router then starts from far more violations (9,479 against about 4,800).
            note: survivor 33 (all): bit 1 of a constant inverted in 'memwr_v2', in the logic of u_window.older
    SIGNOFF FAIL bank-exact_match-layout (not signed off): 28 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults, record
 
-Every layout, timing, power and equivalence check passed. The miss is the
-revision bench's: five of the drawn mutants of the patched RTL survive it,
-where the base bench catches 26 of 30 on the base RTL. Three of them sit in
-the ordering of a window entry against the stored record
-(``prior_before_window0``, ``window_way[0]``, the ``way_hit[1]`` branch of
-``wins``), which equal timestamps now decide. The bench needs directed runs
-that tell these apart; they were not written in this pass, and the row
-stands in ``signoff/pending``.
+Every layout, timing, power and equivalence check passed. The miss was the
+revision bench's: five of the drawn mutants of the patched RTL survived it,
+where the base bench catches 26 of 30 on the base RTL.
+
+The bench then gained a directed step for survivor 33 (a window slot taken
+again beside an older unwritten slot, commit 69c48f2; the bench record has
+the cause and why the other four change no reachable output). On the same
+layout, in a clone at commit b4da770 with the pending row removed:
+
+.. code-block:: text
+
+   signoff run signoff/eco/exact_match/bank.layout.toml --release -j 3
+   PASS  mutants      2 of 2 items passed, 1128 s
+   (all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent, 1 set aside))
+   SIGNOFF PASS bank-exact_match-layout: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It followed a run with ``--record`` (``-j 2``), which reported FAIL on the
+pending row alone
+(``fail pending/*: nothing fails under the pending row
+bank-exact_match-layout:mutants: remove the row``); every check passed.
 
 .. list-table:: Sign-off figures, bank, exact_match (run r8 base)
    :header-rows: 1

@@ -85,6 +85,20 @@ FAIL on ``record`` alone ("runs/signoff.csv has no row"); run again with
    * - placed cells
      - 21,636
 
+The bench's new exact_match step (commit 69c48f2) reaches merge too, so the
+same layout was signed off again in a clone at commit b4da770, first with
+``--record`` and then as a release:
+
+.. code-block:: text
+
+   signoff run signoff/eco/exact_match/merge.layout.toml --record -j 2
+   SIGNOFF PASS merge-exact_match-layout: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff run signoff/eco/exact_match/merge.layout.toml --release -j 2
+   SIGNOFF PASS merge-exact_match-layout: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal the table's; mutants caught 29 of 30 (96.7%) and 19 of
+20 in control logic.
+
 ``python3 scripts/checks/scan_shift.py merge --work
 build/checks/scan_shift/exact_match.merge --odb
 build/flow/merge/results/asap7/merge/exact_match/6_final.odb`` passed: two

@@ -1,8 +1,91 @@
 Revisions on the routed top
 ===========================
 
+Repair and sign-off on the r8 base (commits b1b4283 to b4da770)
+-----------------------------------------------------------------
+
+Both tops restarted their repair stage from the routed databases of the
+runs below (``6_0_eco.odb``), in the same clone.
+
+The hold miss at ``egress_tdata[268]``, an output that exact_match does not
+touch, came from the order of reading. The port budgets take their
+reference register from the clock arrivals when the SDC is read
+(``at_mean_arrival``), and the repair session read the SDC before any
+parasitics. The reference then landed on ``bank_reset_n[1]``, 29 ps later
+than the routed mean. Read after the extraction, the same database gives:
+
+.. list-table:: exact_match top, first extraction, OpenROAD's slow and fast corners
+   :header-rows: 1
+
+   * - SDC read
+     - setup (ps)
+     - hold (ps)
+   * - before the parasitics
+     - -5.8
+     - -9.2 (``egress_tdata[268]``)
+   * - after the parasitics
+     - +29.2
+     - +18.2
+
+Repair and route now read the SDC after the parasitics (commit b1b4283), so
+exact_match's top needed no repair round. Its sign-off in the release run
+gave setup +29.1 ps and hold +18.0 ps, IR 1.93%, 0 cells moved, and
+passed every check but ``record``: the ``--record`` run before it had
+failed ``levels`` (bank's revision run still failed on a stale pending row),
+so it recorded 100.71 mW without the partitions' power, and the release
+run read 203.2 mW with it. A new ``--record`` run was not made.
+
+crossed_quote's first repair round left -28.1 ps of hold at
+``u_egress_buffer.quote_word[0].u_regfile.u_macro/waddr_in[3]``. Setup
+repair had swapped cells that the write address shares with the write
+data, and the address net was held. The repair now frees the net into each
+failing endpoint, before a round and again for hold after setup repair
+(commit ff24525). One try of the stage was killed by the kernel (OOM at
+17.3 GB) while three sign-off runs shared the machine. The run that ended:
+
+.. list-table:: crossed_quote top, repair rounds
+   :header-rows: 1
+
+   * - extraction
+     - setup (ps)
+     - hold (ps)
+     - round's change
+   * - after the ECO route
+     - -227.8
+     - -55.9
+     - 70 endpoint nets freed, 2 more after setup repair; 94 added, 149 resized, 1,989 nets routed again (1,674 s)
+   * - after round 1
+     - -63.0
+     - +16.9
+     - 7 added, 18 resized, 406 nets (1,682 s)
+   * - after round 2
+     - -3.5
+     - +17.0
+     - 3 resized, 53 nets (1,523 s)
+   * - after round 3
+     - +0.5
+     - +17.0
+     -
+
+Each round's estimate read better than the next extraction (round 1:
++0.015 ps estimated, -63.0 ps extracted), because nets that repair changes
+are estimated from placement until they are routed. Sign-off in the
+release run gave setup +0.5 ps, hold +16.8 ps, IR 1.93%, 1,897 cells
+added, 12 moved, 45 resized, and failed ``frozen`` and ``levels``. The
+configuration's ``frozen.except`` named the new egress flag register
+``output_flags*3*``, and the flow names it ``output_crossed``; it is mended,
+not run again. ``levels`` found no run of the base partitions in that
+clone's build folder, since they ran in another clone. The detailed route
+during repair raised no DRT-1231, so its retry was not exercised.
+
+Both revised tops pass scan shift through their 16 chains, and their
+hand-off views were built. Both layout configurations also lacked the
+base's ``[[allow]]`` and ``[[crossing]]`` entries, which failed
+``structure`` and ``crossings`` in exact_match's first run; they were added
+(commit b4da770).
+
 Runs on the r8 base (commit 2122678)
--------------------------------------
+------------------------------------
 
 Both top revisions ran on run r8's signed-off top (variant ``hold``), with
 the route in a session of its own (``flow/partition/eco_route.tcl``), in a

@@ -15,7 +15,7 @@ gds = "build/flow/engine/results/asap7/engine/crossed_quote/6_final.gds"
 [frozen]
 start = "build/flow/engine/results/asap7/engine/hold/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_register_file.crossed_en*", "u_egress_output.output_flags*3*"]
+except = ["u_register_file.crossed_en*", "u_egress_output.output_crossed*"]
 reason = "the revision adds the CROSSED_EN and egress_tuser[3] flip-flops, which join the clock tree"
 
 [[goal]]

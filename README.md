@@ -19,15 +19,19 @@ the six egress macros. The partitions are drawn as their abstracts. Their
 own pictures are `doc/images/bank_routed.png` and
 `doc/images/merge_routed.png` (from an earlier build, commit ca321c0).
 
-**Status: the base is signed off.** `bank`, `merge` and `engine` each
-give SIGNOFF PASS at every corner and in both modes, and the project's own
-checks pass (floorplan and scan at every level, scan shift through every
-chain, four-state reset, flat timing across the levels, targets). The
-functional revisions are not all signed off: exact_match passes at merge,
-and is open at bank and the top; crossed_quote is open at the top (see
-Open). Release 1.0 is not made. RTL freeze: declared at commit 24c451d,
-with the RTL as last changed in commit 7256892; the base RTL has not
-changed since. `signoff/pending` holds the revisions' open items only.
+**Status: the base is signed off; of the revisions, exact_match passes at
+bank and merge, and both revised tops are open.** `bank`, `merge` and
+`engine` each give SIGNOFF PASS at every corner and in both modes, and the
+project's own checks pass (floorplan and scan at every level, scan shift
+through every chain, four-state reset, flat timing across the levels,
+targets). `signoff run --release` on r8's base at commit b1b4283 gave
+SIGNOFF PASS at all three levels. exact_match gives release PASS at bank and
+merge; its top passed every check but `record` in its release run, and
+crossed_quote's top misses `frozen` (a wrong register name in its
+configuration) and `levels` (see Open). Release 1.0 is not made. RTL
+freeze: declared at commit 24c451d, with the RTL as last changed in commit
+7256892; the base RTL has not changed since. `signoff/pending` holds the
+revised tops' open items only.
 
 The figures below come from run r8 (`runs/README.rst`): one uninterrupted
 `make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 SIGNOFF_JOBS=3
@@ -127,8 +131,9 @@ revisions' stages run again when an input is newer.
 `build/` is where every result goes; it may be a link to a cache folder.
 
 The test command passed on a clean clone of commit c0d6549 with an empty
-HOME and `SIGNOFF_JOBS=2` in 858 s (`runs/README.rst`); later commits
-change documents and the pending list only.
+HOME and `SIGNOFF_JOBS=2` in 858 s (`runs/README.rst`). Later commits
+change the ECO scripts, the revision bench and the revisions' sign-off
+configurations; CI on them is recorded in `runs/README.rst`.
 
 ## Layout
 
@@ -149,27 +154,34 @@ change documents and the pending list only.
 
 ## Open
 
-- The functional revisions are not all signed off. Both pass their
-  benches on the patched RTL, and the plan's review findings are in the
-  design review. The ECO stage (`make eco-NAME-LEVEL`) now routes in a
-  session of its own, and was run on the r8 base databases (commit
-  2122678; `runs/revision_eco_bank.rst`, `runs/revision_eco_merge.rst`,
-  `runs/revision_eco_top.rst`):
+- The revised tops are not signed off. Every revision was built by its
+  ECO stage on run r8's base databases, in clones whose build folders took
+  r8's results (`runs/revision_eco_bank.rst`, `runs/revision_eco_merge.rst`,
+  `runs/revision_eco_top.rst`). Figures are from the sign-off runs named in
+  the last column, at commit b4da770:
 
-  | revision, level | cells added | moved | resized | removed | nets rerouted | sign-off |
-  | --- | --- | --- | --- | --- | --- | --- |
-  | exact_match, merge | 754 | 0 | 0 | 829 | 3,995 | SIGNOFF PASS (setup +14.8 ps, hold +6.3 ps) |
-  | exact_match, bank | 1,235 | 0 | 0 | 677 | 5,074 | SIGNOFF FAIL on mutants alone: 25 of 30 (83.3%) against 85% (setup +4.4 ps, hold +9.2 ps) |
-  | exact_match, engine | 40 | 0 | 2 | 15 | 347 | not run: the stage was in its first repair round at the end of the pass (after the route, setup -5.8 ps, hold -9.2 ps on an untouched output path) |
-  | crossed_quote, engine | 1,796 | 0 | 11 | 912 | 5,705 | not run: the stage was in its first repair round at the end of the pass (after the route, setup -227.8 ps, hold -55.9 ps); the incremental global route no longer crashes |
+  | revision, level | cells added | moved | resized | removed | nets rerouted | setup, hold (ps) | sign-off |
+  | --- | --- | --- | --- | --- | --- | --- | --- |
+  | exact_match, merge | 754 | 0 | 0 | 829 | 4,449 | +14.8, +6.3 | `--release`: SIGNOFF PASS |
+  | exact_match, bank | 1,235 | 0 | 0 | 677 | 5,546 | +4.4, +9.2 | `--release`: SIGNOFF PASS (mutants 26 of 30) |
+  | exact_match, engine | 40 | 0 | 2 | 15 | 311 | +29.1, +18.0 | `--release`: FAIL on `record` alone (power 203.2 mW against a recorded 100.71 mW, from a record run that counted no partition power) |
+  | crossed_quote, engine | 1,897 | 12 | 45 | 912 | 6,138 | +0.5, +16.8 | `--release`: FAIL on `frozen` (the new register's name in the configuration) and `levels` (the base partitions' runs were in another build folder) |
 
-  The scan shift check passes on the revised bank and merge. The revised
-  top's sign-off was not run, so their verdicts stand in
-  `signoff/pending`, with bank's mutants. The revisions' hand-off views
-  are not built (the revised partitions' timing views for the top are).
-- Release 1.0 is not made, because the revisions are not signed off.
-  `signoff run --release` on the r1 build (commit 122f331) gave SIGNOFF
-  PASS for bank, merge and engine; it was not run on r8.
+  Scan shift passes on every revised level, and the hand-off views of both
+  revisions were built in those clones (`make views-exact_match`,
+  `make views-crossed_quote`). The fixes are in the configurations or
+  need runs only; none was run again for lack of time. Nets rerouted are
+  sign-off's count; the stage's own count for the tops was 347 and 5,705
+  before repair.
+- Release 1.0 is not made, because the revised tops are not signed off.
+  `make signoff` with the revisions has not yet run in one build from a
+  clean checkout.
+- The base bench's `test=hot_bank` step meant to put a reference into a
+  freed window slot lands in slot 0, because the bank's port is idle while
+  the reference waits for its credit (found while writing the exact_match
+  bench; `runs/revision_benches.rst`). It was left as it is.
+- The top's detailed route after an ECO takes about 25 minutes however few
+  nets change (1,523 s for 53 nets in crossed_quote's third repair round).
 - merge's setup slack is +15.5 ps at SS, against +38.6 ps before the denser
   M5 straps and the rebuilt tree. The worst path, read in r8's sign-off
   report, is an ingress input (`evt_tdata[244]` to
