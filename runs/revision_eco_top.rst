@@ -73,8 +73,9 @@ are estimated from placement until they are routed. Sign-off in the
 release run gave setup +0.5 ps, hold +16.8 ps, IR 1.93%, 1,897 cells
 added, 12 moved, 45 resized, and failed ``frozen`` and ``levels``. The
 configuration's ``frozen.except`` named the new egress flag register
-``output_flags*3*``, and the flow names it ``output_crossed``; it is mended,
-not run again. ``levels`` found no run of the base partitions in that
+``output_flags*3*``, and the flow names it ``output_crossed``. With that
+mended, ``--only frozen`` on the same layout passes (6 of 6 items); the
+full run was not repeated. ``levels`` found no run of the base partitions in that
 clone's build folder, since they ran in another clone. The detailed route
 during repair raised no DRT-1231, so its retry was not exercised.
 
