@@ -170,7 +170,8 @@ configurations; CI on them is recorded in `runs/README.rst`.
   Scan shift passes on every revised level, and the hand-off views of both
   revisions were built in those clones (`make views-exact_match`,
   `make views-crossed_quote`). The fixes are in the configurations or
-  need runs only; none was run again for lack of time. Nets rerouted are
+  need runs only. Only crossed_quote's `frozen` was judged again (`--only
+  frozen` passes); the full runs were not repeated for lack of time. Nets rerouted are
   sign-off's count; the stage's own count for the tops was 347 and 5,705
   before repair.
 - Release 1.0 is not made, because the revised tops are not signed off.
