@@ -637,3 +637,7 @@ sign-off and the revisions' ECO runs on the same machine.
 
 ``signoff run --release`` on r8's base (clone at commit b1b4283) gave
 SIGNOFF PASS for bank and merge (28 passed each) and engine (30 passed).
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4, on
+a clean clone of commit 965fbcd) passed in 499 s. Later commits change the
+pending list and documents only.

@@ -133,7 +133,9 @@ revisions' stages run again when an input is newer.
 The test command passed on a clean clone of commit c0d6549 with an empty
 HOME and `SIGNOFF_JOBS=2` in 858 s (`runs/README.rst`). Later commits
 change the ECO scripts, the revision bench and the revisions' sign-off
-configurations; CI on them is recorded in `runs/README.rst`.
+configurations. It passed on a clean clone of commit 965fbcd with
+`SIGNOFF_JOBS=4` in 499 s; later commits change the pending list and
+documents only.
 
 ## Layout
 
