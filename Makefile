@@ -77,6 +77,11 @@ build/eco/%/src.stamp: $$(wildcard eco/$$*/*.patch) $(BASE_SOURCES)
 eco-%-src: build/eco/%/src.stamp
 	@true
 
+# flow/Makefile.eco names the stamp by its absolute path, which the pattern
+# above does not match
+$(ECO_ROOT)/build/eco/%/src.stamp: build/eco/%/src.stamp
+	@true
+
 # After editing build/eco/NAME/src, this regenerates its cases and rewrites the
 # patches. It leaves the tree as it is, because eco-NAME-src would rebuild it
 # from the old patches.
@@ -142,6 +147,12 @@ early-views: bank-views-cts merge-views-cts
 REVISION_LAYOUTS := exact_match.bank exact_match.merge exact_match.engine crossed_quote.engine
 .PHONY: signoff-revisions checks-revisions
 signoff-revisions: $(addprefix signoff-eco-,$(REVISION_LAYOUTS))
+
+# A top's levels check reads its partitions' own sign-off runs, so each top is
+# judged after them. A partition whose run fails stops the tops built on it.
+signoff-engine: | signoff-bank signoff-merge
+signoff-eco-exact_match.engine: | signoff-eco-exact_match.bank signoff-eco-exact_match.merge
+signoff-eco-crossed_quote.engine: | signoff-bank signoff-merge
 signoff-eco-%: eco-$$(basename $$*)-$$(subst .,,$$(suffix $$*))
 	signoff run signoff/eco/$(basename $*)/$(subst .,,$(suffix $*)).layout.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    --out build/signoff/eco/$*.layout
