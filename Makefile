@@ -177,11 +177,16 @@ checks-revisions:
 	    --block merge=build/checks/scan_shift/merge/netlist.v || status=1; \
 	exit $$status
 
-# The README's picture: the flow's final routing picture of the signed-off
-# top (its second ECO round), resized by ImageMagick.
+# The README's pictures: the flow's final routing pictures of the signed-off
+# top (its second ECO round), of the partitions (their routed ECO) and of the
+# top revised by crossed_quote, resized by ImageMagick.
 .PHONY: readme-picture
 readme-picture:
-	convert build/flow/engine/reports/asap7/engine/hold/final_routing.webp.png -resize 900x doc/images/engine_routed.png
+	convert build/flow/engine/reports/asap7/engine/hold/final_routing.webp.png -resize '900x1100>' doc/images/engine_routed.png
+	convert build/flow/bank/reports/asap7/bank/eco/final_routing.webp.png -resize '900x1100>' doc/images/bank_routed.png
+	convert build/flow/merge/reports/asap7/merge/eco/final_routing.webp.png -resize '900x1100>' doc/images/merge_routed.png
+	convert build/flow/engine/reports/asap7/engine/crossed_quote/final_routing.webp.png -resize '900x1100>' \
+	    doc/images/engine_crossed_quote_routed.png
 
 # Every check runs, and the target fails if any of them missed.
 checks:

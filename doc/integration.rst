@@ -14,8 +14,9 @@ registers are given in the specification and in the interface
 specification. This manual gives what chip integration needs to place and
 connect the block.
 
-The base block is signed off at every level; its functional revisions are
-not all signed off. The open items are listed at the end of this manual.
+The base block and both functional revisions are signed off at every level
+(the README, section Revisions, names the runs). The open items are listed
+at the end of this manual.
 
 Placement, pin and supply figures below are read from the routed top of
 commit d1f37dd, and partition figures from the routed ECO databases of
@@ -579,10 +580,19 @@ reset pins are bound as given under Resets.
 Revisions
 ---------
 
-Two functional revisions are planned beside the base design, ``exact_match``
+Two functional revisions stand beside the base design, ``exact_match``
 (ECO 1) and ``crossed_quote`` (ECO 2). Each is local by construction (the
-specification, section Late changes). Only the base has been built and
-routed, and every view and figure in this manual is of the base.
+specification, section Late changes), and each is built by a functional ECO
+on the base's routed databases: floorplan, pins, macros, power grid and
+clock tree are the base's, so outline, pins, supply, clocks, resets, modes
+and port budgets in this manual hold for all three. So do the scan chains,
+except that crossed_quote's two new registers join chain 14 of the top,
+which then has 3,837 flip-flops where the base has 3,835 (read from each
+top's ``scan_chains.tsv``), so loading every chain takes 3,837 shift cycles
+there. Placement,
+timing and drop figures in this manual are of the base unless a table names
+a revision; the revisions' own are in the README, section Revisions (both
+revised tops: 1.93% of static drop and 203.2 mW at TT on the workload).
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -718,19 +728,18 @@ Open items
 
 The base is signed off at every level (runs r1 and r8, the second one
 uninterrupted ``make signoff`` from a clean checkout, with equal figures).
-``signoff/pending`` lists the revisions' open items. These items remain
-open:
+Both revisions are signed off at every level, each in a build that took run
+r8's base databases (``signoff run --release`` passes on every revised
+level). ``signoff/pending`` is empty. These items remain open:
 
 .. list-table:: Open items
    :header-rows: 1
 
    * - item
      - state
-   * - revisions
-     - on the r8 base, exact_match signs off at merge, and at bank fails
-       only the mutant score of its bench (83.3% against 85%); the top's
-       revision runs (both revisions) were not signed off, and the
-       revisions' hand-off views are not built
+   * - release 1.0
+     - not made: ``make signoff`` has not built the base and both revisions
+       in one build from a clean checkout
    * - price encoding
      - unsigned assumed by the specification (section Records), customer
        confirmation open

@@ -569,6 +569,26 @@ parasitics. A dash means the stage did not produce the figure.
      - -
      - 0
      - bank mutants 26 of 30, merge 29 of 30
+   * - x3
+     - 123e33c
+     - engine, exact_match
+     - x2's layout, ``--record`` then ``--release`` in the clone holding the revised partitions' release runs: SIGNOFF PASS (31 passed, ``record`` and ``levels`` included)
+     - +29.1
+     - 0
+     - +18.0
+     - -
+     - 0
+     - 203.2 mW with the partitions (100.71 mW recorded before without them), IR 1.93%
+   * - x3
+     - 123e33c
+     - engine, crossed_quote
+     - x2's layout, ``--record`` then ``--release`` in r8's clone, whose build holds the base partitions' release runs: SIGNOFF PASS (31 passed, ``frozen`` and ``levels`` included)
+     - +0.5
+     - 0
+     - +16.8
+     - -
+     - 0
+     - 203.2 mW with the partitions (43.07 mW recorded before without them), IR 1.93%
 
 Records of the runs that decided something are in this folder:
 

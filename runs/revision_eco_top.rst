@@ -1,6 +1,57 @@
 Revisions on the routed top
 ===========================
 
+Record and release runs of both revised tops (commit 123e33c)
+-------------------------------------------------------------
+
+The layouts are those of the repair runs below, not built again. Each
+configuration was run with ``--record`` and then ``--release`` (``-j 7``
+each, the two tops side by side), in clones at commit 123e33c with an empty
+pending list:
+
+* exact_match's top in the clone that holds the revised partitions' runs,
+  whose ``--release`` runs pass (``levels`` read
+  ``build/signoff/eco/exact_match.bank.release`` and
+  ``build/signoff/eco/exact_match.merge.release``);
+* crossed_quote's top in the clone of r8's base, whose ``build/signoff``
+  holds the base partitions' release runs (``levels`` read
+  ``build/signoff/bank.release`` and ``build/signoff/merge.release``), with
+  the revision's results folder and patched tree taken from the other clone.
+
+.. list-table:: Revised tops, record runs (about 40 min each, side by side)
+   :header-rows: 1
+
+   * - figure
+     - exact_match
+     - crossed_quote
+   * - verdict
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+   * - setup, hold (ps)
+     - +29.1, +18.0
+     - +0.5, +16.8
+   * - power at TT, workload (mW)
+     - 203.2 (recorded before as 100.71, without the partitions)
+     - 203.2 (recorded before as 43.07, without the partitions)
+   * - static drop
+     - 1.93%
+     - 1.93%
+   * - cells added, removed, resized, moved; nets rerouted
+     - 40, 15, 2, 0; 311
+     - 1,897, 912, 45, 12; 6,138
+   * - cells in all levels (``levels``)
+     - 78,731
+     - 78,905
+   * - DRC
+     - 0 violations (258 rules)
+     - 0 violations (258 rules)
+
+The ``--release`` runs that followed, in the same clones with the rows that
+the record runs wrote (``runs/signoff.csv``), gave SIGNOFF PASS with 31
+checks passed each (``record`` included) and none open. They took 76 min
+each; their DRC took 4,560 s and 4,575 s, with a third build sharing the
+machine.
+
 Repair and sign-off on the r8 base (commits b1b4283 to b4da770)
 -----------------------------------------------------------------
 

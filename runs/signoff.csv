@@ -66,7 +66,7 @@ engine-crossed_quote-layout,exceptions,10
 engine-crossed_quote-layout,hold_slack_ns,0.016798
 engine-crossed_quote-layout,max_delays_ns,7.9984
 engine-crossed_quote-layout,period_ns,1.176
-engine-crossed_quote-layout,power_mw,43.0702
+engine-crossed_quote-layout,power_mw,203.157
 engine-crossed_quote-layout,setup_slack_ns,0.000544
 engine-crossed_quote-layout,synth_cells,12039
 engine-crossed_quote-layout,timed_endpoints,20338
@@ -85,7 +85,7 @@ engine-exact_match-layout,exceptions,10
 engine-exact_match-layout,hold_slack_ns,0.018047
 engine-exact_match-layout,max_delays_ns,7.9984
 engine-exact_match-layout,period_ns,1.176
-engine-exact_match-layout,power_mw,100.714
+engine-exact_match-layout,power_mw,203.197
 engine-exact_match-layout,setup_slack_ns,0.029087
 engine-exact_match-layout,synth_cells,11625
 engine-exact_match-layout,timed_endpoints,20328

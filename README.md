@@ -17,21 +17,25 @@ merge is the strip on the west edge, the four banks stand in two rows on
 either side of the spine, and the east strip holds the top's own logic and
 the six egress macros. The partitions are drawn as their abstracts. Their
 own pictures are `doc/images/bank_routed.png` and
-`doc/images/merge_routed.png` (from an earlier build, commit ca321c0).
+`doc/images/merge_routed.png` (run r8, their routed ECO), and the top
+revised by crossed_quote is `doc/images/engine_crossed_quote_routed.png`
+(run x2, after its third repair round); `make readme-picture` makes all
+four from the flow's final routing pictures.
 
-**Status: the base is signed off; of the revisions, exact_match passes at
-bank and merge, and both revised tops are open.** `bank`, `merge` and
-`engine` each give SIGNOFF PASS at every corner and in both modes, and the
-project's own checks pass (floorplan and scan at every level, scan shift
-through every chain, four-state reset, flat timing across the levels,
-targets). `signoff run --release` on r8's base at commit b1b4283 gave
-SIGNOFF PASS at all three levels. exact_match gives release PASS at bank and
-merge; its top passed every check but `record` in its release run, and
-crossed_quote's top misses `frozen` (a wrong register name in its
-configuration) and `levels` (see Open). Release 1.0 is not made. RTL
-freeze: declared at commit 24c451d, with the RTL as last changed in commit
-7256892; the base RTL has not changed since. `signoff/pending` holds the
-revised tops' open items only.
+**Status: the base and both revisions are signed off at every level, each
+in a build that took run r8's base; release 1.0 is not made, because no
+single `make signoff` from a clean checkout has built them all.** `bank`,
+`merge` and `engine` each give SIGNOFF PASS at every corner and in both
+modes, and the project's own checks pass (floorplan and scan at every level,
+scan shift through every chain, four-state reset, flat timing across the
+levels, targets). `signoff run --release` gave SIGNOFF PASS on r8's base at
+commit b1b4283 (bank, merge, engine), on exact_match's bank and merge at
+commit b4da770, and on both revised tops in clones at commit 123e33c with
+the recorded figures and the empty pending list committed after it
+(exact_match's top on its revised partitions, crossed_quote's top on the
+base partitions; crossed_quote changes only the top). RTL freeze: declared at commit 24c451d,
+with the RTL as last changed in commit 7256892; the base RTL has not changed
+since. `signoff/pending` is empty.
 
 The figures below come from run r8 (`runs/README.rst`): one uninterrupted
 `make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 SIGNOFF_JOBS=3
@@ -123,7 +127,11 @@ sign-off command on each base level (`signoff/LEVEL.toml`) and on each
 revision's layout (`signoff/eco/NAME/LEVEL.layout.toml`), then the
 project's own checks (`make checks`, and `make checks-revisions` for the
 revisions' scan chains), then the hand-off views of the base and both
-revisions (`make views`). A level that fails does not stop the others. It
+revisions (`make views`). A level that fails does not stop the others,
+but each top is judged after its partitions' runs (its `levels` check
+reads them), and a partition whose run fails stops the tops built on it.
+Each revised top's ECO stage took up to about 18 GB while routing in runs
+x1 and x2, and the two can run at once beside the base top's sign-off. It
 takes several hours; `VIEW_VARIANTS=base` leaves the revisions' views out.
 Each base stage runs again only when the content of its inputs changes; the
 revisions' stages run again when an input is newer.
@@ -154,31 +162,36 @@ documents only.
 | `tests/` | test inputs (`cases/`) and fault inputs for the own checks (`faults/`) |
 | `eco/` | the functional revisions as patches on the base, and their design files |
 
+## Revisions
+
+Each revision is built by its functional ECO stage on run r8's base
+databases, in clones whose build folders took r8's results
+(`runs/revision_eco_bank.rst`, `runs/revision_eco_merge.rst`,
+`runs/revision_eco_top.rst`). Figures are from the sign-off runs named in
+the last column; crossed_quote changes only the top, so its partitions are
+the base's.
+
+| revision, level | cells added | moved | resized | removed | nets rerouted | setup, hold (ps) | sign-off |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| exact_match, merge | 754 | 0 | 0 | 829 | 4,449 | +14.8, +6.3 | `--release` at b4da770: SIGNOFF PASS |
+| exact_match, bank | 1,235 | 0 | 0 | 677 | 5,546 | +4.4, +9.2 | `--release` at b4da770: SIGNOFF PASS (mutants 26 of 30) |
+| exact_match, engine | 40 | 0 | 2 | 15 | 311 | +29.1, +18.0 | `--record`, then `--release` at 123e33c: SIGNOFF PASS |
+| crossed_quote, engine | 1,897 | 12 | 45 | 912 | 6,138 | +0.5, +16.8 | `--record`, then `--release` at 123e33c: SIGNOFF PASS |
+
+Both revised tops read 203.2 mW at TT on the workload with the partitions'
+power, and 1.93% of static drop. Scan shift passes on every revised level,
+and the hand-off views of both revisions were built in those clones (`make
+views-exact_match`, `make views-crossed_quote`). Nets rerouted are
+sign-off's count; the stage's own count for the tops was 347 and 5,705
+before repair.
+
 ## Open
 
-- The revised tops are not signed off. Every revision was built by its
-  ECO stage on run r8's base databases, in clones whose build folders took
-  r8's results (`runs/revision_eco_bank.rst`, `runs/revision_eco_merge.rst`,
-  `runs/revision_eco_top.rst`). Figures are from the sign-off runs named in
-  the last column, at commit b4da770:
-
-  | revision, level | cells added | moved | resized | removed | nets rerouted | setup, hold (ps) | sign-off |
-  | --- | --- | --- | --- | --- | --- | --- | --- |
-  | exact_match, merge | 754 | 0 | 0 | 829 | 4,449 | +14.8, +6.3 | `--release`: SIGNOFF PASS |
-  | exact_match, bank | 1,235 | 0 | 0 | 677 | 5,546 | +4.4, +9.2 | `--release`: SIGNOFF PASS (mutants 26 of 30) |
-  | exact_match, engine | 40 | 0 | 2 | 15 | 311 | +29.1, +18.0 | `--release`: FAIL on `record` alone (power 203.2 mW against a recorded 100.71 mW, from a record run that counted no partition power) |
-  | crossed_quote, engine | 1,897 | 12 | 45 | 912 | 6,138 | +0.5, +16.8 | `--release`: FAIL on `frozen` (the new register's name in the configuration) and `levels` (the base partitions' runs were in another build folder) |
-
-  Scan shift passes on every revised level, and the hand-off views of both
-  revisions were built in those clones (`make views-exact_match`,
-  `make views-crossed_quote`). The fixes are in the configurations or
-  need runs only. Only crossed_quote's `frozen` was judged again (`--only
-  frozen` passes); the full runs were not repeated for lack of time. Nets rerouted are
-  sign-off's count; the stage's own count for the tops was 347 and 5,705
-  before repair.
-- Release 1.0 is not made, because the revised tops are not signed off.
-  `make signoff` with the revisions has not yet run in one build from a
-  clean checkout.
+- Release 1.0 is not made. `make signoff` with the revisions has not run
+  in one build from a clean checkout: by run r8's times (the base's top
+  layout at 3 h 42 min, its sign-off 1 h 20 min to 1 h 30 min) and the
+  revision stages' (crossed_quote's top ECO with three repair rounds, about
+  2 h), such a run takes about 7 h 30 min on this machine.
 - The base bench's `test=hot_bank` step meant to put a reference into a
   freed window slot lands in slot 0, because the bank's port is idle while
   the reference waits for its credit (found while writing the exact_match
