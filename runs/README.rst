@@ -661,3 +661,11 @@ SIGNOFF PASS for bank and merge (28 passed each) and engine (30 passed).
 The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4, on
 a clean clone of commit 965fbcd) passed in 499 s. Later commits change the
 pending list and documents only.
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4, on
+a clean clone of commit 8bafdc0) passed in 867 s, while a full ``make
+signoff`` ran at low priority on the same machine.
+
+``signoff run --record``, then ``--release``, on both revised tops (run x3,
+clones at commit 123e33c with the rows and pending list of commit 8bafdc0)
+gave SIGNOFF PASS, 31 passed each.
