@@ -18,9 +18,13 @@ The base block and both functional revisions are signed off at every level
 (the README, section Revisions, names the runs). The open items are listed
 at the end of this manual.
 
-Placement, pin and supply figures below are read from the routed top of
-commit d1f37dd, and partition figures from the routed ECO databases of
-commit ca321c0, unless a table names another build.
+Placement, pin and supply figures below are read from the signed-off top of
+run r8 (commit 0374980, its second ECO round) and partition figures from
+r8's routed ECO databases, by an odb session on those databases, unless a
+table names another build. The revised tops keep every one of them
+(section Revisions). Earlier editions gave the positions of commit d1f37dd,
+before ``merge`` grew 1.728 um wider; every instance and pin east of it
+has moved east since.
 
 Outline
 -------
@@ -34,7 +38,7 @@ the rows. The top's own logic fills the spine and the east strip, where the
 egress macros stand in one column beside the egress pins. The outline is
 derived in the specification, section Floorplan.
 
-.. list-table:: Hard instances in the routed top (commit d1f37dd)
+.. list-table:: Hard instances in the routed top (run r8)
    :header-rows: 1
 
    * - instance
@@ -45,31 +49,31 @@ derived in the specification, section Floorplan.
    * - ``u_merge``
      - ``merge``
      - 4.320, 0.768
-     - 37.584 x 246.240
+     - 39.312 x 246.240
      - R0
    * - ``u_bank1``
      - ``bank``
-     - 47.952, 0.540
+     - 49.680, 0.540
      - 127.656 x 88.000
      - MX
    * - ``u_bank0``
      - ``bank``
-     - 47.952, 159.030
+     - 49.680, 159.030
      - 127.656 x 88.000
      - R0
    * - ``u_bank3``
      - ``bank``
-     - 186.192, 0.540
+     - 187.920, 0.540
      - 127.656 x 88.000
      - MX
    * - ``u_bank2``
      - ``bank``
-     - 186.192, 159.030
+     - 187.920, 159.030
      - 127.656 x 88.000
      - R0
    * - six egress macros
      - ``fakeregfile_64x64``
-     - 319.896, 39.696 to 319.896, 179.856 (28.032 um pitch)
+     - 321.624, 39.696 to 321.624, 179.856 (28.032 um pitch)
      - 8.360 x 28.000 each
      - MY
 
@@ -85,7 +89,7 @@ Every signal pin lies on a routing track at the die edge. Pins on M4 are
 0.024 x 0.192 um. Positions are pin centres along the edge, from the die
 origin.
 
-.. list-table:: Signal pins by edge (routed top, commit d1f37dd)
+.. list-table:: Signal pins by edge (routed top, run r8)
    :header-rows: 1
 
    * - edge
@@ -114,13 +118,13 @@ origin.
        ``reg_rdata``
      - 83
      - M5
-     - x = 329.676 to 398.988
+     - x = 331.404 to 398.988
    * - south
      - clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - 38
      - M5
-     - x = 43.020 to 390.636
+     - x = 44.748 to 390.876
 
 Each ingress pin that feeds a ``merge`` pin stands level with it and on the
 same layer, so its wire through the port buffer in the west margin runs
@@ -135,7 +139,7 @@ above the east strip.
 The south edge pins sit at the mouths of the channels, each scan pair
 beside the partitions it serves.
 
-.. list-table:: South edge pins (routed top, commit d1f37dd)
+.. list-table:: South edge pins (routed top, run r8)
    :header-rows: 1
 
    * - ports
@@ -143,25 +147,25 @@ beside the partitions it serves.
      - place
    * - ``scan_in[13:12]``, ``scan_out[13:12]``, ``scan_in[5:0]``,
        ``scan_out[5:0]``
-     - 43.020 to 46.764
+     - 44.748 to 48.492
      - channel between ``merge`` and the west bank column
    * - ``rst_core_n``, ``test_mode``, ``scan_en``
-     - 177.276, 178.524, 179.772
+     - 179.004, 180.252, 181.500
      - channel between the bank columns
    * - ``clk_core``
-     - 180.924
+     - 182.652
      - middle of the channel between the bank columns
    * - ``scan_in[14]``, ``scan_out[14]``
-     - 182.316, 184.188
+     - 184.044, 185.916
      - channel between the bank columns
    * - ``scan_in[11:6]``, ``scan_out[11:6]``
-     - 315.036 to 318.732
+     - 316.764 to 320.460
      - channel between the east bank column and the egress macros
    * - ``clk_reg``, ``rst_reg_n``
-     - 338.028, 355.548
+     - 339.564, 356.652
      - east strip
    * - ``scan_in[15]``, ``scan_out[15]``
-     - 373.116, 390.636
+     - 373.788, 390.876
      - east strip
 
 Routing layers
@@ -209,12 +213,15 @@ supply strap, pin, or a pin or obstruction of a partition or macro.
 ``flow/engine/check_tracks.tcl`` checks this on a database given by
 ``CHECK_ODB`` and fails if the track grid offers a reserved track or any M7
 shape covers one. The flow runs it after the floorplan, routing, finishing
-and the ECO. On the routed top of commit d1f37dd it reports:
+and the ECO. On the signed-off top of run r8 it reports the lines below;
+on exact_match's revised top the same, and on crossed_quote's the same but
+620 signal shapes (both run by hand on their final databases, on
+2026-12-24):
 
 .. code-block:: text
 
    M7 tracks: 4172
-   M7 signal shapes: 114
+   M7 signal shapes: 234
    M7 supply shapes: 93926
    M7 supply straps between tracks: 0
    reserved M7 tracks: clear
@@ -238,7 +245,7 @@ has a VDD strap 1.0 um east of it. The first pair is VSS at x = 1.632 to
 392.032 um and VDD at 393.032 to 394.632 um. The chip's grid connects to
 these straps.
 
-.. list-table:: Straps above M6 (``flow/engine/pdn.tcl``, counts from commit d1f37dd)
+.. list-table:: Straps above M6 (``flow/engine/pdn.tcl``, counts from run r8)
    :header-rows: 1
 
    * - layer
@@ -319,11 +326,11 @@ Clocks
      - domain
    * - ``clk_core``
      - 1.176 ns (850 MHz), 10 ns in shift
-     - south edge, x = 180.924 um, M5
+     - south edge, x = 182.652 um, M5
      - everything but the register port
    * - ``clk_reg``
      - 10 ns
-     - south edge, x = 338.028 um, M5
+     - south edge, x = 339.564 um, M5
      - register port and the register-port reset
 
 The two clocks are asynchronous. The only paths between them are the
@@ -435,8 +442,8 @@ buffers. A chain of odd length therefore returns the complement of what was
 shifted in. Chains 0 to 13 are the partitions' own chains, wired in the RTL
 straight from the top's ports to the partitions' scan ports. The top
 stitches chains 14 and 15 from its own flip-flops, one chain for each
-clock. The lengths are those of the routed databases of commit d1f37dd
-(top) and ca321c0 (partitions).
+clock. The lengths are those of run r8's routed databases
+(``scan_chains.tsv`` of each level).
 
 .. list-table:: Scan chains
    :header-rows: 1
