@@ -706,8 +706,8 @@ evaluated to a number. Port budgets refer to a register's clock pin
 
 The top's clock insertion is several hundred picoseconds (section Clocks),
 so an input's hold constraint in the top's Liberty views is large and
-positive. In the views of run r1 (``make views`` on the second ECO round's
-database of commit 8514cc1), ``egress_tready`` has a hold constraint of
+positive. In the views of runs r1 and r8 (``make views`` on the second ECO
+round's database; r8's read again on 2026-12-24), ``egress_tready`` has a hold constraint of
 359 ps at SS, 294 ps at TT and 276 ps at FF. The chip must launch the
 block's inputs from a clock that is skewed to match, as the port budgets
 describe.
