@@ -158,7 +158,8 @@ signoff-eco-%: eco-$$(basename $$*)-$$(subst .,,$$(suffix $$*))
 	    --out build/signoff/eco/$*.layout
 
 # scan shift through every chain of each revised level, the revised top on
-# the partitions' netlists that it was built on
+# the partitions' netlists that it was built on; flat timing of each revised
+# top with the partitions that it was built on, from their sign-off runs
 REVISION_RESULTS = build/flow/$(2)/results/asap7/$(2)/$(1)
 checks-revisions:
 	status=0; \
@@ -175,6 +176,12 @@ checks-revisions:
 	    --odb $(call REVISION_RESULTS,crossed_quote,engine)/6_final.odb \
 	    --block bank=build/checks/scan_shift/bank/netlist.v \
 	    --block merge=build/checks/scan_shift/merge/netlist.v || status=1; \
+	FLAT_TIMING_WORK=build/checks/flat_timing/exact_match \
+	FLAT_TIMING_RUNS="engine=build/signoff/eco/exact_match.engine.layout bank=build/signoff/eco/exact_match.bank.layout merge=build/signoff/eco/exact_match.merge.layout" \
+	    sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl || status=1; \
+	FLAT_TIMING_WORK=build/checks/flat_timing/crossed_quote \
+	FLAT_TIMING_RUNS="engine=build/signoff/eco/crossed_quote.engine.layout" \
+	    sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl || status=1; \
 	exit $$status
 
 # The README's pictures: the flow's final routing pictures of the signed-off

@@ -19,6 +19,13 @@ ECO_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_function.tcl $(ECO_ROOT)/flow/parti
 ECO_REPAIR_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_repair.tcl $(ECO_ROOT)/flow/partition/eco_procs.tcl \
     $(ECO_ROOT)/flow/partition/eco_extract.tcl
 
+# Repair of a revised partition ends only at this slack (ps), which covers the
+# 4 to 6 ps by which its paths read worse in flat timing at the top than in
+# its own run (flow/partition/eco_repair.tcl); the top is timed flat as it is.
+ECO_EXIT_MARGIN_PS_bank = 10
+ECO_EXIT_MARGIN_PS_merge = 10
+ECO_EXIT_MARGIN_PS_engine = 0
+
 ECO_BASE_bank = $(ECO_ROOT)/build/flow/bank/results/asap7/bank/eco
 ECO_BASE_merge = $(ECO_ROOT)/build/flow/merge/results/asap7/merge/eco
 ECO_BASE_engine = $(ECO_ROOT)/build/flow/engine/results/asap7/engine/hold
@@ -73,7 +80,7 @@ $$($(1)_$(2)_RESULTS)/6_0_eco.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2
 	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 
 $$($(1)_$(2)_RESULTS)/6_1_fill.odb: $$($(1)_$(2)_RESULTS)/6_0_eco.odb $(ECO_REPAIR_SCRIPTS)
-	$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) \
+	$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) ECO_EXIT_MARGIN_PS=$(ECO_EXIT_MARGIN_PS_$(2)) \
 	    ECO_SDC=$$($(1)_$(2)_SOURCE)/constraints/$(2)/$(2).sdc \
 	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl ECO_EXTRACT=$(ECO_ROOT)/flow/partition/eco_extract.tcl \
 	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco_repair run

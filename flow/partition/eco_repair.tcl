@@ -1,7 +1,7 @@
 # Timing repair of a functional ECO on its routed wires. Each round extracts
 # the routed database, repairs setup and hold on the changed logic alone,
 # legalizes with the rest locked and routes again what it changed, until
-# both slacks are met or three rounds are spent.
+# both slacks reach the level's exit margin or three rounds are spent.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/6_0_eco.odb
@@ -50,8 +50,20 @@ proc eco_extract {label} {
         set ::eco_sdc_read 1
     }
     eco_slack $label
-    return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+    set margin $::eco_exit_margin
+    return [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $margin &&
+                  [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $margin}]
 }
+
+# A partition's repair ends only at a margin. Its paths read 4 to 6 ps worse
+# in flat timing at the top than in its own run, because the top's tree, not
+# the ideal driver of its own constraints, drives its clock pin: exact_match's
+# bank read +4.4 ps of setup alone and -1.0 ps flat (inside u_bank1), and the
+# base's merge +7.6 ps of hold alone and +3.6 ps flat. ECO_EXIT_MARGIN_PS
+# (default 0, in the library's unit) is that margin; flow/Makefile.eco gives
+# the partitions 10 and the top, which is timed flat as it stands, 0.
+set ::eco_exit_margin [expr {[env_var_exists_and_non_empty ECO_EXIT_MARGIN_PS] ? $::env(ECO_EXIT_MARGIN_PS) : 0}]
+puts "ECO repair ends at a slack of $::eco_exit_margin"
 
 # The router can stop with DRT-1231 (a pin with no access point) on a net
 # whose wires were kept beside the repair. Each such net is routed again

@@ -1,7 +1,30 @@
+# Flat timing of the top with every partition's netlist and parasitics, from
+# each level's sign-off run (build/signoff/LEVEL by default).
+#   FLAT_TIMING_RUNS  "LEVEL=FOLDER ...": another sign-off run folder for a
+#                     level, as for a revision (layout/final.v and
+#                     parasitics/CORNER.spef are read from it)
+#   FLAT_TIMING_WORK  folder of the logs (default build/checks/flat_timing)
+#   FLAT_TIMING_NETLISTS "LEVEL=NETLIST ...": netlists alone, an estimate
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set work [file join $root build checks flat_timing]
+if {[info exists ::env(FLAT_TIMING_WORK)]} {
+    set work [file normalize $::env(FLAT_TIMING_WORK)]
+}
 set signoff [file join $root build signoff]
 set levels {engine bank merge}
+foreach level $levels {
+    set run($level) [file join $signoff $level]
+}
+if {[info exists ::env(FLAT_TIMING_RUNS)]} {
+    foreach entry $::env(FLAT_TIMING_RUNS) {
+        lassign [split $entry =] level path
+        if {[lsearch -exact $levels $level] < 0 || $path eq ""} {
+            puts "flat_timing: FAIL, cannot run: FLAT_TIMING_RUNS entry '$entry' names no level of $levels and a folder"
+            exit 2
+        }
+        set run($level) [file normalize $path]
+    }
+}
 set modes {func shift}
 set corners {SS FF}
 set crossings {
@@ -60,11 +83,11 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
     link_design engine
 
     if {$::env(FLAT_TIMING_SPEF) eq "yes"} {
-        read_spef [file join $signoff engine parasitics $corner.spef]
+        read_spef [file join $run(engine) parasitics $corner.spef]
         foreach instance {u_bank0 u_bank1 u_bank2 u_bank3} {
-            read_spef -path $instance [file join $signoff bank parasitics $corner.spef]
+            read_spef -path $instance [file join $run(bank) parasitics $corner.spef]
         }
-        read_spef -path u_merge [file join $signoff merge parasitics $corner.spef]
+        read_spef -path u_merge [file join $run(merge) parasitics $corner.spef]
         set ::clock_tree_built 1
     }
     source [file join $root constraints engine $mode.sdc]
@@ -139,9 +162,9 @@ if {[info exists ::env(FLAT_TIMING_NETLISTS)]} {
 } else {
     set parasitics yes
     foreach level $levels {
-        set netlist($level) [file join $signoff $level layout final.v]
+        set netlist($level) [file join $run($level) layout final.v]
         foreach corner $corners {
-            set spef [file join $signoff $level parasitics $corner.spef]
+            set spef [file join $run($level) parasitics $corner.spef]
             if {![file exists $spef]} {
                 lappend missing $spef
             }
@@ -157,7 +180,7 @@ if {[llength $missing]} {
     foreach item $missing {
         puts "flat_timing: missing [shown $item]"
     }
-    puts "flat_timing: FAIL, cannot run: [llength $missing] inputs missing (signoff writes them under build/signoff/LEVEL/)"
+    puts "flat_timing: FAIL, cannot run: [llength $missing] inputs missing (signoff writes them under its run folder, build/signoff/LEVEL/ by default)"
     exit 2
 }
 foreach level $levels {
