@@ -737,7 +737,7 @@ The base is signed off at every level (runs r1 and r8, the second one
 uninterrupted ``make signoff`` from a clean checkout, with equal figures).
 Both revisions are signed off at every level, each in a build that took run
 r8's base databases (``signoff run --release`` passes on every revised
-level). ``signoff/pending`` is empty. These items remain open:
+level); exact_match misses the project's own flat timing check. ``signoff/pending`` is empty. These items remain open:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -747,6 +747,12 @@ level). ``signoff/pending`` is empty. These items remain open:
    * - release 1.0
      - not made: ``make signoff`` has not built the base and both revisions
        in one build from a clean checkout
+   * - exact_match, flat timing
+     - the project's flat timing of the revised top misses by 1.0 ps of
+       setup at SS inside ``u_bank1``, where the bank's own sign-off reads
+       +4.4 ps; revised partitions now repair to 10 ps, which on a trial
+       of the bank gave +39.6 ps and a passing flat timing, but the
+       revision was not signed off again on it
    * - price encoding
      - unsigned assumed by the specification (section Records), customer
        confirmation open

@@ -589,6 +589,26 @@ parasitics. A dash means the stage did not produce the figure.
      - -
      - 0
      - 203.2 mW with the partitions (43.07 mW recorded before without them), IR 1.93%
+   * - x4
+     - 2987367
+     - engine, both revisions
+     - flat timing on the release runs (``FLAT_TIMING_RUNS``): crossed_quote PASS; exact_match FAIL, 1 of 56 rows (setup inside ``u_bank1``, +4.4 ps in the bank's own run)
+     - -1.0 (exact_match), +0.5 (crossed_quote)
+     - -
+     - +3.0, +3.6 (FF, inside merge)
+     - -
+     - -
+     - ``runs/revision_flat_timing.rst``
+   * - x4
+     - 2987367
+     - bank, exact_match
+     - repair stage again with a 10 ps exit margin (trial, not recorded); sign-off FAIL on ``record`` alone (setup moved from the recorded +4.4 ps); flat timing with it PASS
+     - +39.6 (+34.2 flat)
+     - 0
+     - +9.2
+     - -
+     - 0
+     - 2 added, 1 resized, 123 nets routed again in round 1; rounds 2 and 3 changed nothing
 
 Records of the runs that decided something are in this folder:
 
@@ -623,6 +643,8 @@ Records of the runs that decided something are in this folder:
   full reroute, and the second round on its extraction.
 * ``revision_eco_top.rst``: both revisions taken into the top's routed
   database, the port budgets' reference register, and the repair rounds.
+* ``revision_flat_timing.rst``: flat timing of both revised tops, exact_match's
+  1 ps miss inside a bank, and the partitions' repair margin.
 
 The test command (``bash .ci/run`` with an empty HOME, on a clean clone of
 commit 4f5b4b0) passed in 16 min 43 s: the model's tests, the design files,

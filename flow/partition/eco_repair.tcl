@@ -96,13 +96,14 @@ proc eco_detailed_route {drc_report route_args} {
 # An endpoint can fail on a net outside the changed set, where its path
 # shares cells that repair sped up (crossed_quote: -28 ps of hold at a
 # register file's write address after setup repair on its write data), so
-# the net into each failing endpoint joins the changed set. Within a round,
-# where the rest is already held, the net and its driver are released too.
+# the net into each endpoint below the exit margin joins the changed set.
+# Within a round, where the rest is already held, the net and its driver are
+# released too.
 proc eco_free_failing {sides release} {
     upvar changed changed
     set freed {}
     foreach side $sides {
-        foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 10000 \
+        foreach path_end [find_timing_paths -path_delay $side -slack_max $::eco_exit_margin -group_path_count 10000 \
                               -endpoint_path_count 1 -unique_paths_to_endpoint] {
             set sta_net [get_nets -quiet -of_objects [get_property $path_end endpoint]]
             if {$sta_net eq ""} continue

@@ -33,7 +33,11 @@ commit b1b4283 (bank, merge, engine), on exact_match's bank and merge at
 commit b4da770, and on both revised tops in clones at commit 123e33c with
 the recorded figures and the empty pending list committed after it
 (exact_match's top on its revised partitions, crossed_quote's top on the
-base partitions; crossed_quote changes only the top). RTL freeze: declared at commit 24c451d,
+base partitions; crossed_quote changes only the top). Of the project's own
+checks on the revisions, scan shift passes on every revised level and flat
+timing passes for crossed_quote, but **exact_match misses flat timing by
+1.0 ps of setup inside a bank** (see Revisions and Open). RTL freeze:
+declared at commit 24c451d,
 with the RTL as last changed in commit 7256892; the base RTL has not changed
 since. `signoff/pending` is empty.
 
@@ -180,7 +184,12 @@ the base's.
 | crossed_quote, engine | 1,897 | 12 | 45 | 912 | 6,138 | +0.5, +16.8 | `--record`, then `--release` at 123e33c: SIGNOFF PASS |
 
 Both revised tops read 203.2 mW at TT on the workload with the partitions'
-power, and 1.93% of static drop. Scan shift passes on every revised level,
+power, and 1.93% of static drop. Flat timing across the levels
+(`scripts/checks/flat_timing.tcl` on the release runs, now part of `make
+checks-revisions`) passes for crossed_quote (worst setup +0.5 ps, worst
+hold +3.6 ps at FF inside merge) and fails for exact_match: -1.0 ps of
+setup at SS inside `u_bank1`, on a path that reads +4.4 ps in the bank's
+own run (`runs/revision_flat_timing.rst`). Scan shift passes on every revised level,
 and the hand-off views of both revisions were built in those clones (`make
 views-exact_match`, `make views-crossed_quote`). Nets rerouted are
 sign-off's count; the stage's own count for the tops was 347 and 5,705
@@ -188,11 +197,23 @@ before repair.
 
 ## Open
 
+- exact_match misses flat timing by 1.0 ps of setup at SS inside
+  `u_bank1` (`read_meta[109]` to `u_window.visible[9]`), although the
+  bank's own sign-off reads +4.4 ps and every sign-off run of the revision
+  passes. A partition's paths read 4 to 6 ps worse flat, with the top's
+  tree at its clock pin, and the bank's ECO repair ended at any positive
+  slack. Revised partitions now repair to 10 ps (commit 2987367 and
+  after). Tried on exact_match's bank, one round took its setup from
+  +4.4 to +39.6 ps; that bank alone passes every sign-off check but
+  `record`, and flat timing with it passes (worst setup +34.2 ps). The
+  signed-off exact_match layouts are the earlier ones: the revision was not
+  built and signed off again on the repaired bank.
 - Release 1.0 is not made. `make signoff` with the revisions has not run
   in one build from a clean checkout: by run r8's times (the base's top
   layout at 3 h 42 min, its sign-off 1 h 20 min to 1 h 30 min) and the
   revision stages' (crossed_quote's top ECO with three repair rounds, about
-  2 h), such a run takes about 7 h 30 min on this machine.
+  2 h), such a run is estimated at about 7 h 30 min on this machine, and
+  the revision stages will now also take the partitions' 10 ps repair.
 - The base bench's `test=hot_bank` step meant to put a reference into a
   freed window slot lands in slot 0, because the bank's port is idle while
   the reference waits for its credit (found while writing the exact_match
