@@ -691,3 +691,7 @@ signoff`` ran at low priority on the same machine.
 ``signoff run --record``, then ``--release``, on both revised tops (run x3,
 clones at commit 123e33c with the rows and pending list of commit 8bafdc0)
 gave SIGNOFF PASS, 31 passed each.
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4, on
+a clean clone of commit 01feab0) passed in 596 s. Later commits change
+documents only.

@@ -146,9 +146,11 @@ The test command passed on a clean clone of commit c0d6549 with an empty
 HOME and `SIGNOFF_JOBS=2` in 858 s (`runs/README.rst`). Later commits
 change the ECO scripts, the revision bench and the revisions' sign-off
 configurations. It passed on a clean clone of commit 965fbcd with
-`SIGNOFF_JOBS=4` in 499 s, and on a clean clone of commit 8bafdc0 (which
+`SIGNOFF_JOBS=4` in 499 s, on a clean clone of commit 8bafdc0 (which
 holds the Makefile's stamp and ordering fixes) with `SIGNOFF_JOBS=4` in
-867 s, beside a full build on the same machine.
+867 s, beside a full build on the same machine, and on a clean clone of
+commit 01feab0 (the ECO repair's exit margin, flat timing of the
+revisions) in 596 s; later commits change documents only.
 
 ## Layout
 
