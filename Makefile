@@ -157,6 +157,17 @@ signoff-eco-%: eco-$$(basename $$*)-$$(subst .,,$$(suffix $$*))
 	signoff run signoff/eco/$(basename $*)/$(subst .,,$(suffix $*)).layout.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    --out build/signoff/eco/$*.layout
 
+# A revised top starts from the base top's routed database, whose stage
+# stamps read the partitions' views. Named as a prerequisite, that database
+# was looked at before the views existed on an empty build, its stamps
+# failed, and make -k dropped both revised tops. The top's ECO is therefore
+# made by a make of its own once the base top is built (this rule's shorter
+# stem takes the tops from the rule above).
+signoff-eco-%.engine: engine-build
+	$(MAKE) --no-print-directory eco-$*-engine
+	signoff run signoff/eco/$*/engine.layout.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/eco/$*.engine.layout
+
 # scan shift through every chain of each revised level, the revised top on
 # the partitions' netlists that it was built on; flat timing of each revised
 # top with the partitions that it was built on, from their sign-off runs

@@ -150,7 +150,7 @@ configurations. It passed on a clean clone of commit 965fbcd with
 holds the Makefile's stamp and ordering fixes) with `SIGNOFF_JOBS=4` in
 867 s, beside a full build on the same machine, and on a clean clone of
 commit 01feab0 (the ECO repair's exit margin, flat timing of the
-revisions) in 596 s; later commits change documents only.
+revisions) in 596 s.
 
 ## Layout
 
@@ -215,7 +215,15 @@ before repair.
   layout at 3 h 42 min, its sign-off 1 h 20 min to 1 h 30 min) and the
   revision stages' (crossed_quote's top ECO with three repair rounds, about
   2 h), such a run is estimated at about 7 h 30 min on this machine, and
-  the revision stages will now also take the partitions' 10 ps repair.
+  the revision stages will now also take the partitions' 10 ps repair. A
+  clean `make -j3 signoff` of commit 42613a4, started in this pass, found
+  one more fault: with both revised tops named as prerequisites, the base
+  top's stage stamps were read before the partition views existed, failed,
+  and `-k` dropped both revised tops (the base levels went on; base bank
+  and merge and exact_match's merge gave SIGNOFF PASS again, with their
+  figures equal to the recorded ones). Each revised top is now made by its
+  own make after the base top (commit after 01feab0; a clean start of 75 s
+  no longer shows the failure). That run ended with the session.
 - The base bench's `test=hot_bank` step meant to put a reference into a
   freed window slot lands in slot 0, because the bank's port is idle while
   the reference waits for its credit (found while writing the exact_match
