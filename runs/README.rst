@@ -695,3 +695,7 @@ gave SIGNOFF PASS, 31 passed each.
 The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4, on
 a clean clone of commit 01feab0) passed in 596 s. Later commits change
 documents only.
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4, on
+a clean clone of commit dfe603d) passed in 484 s. Later commits change
+documents only.

@@ -150,7 +150,8 @@ configurations. It passed on a clean clone of commit 965fbcd with
 holds the Makefile's stamp and ordering fixes) with `SIGNOFF_JOBS=4` in
 867 s, beside a full build on the same machine, and on a clean clone of
 commit 01feab0 (the ECO repair's exit margin, flat timing of the
-revisions) in 596 s.
+revisions) in 596 s, and on a clean clone of commit dfe603d (the revised
+tops' own make) in 484 s; later commits change documents only.
 
 ## Layout
 
@@ -222,7 +223,7 @@ before repair.
   and `-k` dropped both revised tops (the base levels went on; base bank
   and merge and exact_match's merge gave SIGNOFF PASS again, with their
   figures equal to the recorded ones). Each revised top is now made by its
-  own make after the base top (commit after 01feab0; a clean start of 75 s
+  own make after the base top (commit dfe603d; a clean start of 75 s
   no longer shows the failure). That run ended with the session.
 - The base bench's `test=hot_bank` step meant to put a reference into a
   freed window slot lands in slot 0, because the bank's port is idle while
