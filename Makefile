@@ -2,6 +2,7 @@ SHELL := /bin/bash
 SIGNOFF_JOBS ?= 4
 LEVELS := bank merge engine
 
+include flow/Makefile.stamps
 include flow/Makefile.partition
 include flow/Makefile.engine
 include flow/Makefile.route
@@ -60,18 +61,20 @@ early-engine: engine-synth-early
 REVISIONS := exact_match crossed_quote
 REVISION_BENCHES := exact_match.bank exact_match.merge exact_match.engine crossed_quote.engine
 CI_REVISION_BENCHES := eco-function-exact_match.engine eco-function-crossed_quote.engine
-BASE_SOURCES := $(shell find rtl tb model tests/cases constraints -type f -not -path '*__pycache__*' 2>/dev/null) \
-    $(wildcard flow/*/*.mk)
+BASE_SOURCES := $(sort $(shell find rtl tb model tests/cases constraints flow -type f -not -path '*__pycache__*' 2>/dev/null))
 
 .PHONY: eco-function eco-model-test eco-designs
 
+$(foreach name,$(REVISIONS),$(eval $(call content_stamp,build/eco/$(name)/inputs.sha1,\
+    $(sort $(wildcard eco/$(name)/*.patch)) $(BASE_SOURCES),build/eco/$(name)/src.stamp)))
+
 .SECONDEXPANSION:
-build/eco/%/src.stamp: $$(wildcard eco/$$*/*.patch) $(BASE_SOURCES)
+build/eco/%/src.stamp: build/eco/%/inputs.sha1
 	rm -rf build/eco/$*/src
 	mkdir -p build/eco/$*/src/tests
 	cp -r rtl tb model flow constraints build/eco/$*/src/
 	cp -r tests/cases build/eco/$*/src/tests/
-	for patch in $(filter %.patch,$^); do patch -s -p1 -d build/eco/$*/src < $$patch || exit 1; done
+	for patch in $(sort $(wildcard eco/$*/*.patch)); do patch -s -p1 -d build/eco/$*/src < $$patch || exit 1; done
 	touch $@
 
 eco-%-src: build/eco/%/src.stamp
@@ -114,17 +117,57 @@ SIGNOFF_FLAGS ?=
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k signoff-bank signoff-merge signoff-engine signoff-revisions || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory checks-revisions || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-revisions CHECKS_ONLY=1 || status=1; \
 	$(MAKE) --no-print-directory -k views || status=1; \
 	exit $$status
 
-signoff-bank: bank-eco
-	signoff run signoff/bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bank
-signoff-merge: merge-eco
-	signoff run signoff/merge.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/merge
+# Each sign-off run and each check leaves its exit status in build/status.
+# It runs again only when a result that it reads is remade, or when the
+# content of its sources or configuration, the command's version or the
+# flags change. A recorded failure still fails make (scripts/verdict.sh).
+# With CHECKS_ONLY set, make runs no sign-off, so a check whose run is
+# missing fails.
+STATUS := build/status
+SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
+SIGNOFF_SOURCES := signoff/pending \
+    $(sort $(shell find designs rtl tb model tests/cases constraints -type f -not -path '*__pycache__*' 2>/dev/null))
+
+# $(1) run, $(2) configuration, $(3) run folder, $(4) results that it reads,
+# $(5) other sources
+define signoff_rules
+$(eval $(call content_stamp,$(STATUS)/stamps/signoff.$(1).sha1,$(2) $(5) $(SIGNOFF_SOURCES),,$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)))
+ifndef CHECKS_ONLY
+$(STATUS)/signoff.$(1): $(4) $(STATUS)/stamps/signoff.$(1).sha1
+	rm -f $$@
+	signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(3); echo $$$$? > $$@.new
+	mv $$@.new $$@
+endif
+endef
+
+# $(1) check, $(2) results and runs that it reads, $(3) its own files,
+# $(4) command
+define check_rules
+$(eval $(call content_stamp,$(STATUS)/stamps/check.$(1).sha1,$(3)))
+$(STATUS)/check.$(1): $(2) $(STATUS)/stamps/check.$(1).sha1
+	rm -f $$@
+	$(4); echo $$$$? > $$@.new
+	mv $$@.new $$@
+endef
+
+.PHONY: $(addprefix signoff-eco-,$(REVISION_LAYOUTS))
+BASE_VIEWS_GDS := $(VIEWS_ROOT)/bank/bank.gds $(VIEWS_ROOT)/merge/merge.gds
+$(eval $(call signoff_rules,bank,signoff/bank.toml,build/signoff/bank,$(bank_ECO)/6_final.gds,signoff/bank.limits.toml))
+$(eval $(call signoff_rules,merge,signoff/merge.toml,build/signoff/merge,$(merge_ECO)/6_final.gds,signoff/merge.limits.toml))
+$(eval $(call signoff_rules,engine,signoff/engine.toml,build/signoff/engine,$(ENGINE_HOLD)/6_final.gds $(BASE_VIEWS_GDS),\
+    signoff/engine.limits.toml))
+
+signoff-bank: $(STATUS)/signoff.bank
+	@scripts/verdict.sh $^
+signoff-merge: $(STATUS)/signoff.merge
+	@scripts/verdict.sh $^
 signoff-engine: engine-build
-	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine
+	$(MAKE) --no-print-directory $(STATUS)/signoff.engine
+	@scripts/verdict.sh $(STATUS)/signoff.engine
 
 # The top is built on the routed partitions' views to its GDS and through
 # its routed ECO (flow/partition/eco.tcl) in two rounds, the second on the
@@ -147,53 +190,90 @@ early-views: bank-views-cts merge-views-cts
 REVISION_LAYOUTS := exact_match.bank exact_match.merge exact_match.engine crossed_quote.engine
 .PHONY: signoff-revisions checks-revisions
 signoff-revisions: $(addprefix signoff-eco-,$(REVISION_LAYOUTS))
+REVISION_RESULTS = $(CURDIR)/build/flow/$(2)/results/asap7/$(2)/$(1)
+REVISION_SOURCES = signoff/$(2).limits.toml $(sort $(wildcard eco/$(1)/*.patch eco/$(1)/designs/*))
+$(foreach name,$(REVISION_LAYOUTS),$(eval $(call signoff_rules,$(name),\
+    signoff/eco/$(basename $(name))/$(subst .,,$(suffix $(name))).layout.toml,build/signoff/eco/$(name).layout,\
+    $(call REVISION_RESULTS,$(basename $(name)),$(subst .,,$(suffix $(name))))/6_final.gds,\
+    $(call REVISION_SOURCES,$(basename $(name)),$(subst .,,$(suffix $(name)))))))
 
 # A top's levels check reads its partitions' own sign-off runs, so each top is
 # judged after them. A partition whose run fails stops the tops built on it.
+# A partition's views are made ahead of its sign-off, because the top waits
+# for them and sign-off does not.
 signoff-engine: | signoff-bank signoff-merge
 signoff-eco-exact_match.engine: | signoff-eco-exact_match.bank signoff-eco-exact_match.merge
 signoff-eco-crossed_quote.engine: | signoff-bank signoff-merge
-signoff-eco-%: eco-$$(basename $$*)-$$(subst .,,$$(suffix $$*))
-	signoff run signoff/eco/$(basename $*)/$(subst .,,$(suffix $*)).layout.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    --out build/signoff/eco/$*.layout
+ifndef CHECKS_ONLY
+$(STATUS)/signoff.exact_match.engine: $(ECO_VIEWS)/exact_match/bank/bank.gds $(ECO_VIEWS)/exact_match/merge/merge.gds
+$(STATUS)/signoff.crossed_quote.engine: $(BASE_VIEWS_GDS)
+$(STATUS)/signoff.bank: | $(VIEWS_ROOT)/bank/bank.gds
+$(STATUS)/signoff.merge: | $(VIEWS_ROOT)/merge/merge.gds
+$(STATUS)/signoff.exact_match.bank: | $(ECO_VIEWS)/exact_match/bank/bank.gds
+$(STATUS)/signoff.exact_match.merge: | $(ECO_VIEWS)/exact_match/merge/merge.gds
+endif
+signoff-eco-exact_match.bank: $(STATUS)/signoff.exact_match.bank
+	@scripts/verdict.sh $^
+signoff-eco-exact_match.merge: $(STATUS)/signoff.exact_match.merge
+	@scripts/verdict.sh $^
 
 # A revised top starts from the base top's routed database, whose stage
 # stamps read the partitions' views. Named as a prerequisite, that database
 # was looked at before the views existed on an empty build, its stamps
-# failed, and make -k dropped both revised tops. The top's ECO is therefore
-# made by a make of its own once the base top is built (this rule's shorter
-# stem takes the tops from the rule above).
-signoff-eco-%.engine: engine-build
-	$(MAKE) --no-print-directory eco-$*-engine
-	signoff run signoff/eco/$*/engine.layout.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    --out build/signoff/eco/$*.engine.layout
+# failed, and make -k dropped both revised tops. The top's ECO and sign-off
+# are therefore made by a make of their own once the base top is built.
+signoff-eco-exact_match.engine signoff-eco-crossed_quote.engine: signoff-eco-%.engine: engine-build
+	$(MAKE) --no-print-directory $(STATUS)/signoff.$*.engine
+	@scripts/verdict.sh $(STATUS)/signoff.$*.engine
+
+# the project's own checks, each on the sign-off run of what it reads
+CHECK_SCAN = scripts/checks/scan_shift.py scripts/checks/ICGx1_ASAP7_75t_R.v
+CHECK_FLOORPLAN = scripts/checks/floorplan_check.py scripts/checks/floorplan_rules.toml
+CHECK_FLAT = scripts/checks/flat_timing.tcl
+$(foreach level,$(LEVELS),$(eval $(call check_rules,floorplan.$(level),$(STATUS)/signoff.$(level),$(CHECK_FLOORPLAN),\
+    python3 scripts/checks/floorplan_check.py $(level))))
+$(foreach level,$(LEVELS),$(eval $(call check_rules,scan_shift.$(level),$(STATUS)/signoff.$(level),$(CHECK_SCAN),\
+    python3 scripts/checks/scan_shift.py $(level))))
+$(eval $(call check_rules,reset_xcheck,,scripts/checks/reset_xcheck.py scripts/checks/reset_xcheck_top.sv $(SIGNOFF_SOURCES),\
+    python3 scripts/checks/reset_xcheck.py))
+$(eval $(call check_rules,flat_timing,$(addprefix $(STATUS)/signoff.,$(LEVELS)),$(CHECK_FLAT),\
+    sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl))
+$(eval $(call check_rules,targets,$(addprefix $(STATUS)/signoff.,$(LEVELS)),scripts/checks/targets.py,\
+    python3 scripts/checks/targets.py))
+CHECKS := $(addprefix floorplan.,$(LEVELS)) $(addprefix scan_shift.,$(LEVELS)) reset_xcheck flat_timing targets
 
 # scan shift through every chain of each revised level, the revised top on
 # the partitions' netlists that it was built on; flat timing of each revised
 # top with the partitions that it was built on, from their sign-off runs
-REVISION_RESULTS = build/flow/$(2)/results/asap7/$(2)/$(1)
-checks-revisions:
-	status=0; \
-	for name in exact_match.bank exact_match.merge; do \
-	    level=$${name#*.}; revision=$${name%.*}; \
-	    python3 scripts/checks/scan_shift.py $$level --work build/checks/scan_shift/$$name \
-	        --odb build/flow/$$level/results/asap7/$$level/$$revision/6_final.odb || status=1; \
-	done; \
-	python3 scripts/checks/scan_shift.py engine --work build/checks/scan_shift/exact_match.engine \
-	    --odb $(call REVISION_RESULTS,exact_match,engine)/6_final.odb \
-	    --block bank=build/checks/scan_shift/exact_match.bank/netlist.v \
-	    --block merge=build/checks/scan_shift/exact_match.merge/netlist.v || status=1; \
-	python3 scripts/checks/scan_shift.py engine --work build/checks/scan_shift/crossed_quote.engine \
-	    --odb $(call REVISION_RESULTS,crossed_quote,engine)/6_final.odb \
-	    --block bank=build/checks/scan_shift/bank/netlist.v \
-	    --block merge=build/checks/scan_shift/merge/netlist.v || status=1; \
-	FLAT_TIMING_WORK=build/checks/flat_timing/exact_match \
-	FLAT_TIMING_RUNS="engine=build/signoff/eco/exact_match.engine.layout bank=build/signoff/eco/exact_match.bank.layout merge=build/signoff/eco/exact_match.merge.layout" \
-	    sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl || status=1; \
-	FLAT_TIMING_WORK=build/checks/flat_timing/crossed_quote \
-	FLAT_TIMING_RUNS="engine=build/signoff/eco/crossed_quote.engine.layout" \
-	    sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl || status=1; \
-	exit $$status
+$(foreach name,exact_match.bank exact_match.merge,$(eval $(call check_rules,scan_shift.$(name),$(STATUS)/signoff.$(name),\
+    $(CHECK_SCAN),python3 scripts/checks/scan_shift.py $(subst .,,$(suffix $(name))) --work build/checks/scan_shift/$(name) \
+        --odb $(call REVISION_RESULTS,$(basename $(name)),$(subst .,,$(suffix $(name))))/6_final.odb)))
+EXACT_MATCH_ENGINE_ODB := $(call REVISION_RESULTS,exact_match,engine)/6_final.odb
+CROSSED_QUOTE_ENGINE_ODB := $(call REVISION_RESULTS,crossed_quote,engine)/6_final.odb
+$(eval $(call check_rules,scan_shift.exact_match.engine,$(STATUS)/signoff.exact_match.engine \
+        $(STATUS)/check.scan_shift.exact_match.bank $(STATUS)/check.scan_shift.exact_match.merge,$(CHECK_SCAN),\
+    python3 scripts/checks/scan_shift.py engine --work build/checks/scan_shift/exact_match.engine \
+        --odb $(EXACT_MATCH_ENGINE_ODB) --block bank=build/checks/scan_shift/exact_match.bank/netlist.v \
+        --block merge=build/checks/scan_shift/exact_match.merge/netlist.v))
+$(eval $(call check_rules,scan_shift.crossed_quote.engine,$(STATUS)/signoff.crossed_quote.engine \
+        $(STATUS)/check.scan_shift.bank $(STATUS)/check.scan_shift.merge,$(CHECK_SCAN),\
+    python3 scripts/checks/scan_shift.py engine --work build/checks/scan_shift/crossed_quote.engine \
+        --odb $(CROSSED_QUOTE_ENGINE_ODB) --block bank=build/checks/scan_shift/bank/netlist.v \
+        --block merge=build/checks/scan_shift/merge/netlist.v))
+EXACT_MATCH_RUNS := engine=build/signoff/eco/exact_match.engine.layout bank=build/signoff/eco/exact_match.bank.layout \
+    merge=build/signoff/eco/exact_match.merge.layout
+$(eval $(call check_rules,flat_timing.exact_match,$(addprefix $(STATUS)/signoff.exact_match.,bank merge engine),$(CHECK_FLAT),\
+    FLAT_TIMING_WORK=build/checks/flat_timing/exact_match FLAT_TIMING_RUNS="$(EXACT_MATCH_RUNS)" \
+        sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl))
+$(eval $(call check_rules,flat_timing.crossed_quote,$(STATUS)/signoff.crossed_quote.engine $(STATUS)/signoff.bank \
+        $(STATUS)/signoff.merge,$(CHECK_FLAT),\
+    FLAT_TIMING_WORK=build/checks/flat_timing/crossed_quote \
+        FLAT_TIMING_RUNS="engine=build/signoff/eco/crossed_quote.engine.layout" \
+        sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl))
+CHECKS_REVISIONS := $(addprefix scan_shift.,$(REVISION_LAYOUTS)) flat_timing.exact_match flat_timing.crossed_quote
+
+checks-revisions: $(addprefix $(STATUS)/check.,$(CHECKS_REVISIONS))
+	@scripts/verdict.sh $^
 
 # The README's pictures: the flow's final routing pictures of the signed-off
 # top (its second ECO round), of the partitions (their routed ECO) and of the
@@ -207,13 +287,5 @@ readme-picture:
 	    doc/images/engine_crossed_quote_routed.png
 
 # Every check runs, and the target fails if any of them missed.
-checks:
-	status=0; \
-	for level in $(LEVELS); do \
-	    python3 scripts/checks/floorplan_check.py $$level || status=1; \
-	    python3 scripts/checks/scan_shift.py $$level || status=1; \
-	done; \
-	python3 scripts/checks/reset_xcheck.py || status=1; \
-	sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl || status=1; \
-	python3 scripts/checks/targets.py || status=1; \
-	exit $$status
+checks: $(addprefix $(STATUS)/check.,$(CHECKS))
+	@scripts/verdict.sh $^

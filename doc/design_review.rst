@@ -9,7 +9,8 @@ come from a second reading of the plan, and rows 19 to 21 from a reading of
 the results of the first full pass to GDS. The rows from 22 on come from the
 review of the revision plan, done before the revision scripts were written,
 by reviewers who had no part in the plan and worked from the requirements,
-the specification and the plan.
+the specification and the plan. Row 36 comes from flat timing of the revised
+tops.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +295,23 @@ the specification and the plan.
        customer's confirmation is listed as open.
      - specification, section Records; integration notes, section Open
        items; model compare at the sign bit
+   * - 36
+     - A partition's own constraints drive its clock pin from an ideal
+       source, while at the top a leaf buffer of the top's tree drives it.
+       Its paths then read 4 to 6 ps worse in flat timing than in its own
+       run, and exact_match's bank, at +4.4 ps of setup alone, read -1.0 ps
+       flat inside ``u_bank1``.
+     - serious
+     - A revised partition's ECO repair ends only at 10 ps of slack, and
+       flat timing judges every revised top with its partitions. Modelling
+       the pin's transition in the partition's constraints would remove
+       the part of the gap that the slew causes, and only if the top's leaf
+       slew at each corner were known before the top is built. It was not
+       tried, and how much of the gap is slew was not measured, so the
+       margin stays. The timing views must be written without that model,
+       because it would be counted into every arc. The base does without
+       it, because its partitions hold more than the gap: its bank's
+       in-block setup is +35.4 ps alone, and its merge's hold is +7.6 ps
+       alone and +3.6 ps flat.
+     - ``ECO_EXIT_MARGIN_PS`` in the revisions' ECO stage; flat timing in
+       ``make checks`` and ``make checks-revisions``

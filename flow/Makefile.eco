@@ -13,11 +13,12 @@
 ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ECO_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 ECO_CORES ?= 3
+# ECO_CORES_bank, ECO_CORES_merge and ECO_CORES_engine set one level's threads
 ECO_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ECO_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_function.tcl $(ECO_ROOT)/flow/partition/eco_cones.py \
     $(ECO_ROOT)/flow/partition/eco_procs.tcl $(ECO_ROOT)/flow/partition/eco_route.tcl
 ECO_REPAIR_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_repair.tcl $(ECO_ROOT)/flow/partition/eco_procs.tcl \
-    $(ECO_ROOT)/flow/partition/eco_extract.tcl
+    $(ECO_ROOT)/flow/partition/eco_extract.tcl $(ECO_ROOT)/flow/partition/delay_cells.tcl
 
 # Repair of a revised partition ends only at this slack (ps), which covers the
 # 4 to 6 ps by which its paths read worse in flat timing at the top than in
@@ -46,6 +47,11 @@ ECO_TOP_ARGS = MAKE_TRACKS=$(ECO_ROOT)/flow/engine/tracks.tcl \
 ECO_TOP_VIEWS = $(if $(filter engine,$(2)),$(or $(BANK_VIEWS),$(ECO_PARTITION_VIEWS_$(1))/bank)/bank.gds \
     $(or $(MERGE_VIEWS),$(ECO_PARTITION_VIEWS_$(1))/merge)/merge.gds)
 
+# A level's synthesis reads only the patched tree's RTL, constraints and
+# flow settings, so a change to the bench or the cases leaves it done.
+ECO_SYNTH_SOURCES := $(addprefix $(ECO_ROOT)/,$(sort $(shell cd $(ECO_ROOT) && find rtl constraints -type f))) \
+    $(sort $(wildcard $(ECO_ROOT)/flow/*/*.mk))
+
 # $(1) revision, $(2) level
 define eco_level_rules
 $(1)_$(2)_SOURCE := $(ECO_ROOT)/build/eco/$(1)/src
@@ -57,7 +63,7 @@ $(1)_$(2)_ORFS = mkdir -p $$($(1)_$(2)_WORK) && $$(MAKE) -j1 --no-print-director
     DESIGN_CONFIG=$$($(1)_$(2)_SOURCE)/flow/$(2)/config.mk \
     WORK_HOME=$$($(1)_$(2)_WORK) \
     FLOW_VARIANT=$(1) \
-    NUM_CORES=$(ECO_CORES) \
+    NUM_CORES=$(or $(ECO_CORES_$(2)),$(ECO_CORES)) \
     DONT_USE_CELLS='$(ECO_DONT_USE)' \
     $(if $(filter engine,$(2)),$(call ECO_TOP_ARGS,$(1)))
 
@@ -65,11 +71,18 @@ $(1)_$(2)_ORFS = mkdir -p $$($(1)_$(2)_WORK) && $$(MAKE) -j1 --no-print-director
 eco-$(1)-$(2): $$($(1)_$(2)_RESULTS)/6_final.gds
 eco-$(1)-$(2)-synth: $$($(1)_$(2)_RESULTS)/1_2_yosys.v
 
-$$($(1)_$(2)_RESULTS)/1_2_yosys.v: $(ECO_ROOT)/build/eco/$(1)/src.stamp $(call ECO_TOP_VIEWS,$(1),$(2))
+$$(eval $$(call content_stamp,$$($(1)_$(2)_WORK)/stamps/$(1)_synth.sha1,$(ECO_SYNTH_SOURCES) \
+    $(wildcard $(ECO_ROOT)/eco/$(1)/rtl.patch)))
+$$($(1)_$(2)_RESULTS)/1_2_yosys.v: $$($(1)_$(2)_WORK)/stamps/$(1)_synth.sha1 $(call ECO_TOP_VIEWS,$(1),$(2)) \
+        | $(ECO_ROOT)/build/eco/$(1)/src.stamp
 	$$($(1)_$(2)_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$$($(1)_$(2)_RESULTS)/6_0_eco.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2)_BASE)/6_final.gds $(ECO_SCRIPTS) \
-        $(call ECO_TOP_VIEWS,$(1),$(2))
+$$(eval $$(call content_stamp,$$($(1)_$(2)_WORK)/stamps/$(1)_eco.sha1,$(ECO_SCRIPTS)))
+$$(eval $$(call content_stamp,$$($(1)_$(2)_WORK)/stamps/$(1)_repair.sha1,$(ECO_REPAIR_SCRIPTS),,\
+    margin $(ECO_EXIT_MARGIN_PS_$(2))))
+
+$$($(1)_$(2)_RESULTS)/6_0_eco.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2)_BASE)/6_final.gds \
+        $$($(1)_$(2)_WORK)/stamps/$(1)_eco.sha1 $(call ECO_TOP_VIEWS,$(1),$(2))
 	$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) \
 	    ECO_BASE_NETLIST=$(or $(ECO_NETLIST),$(ECO_NETLIST_$(2))) \
 	    ECO_SDC=$$($(1)_$(2)_SOURCE)/constraints/$(2)/$(2).sdc \
@@ -79,7 +92,7 @@ $$($(1)_$(2)_RESULTS)/6_0_eco.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2
 	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl \
 	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 
-$$($(1)_$(2)_RESULTS)/6_1_fill.odb: $$($(1)_$(2)_RESULTS)/6_0_eco.odb $(ECO_REPAIR_SCRIPTS)
+$$($(1)_$(2)_RESULTS)/6_1_fill.odb: $$($(1)_$(2)_RESULTS)/6_0_eco.odb $$($(1)_$(2)_WORK)/stamps/$(1)_repair.sha1
 	$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) ECO_EXIT_MARGIN_PS=$(ECO_EXIT_MARGIN_PS_$(2)) \
 	    ECO_SDC=$$($(1)_$(2)_SOURCE)/constraints/$(2)/$(2).sdc \
 	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl ECO_EXTRACT=$(ECO_ROOT)/flow/partition/eco_extract.tcl \
@@ -93,7 +106,9 @@ endef
 define eco_views_rules
 .PHONY: eco-$(1)-$(2)-views
 eco-$(1)-$(2)-views: $(ECO_VIEWS)/$(1)/$(2)/$(2).gds
-$(ECO_VIEWS)/$(1)/$(2)/$(2).gds: $$($(1)_$(2)_RESULTS)/6_final.gds $(ECO_ROOT)/flow/partition/views.tcl
+$$(eval $$(call content_stamp,$$($(1)_$(2)_WORK)/stamps/$(1)_views.sha1,$(ECO_ROOT)/flow/partition/views.tcl \
+    $(ECO_ROOT)/constraints/$(2)/view.sdc))
+$(ECO_VIEWS)/$(1)/$(2)/$(2).gds: $$($(1)_$(2)_RESULTS)/6_final.gds $$($(1)_$(2)_WORK)/stamps/$(1)_views.sha1
 	mkdir -p $(ECO_VIEWS)/$(1)/$(2)
 	for corner in slow fast typical; do \
 	    $$($(1)_$(2)_ORFS) VIEW_RESULTS=$$($(1)_$(2)_RESULTS) CORNERS=$$$$corner \

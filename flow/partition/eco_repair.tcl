@@ -208,6 +208,15 @@ for {set round 1} {$round <= 3} {incr round} {
             dict set changed [$net getName] 1
         }
     }
+    # a round that changed no cell leaves the wires as they are, and the
+    # next round would repair the same paths again
+    if {![llength $changed_insts]} {
+        puts "ECO round $round changed no cell, repair ends"
+        puts $report "round $round changed no cell, repair ends"
+        log_cmd global_route -end_incremental
+        break
+    }
+
     set beside [eco_beside $changed_insts $touched]
     eco_unroute $touched
     eco_unroute $beside
