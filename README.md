@@ -137,10 +137,16 @@ reads them), and a partition whose run fails stops the tops built on it.
 Each revised top's ECO stage took up to about 18 GB while routing in runs
 x1 and x2, and the two can run at once beside the base top's sign-off. It
 takes several hours; `VIEW_VARIANTS=base` leaves the revisions' views out.
-Each base stage runs again only when the content of its inputs changes; the
-revisions' stages run again when an input is newer.
-
 `build/` is where every result goes; it may be a link to a cache folder.
+A build resumes where it stopped. Every layout stage, every sign-off run
+and every check runs again only when the content of its inputs changes
+(`scripts/stamp.sh`, `flow/Makefile.stamps`), not their dates, so a new
+checkout of the same commit with `build/` linked to a finished build plans
+nothing (`make -n signoff`). A sign-off run or a check that has ended
+leaves its exit status in `build/status/`, is not run again on unchanged
+inputs, and a recorded failure still fails `make`. A stage that was
+stopped halfway starts again from its beginning. If the build folder is
+gone, the build starts again from empty.
 
 The test command passed on a clean clone of commit c0d6549 with an empty
 HOME and `SIGNOFF_JOBS=2` in 858 s (`runs/README.rst`). Later commits
