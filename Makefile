@@ -112,11 +112,14 @@ model:
 
 # every level from a clean checkout to GDS, then the sign-off command, the
 # project's own checks and the hand-off views (SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv); a level that fails does not stop the others
+# runs/signoff.csv); a level that fails does not stop the others. The top
+# is named first, because with a few jobs make starts what it meets first:
+# the partitions' views and the top's layout, the longest chain, then the
+# partitions' sign-off and exact_match's partition ECOs beside it.
 SIGNOFF_FLAGS ?=
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k signoff-bank signoff-merge signoff-engine signoff-revisions || status=1; \
+	$(MAKE) --no-print-directory -k signoff-engine signoff-revisions signoff-bank signoff-merge || status=1; \
 	$(MAKE) --no-print-directory -k checks checks-revisions CHECKS_ONLY=1 || status=1; \
 	$(MAKE) --no-print-directory -k views || status=1; \
 	exit $$status
