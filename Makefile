@@ -20,7 +20,8 @@ ENGINE_BASE := build/flow/engine/results/asap7/engine/base
 test: ci
 
 ci: model-test design-files eco-model-test eco-designs
-	$(MAKE) --no-print-directory -j 4 function-bank function-merge function-engine ci-flow $(CI_REVISION_BENCHES)
+	$(MAKE) --no-print-directory -j 4 function-bank function-merge function-engine ci-flow $(CI_REVISION_BENCHES) \
+	    window-probe
 	$(MAKE) --no-print-directory early
 
 model-test:
@@ -74,7 +75,7 @@ build/eco/%/src.stamp: build/eco/%/inputs.sha1
 	mkdir -p build/eco/$*/src/tests
 	cp -r rtl tb model flow constraints build/eco/$*/src/
 	cp -r tests/cases build/eco/$*/src/tests/
-	for patch in $(sort $(wildcard eco/$*/*.patch)); do patch -s -p1 -d build/eco/$*/src < $$patch || exit 1; done
+	for patch in $(sort $(wildcard eco/$*/*.patch)); do patch -s -p1 --no-backup-if-mismatch -d build/eco/$*/src < $$patch || exit 1; done
 	touch $@
 
 eco-%-src: build/eco/%/src.stamp
@@ -105,6 +106,16 @@ eco-designs:
 eco-function: $(addprefix eco-function-,$(REVISION_BENCHES))
 eco-function-%: build/eco/$$(basename $$*)/src.stamp
 	signoff run signoff/eco/$(basename $*)/$(subst .,,$(suffix $*)).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco/$*
+
+# the freed window slot of test=hot_bank, in the base and each revision
+.PHONY: window-probe
+window-probe: $(foreach name,$(REVISIONS),build/eco/$(name)/src.stamp)
+	status=0; \
+	python3 scripts/checks/window_probe.py || status=1; \
+	for name in $(REVISIONS); do \
+	    python3 scripts/checks/window_probe.py --design eco/$$name/designs/engine.json || status=1; \
+	done; \
+	exit $$status
 
 # protocol models, outside CI
 model:

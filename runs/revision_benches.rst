@@ -268,3 +268,151 @@ survivors within the bar.
 Not run: ``bank.layout.toml`` (this tree has no layout), coverage and gate
 simulation. The row ``bank-exact_match-layout:mutants`` in
 ``signoff/pending`` stays until the layout configuration is run again.
+
+Freed slot in test=hot_bank
+---------------------------
+
+The base step of ``test=hot_bank`` that fills a bank's window, lets the
+tenth reference update the ninth and then sends an eleventh never reached
+the freed slot. The tenth reference hides the ninth's unwritten entry in
+slot 8, whose drop returns a credit about eight cycles later. The eleventh
+reference waited for that credit while the bank's port was idle, so the
+oldest entries were written and retired in the meantime, and the eleventh
+took slot 0. No output shows which slot an entry takes, and the bench
+passed either way.
+
+The step now holds both streams and sends nine references to nine
+different sets of the bank and a tenth with the ninth's key, then twelve
+events to the same bank at a timestamp between the tenth and the eleventh
+reference, then the eleventh.
+The events are dispatched after the tenth reference and ahead of the
+eleventh under both event-first rules (``<=`` in the base, ``<`` in
+``exact_match``), and they keep the port busy until the credit is back, so
+the eleventh takes slot 8. It still does with eight events, and misses it
+in every bank with four. The run grew from 8,335 to 8,411 cycles.
+
+The sign-off bench may not reach inside the design (design check
+``bench/inside``), and gatesim runs the bench on netlists. The probe of each
+bank's ``u_window.allocate`` and ``u_window.drop`` is therefore compiled only
+with ``WINDOW_PROBE`` defined, by ``scripts/checks/window_probe.py``. In
+every bank the first allocation after the drop must take the slot that the
+drop freed, and that slot must not be slot 0, else the step fails with
+``BENCH FAIL``. ``make window-probe`` runs it on the base and on both
+revisions, and ``make test`` now includes it. Note that the sign-off runs of
+the bench build it without the probe, so they do not check the slot.
+
+The check was first run on the old step, in every bank:
+
+.. code-block:: text
+
+   window_probe: BENCH FAIL hot_bank: reference after the drop took slot 0 of bank 0, the drop freed slot 8 (at 3118.164 ns, core cycle 2651)
+   window_probe: BENCH FAIL hot_bank: reference after the drop took slot 0 of bank 1, the drop freed slot 8 (at 3268.692 ns, core cycle 2779)
+   window_probe: BENCH FAIL hot_bank: reference after the drop took slot 0 of bank 2, the drop freed slot 8 (at 3419.220 ns, core cycle 2907)
+   window_probe: BENCH FAIL hot_bank: reference after the drop took slot 0 of bank 3, the drop freed slot 8 (at 3569.748 ns, core cycle 3035)
+   window_probe: BENCH FAIL hot_bank: 4 errors
+   window_probe: FAIL on designs/engine.json, the freed slot taken again in 0 of 4 banks
+
+The old step is kept as ``tests/faults/freed_slot_idle_port.patch``, and
+``window_probe.py --patch`` gives the same four lines on the base and on
+``exact_match``. With the new step:
+
+.. code-block:: text
+
+   window_probe: INFO bank 0: slot 8 freed by the drop and taken again
+   window_probe: INFO bank 1: slot 8 freed by the drop and taken again
+   window_probe: INFO bank 2: slot 8 freed by the drop and taken again
+   window_probe: INFO bank 3: slot 8 freed by the drop and taken again
+   window_probe: PASS on designs/engine.json, the freed slot taken again in 4 of 4 banks
+   window_probe: PASS on eco/exact_match/designs/engine.json, the freed slot taken again in 4 of 4 banks
+   window_probe: PASS on eco/crossed_quote/designs/engine.json, the freed slot taken again in 4 of 4 banks
+
+Both bench patches still applied, with line offsets only. GNU patch keeps
+a ``.orig`` copy of a file that it patches at an offset, and
+``make eco-NAME-patches`` then wrote that copy into ``bench.patch`` as a new
+file. The copies were deleted before the patches were regenerated, and the
+Makefile now applies the patches with ``--no-backup-if-mismatch``. The
+regenerated patches differ only in their hunk line numbers, and the cases
+did not change.
+
+With the eleventh reference in slot 8 beside the unwritten slot 9, the base
+bank's bench now catches mutant 33 (the age matrix's write address, see the
+section above) in ``test=hot_bank``:
+
+.. code-block:: text
+
+   before: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent, 1 set aside)
+   after:  90 % (at least 85), 27 of 30 caught (3 others proved equivalent, 1 set aside)
+
+.. list-table:: Base coverage and mutants, before and after
+   :header-rows: 1
+
+   * - level
+     - lines, branches
+     - mutants, all
+     - mutants, control logic
+   * - bank
+     - 100%, 100% both
+     - 26 of 30 (86.7%), then 27 of 30 (90.0%)
+     - 20 of 20 both
+   * - merge
+     - 100%, 100% both
+     - 29 of 30 both
+     - 19 of 20 both
+   * - engine
+     - 100%, 100% both
+     - 30 of 30 both
+     - 19 of 20 both
+
+The before figures were run on an export of commit 03b25ae under
+``build/before``, without the ``lock`` group, because that tree lies outside
+the project's root. Each mutant's verdict at merge and engine is the same
+before and after.
+
+.. list-table:: Runs, wall-clock times of the whole command with two jobs
+   :header-rows: 1
+
+   * - command
+     - result
+     - time
+   * - ``window_probe.py`` on the old step, base
+     - fail, 0 of 4 banks
+     - 40 s
+   * - ``window_probe.py`` on the new step, base
+     - pass
+     - 37 s
+   * - ``window_probe.py --patch tests/faults/freed_slot_idle_port.patch``,
+       base and ``exact_match``
+     - fail, 0 of 4 banks, each
+     - 41 s, 46 s
+   * - ``window_probe.py --design eco/NAME/designs/engine.json``,
+       ``exact_match`` and ``crossed_quote``
+     - pass, each
+     - 46 s, 57 s
+   * - ``make window-probe``, twice
+     - pass, three trees
+     - 155 s, 140 s
+   * - ``signoff run signoff/LEVEL.toml --only lock,design,bench``, engine,
+       bank, merge
+     - PARTIAL, every group passed
+     - 43 s, 44 s, 43 s
+   * - ``make eco-function-exact_match.engine``, ``.bank``, ``.merge``
+     - PARTIAL, every group passed
+     - 49 s, 52 s, 52 s
+   * - ``make eco-function-crossed_quote.engine``
+     - PARTIAL, every group passed
+     - 58 s
+   * - ``signoff run signoff/LEVEL.toml --only
+       lock,design,bench,coverage,mutants``, bank, merge, engine
+     - PARTIAL, every group passed
+     - 215 s, 167 s, 394 s
+   * - the same before the change, bank, merge, engine
+     - PARTIAL, every group passed
+     - 253 s, 172 s, 399 s
+   * - ``make model-test design-files eco-model-test eco-designs``
+     - pass, 45 model tests in each tree, no generated file changed
+     - 3 s
+
+Not run: the full ``make test``, whose ``ci-flow`` and ``early`` targets
+place the bank, gate simulation, coverage and mutants of the revisions, and
+every layout and timing check. The probe was not run with bench seeds other
+than each run's default.

@@ -117,6 +117,9 @@ placement and holds it to its floorplan and scan targets, and runs the early
 constraint check of every level. It also builds the two functional
 revisions, `exact_match` and `crossed_quote`, as patched copies of the base,
 runs their model tests and runs the bench of each on its patched RTL.
+`make window-probe`, part of the test command, runs `test=hot_bank` of the
+base and of each revision with a probe of the bank windows
+(`scripts/checks/README.rst`, Freed window slot).
 
 The revisions are kept as patches in `eco/NAME/` and never change the base's
 files. `make eco-NAME-src` writes the patched tree to `build/eco/NAME/src`;
@@ -170,7 +173,7 @@ tops' own make) in 484 s; later commits change documents only.
 | `formal/` | Murphi models of the bank pipeline and the level exchange |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and hook scripts by level |
-| `scripts/checks/` | the project's own checks: floorplan and scan, four-state reset, scan shift, flat timing, targets |
+| `scripts/checks/` | the project's own checks: floorplan and scan, four-state reset, scan shift, flat timing, targets, freed window slot |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the run table and records |
 | `tests/` | test inputs (`cases/`) and fault inputs for the own checks (`faults/`) |
