@@ -699,3 +699,8 @@ documents only.
 The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4, on
 a clean clone of commit dfe603d) passed in 484 s. Later commits change
 documents only.
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4, on
+a clean clone of commit 91dea76) passed in 497 s, and on a clean clone of
+commit 3b3cd59 in 601 s, beside the release build (``runs/release_1_0.rst``)
+on the same machine.

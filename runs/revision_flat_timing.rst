@@ -48,8 +48,8 @@ had run no round, because its exit test took any positive slack.
 The repair's exit test now asks for ``ECO_EXIT_MARGIN_PS`` of slack, 10 ps
 for a revised partition and 0 at the top (``flow/Makefile.eco``), and frees
 the net into each endpoint below it. A round that changes nothing still
-routes again (about 10 minutes at a bank); ending the repair there was
-written but not tried, and is not in the script.
+routes again (about 10 minutes at a bank); since commit 11ac61c such a
+round ends the repair without routing.
 
 Trial on exact_match's bank
 ---------------------------

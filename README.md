@@ -23,23 +23,27 @@ revised by crossed_quote is `doc/images/engine_crossed_quote_routed.png`
 four from the flow's final routing pictures.
 
 **Status: the base and both revisions are signed off at every level, each
-in a build that took run r8's base; release 1.0 is not made, because no
-single `make signoff` from a clean checkout has built them all.** `bank`,
-`merge` and `engine` each give SIGNOFF PASS at every corner and in both
-modes, and the project's own checks pass (floorplan and scan at every level,
-scan shift through every chain, four-state reset, flat timing across the
-levels, targets). `signoff run --release` gave SIGNOFF PASS on r8's base at
-commit b1b4283 (bank, merge, engine), on exact_match's bank and merge at
-commit b4da770, and on both revised tops in clones at commit 123e33c with
-the recorded figures and the empty pending list committed after it
-(exact_match's top on its revised partitions, crossed_quote's top on the
-base partitions; crossed_quote changes only the top). Of the project's own
-checks on the revisions, scan shift passes on every revised level and flat
-timing passes for crossed_quote, but **exact_match misses flat timing by
-1.0 ps of setup inside a bank** (see Revisions and Open). RTL freeze:
-declared at commit 24c451d,
-with the RTL as last changed in commit 7256892; the base RTL has not changed
-since. `signoff/pending` is empty.
+in a build that took run r8's base; release 1.0 is being built and is not
+made yet.** The release build is one `make signoff` of commit 3b3cd59 from
+an empty build (`runs/release_1_0.rst`), started at 22:09 UTC on
+2026-12-24. It had not ended when this was written; it resumes on the same
+build folder, and the section Release 1.0 below says how far it got.
+`bank`, `merge` and `engine` each give SIGNOFF PASS at every corner and in
+both modes, and the project's own checks pass (floorplan and scan at every
+level, scan shift through every chain, four-state reset, flat timing across
+the levels, targets). `signoff run --release` gave SIGNOFF PASS on r8's
+base at commit b1b4283 (bank, merge, engine), on exact_match's bank and
+merge at commit b4da770, and on both revised tops in clones at commit
+123e33c with the recorded figures and the empty pending list committed
+after it (exact_match's top on its revised partitions, crossed_quote's top
+on the base partitions; crossed_quote changes only the top). Of the
+project's own checks on the revisions, scan shift passes on every revised
+level and flat timing passes for crossed_quote, but **exact_match's
+signed-off layouts miss flat timing by 1.0 ps of setup inside a bank**
+(see Revisions and Open); the release build makes exact_match again with
+the partitions' 10 ps repair margin. RTL freeze: declared at commit
+24c451d, with the RTL as last changed in commit 7256892; the base RTL has
+not changed since. `signoff/pending` is empty.
 
 The figures below come from run r8 (`runs/README.rst`): one uninterrupted
 `make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 SIGNOFF_JOBS=3
@@ -160,7 +164,9 @@ holds the Makefile's stamp and ordering fixes) with `SIGNOFF_JOBS=4` in
 867 s, beside a full build on the same machine, and on a clean clone of
 commit 01feab0 (the ECO repair's exit margin, flat timing of the
 revisions) in 596 s, and on a clean clone of commit dfe603d (the revised
-tops' own make) in 484 s; later commits change documents only.
+tops' own make) in 484 s. It passed on a clean clone of commit 3b3cd59, the
+release build's commit (the resumable build and the bench's freed-slot
+step), in 601 s beside that build; later commits change documents only.
 
 ## Layout
 
@@ -218,28 +224,22 @@ before repair.
   after). Tried on exact_match's bank, one round took its setup from
   +4.4 to +39.6 ps; that bank alone passes every sign-off check but
   `record`, and flat timing with it passes (worst setup +34.2 ps). The
-  signed-off exact_match layouts are the earlier ones: the revision was not
-  built and signed off again on the repaired bank.
-- Release 1.0 is not made. `make signoff` with the revisions has not run
-  in one build from a clean checkout: by run r8's times (the base's top
-  layout at 3 h 42 min, its sign-off 1 h 20 min to 1 h 30 min) and the
-  revision stages' (crossed_quote's top ECO with three repair rounds, about
-  2 h), such a run is estimated at about 7 h 30 min on this machine, and
-  the revision stages will now also take the partitions' 10 ps repair. A
-  clean `make -j3 signoff` of commit 42613a4, started in this pass, found
-  one more fault: with both revised tops named as prerequisites, the base
-  top's stage stamps were read before the partition views existed, failed,
-  and `-k` dropped both revised tops (the base levels went on; base bank
-  and merge and exact_match's merge gave SIGNOFF PASS again, with their
-  figures equal to the recorded ones). Each revised top is now made by its
-  own make after the base top (commit dfe603d; a clean start of 75 s
-  no longer shows the failure). That run ended with the session.
-- The base bench's `test=hot_bank` step meant to put a reference into a
-  freed window slot lands in slot 0, because the bank's port is idle while
-  the reference waits for its credit (found while writing the exact_match
-  bench; `runs/revision_benches.rst`). It was left as it is.
-- The top's detailed route after an ECO takes about 25 minutes however few
-  nets change (1,523 s for 53 nets in crossed_quote's third repair round).
+  signed-off exact_match layouts are the earlier ones. The release build
+  makes the revision again with the margin; until it has passed flat
+  timing there, this stays open.
+- Release 1.0 is not made. Its build (commit 3b3cd59, `runs/release_1_0.rst`)
+  had not ended when this was written; it is continued with the same
+  `make` command on the same build folder, at that commit or at one that
+  changes documents only. Then `signoff run --release` runs on every level
+  and the README records the release.
+- The revisions' ECO routes stay slow. The router's first two passes take
+  the whole die apart and route it again on any change (a probe on the
+  unchanged bank made 87 violations of its own), so exact_match's bank
+  route and every detailed route of a revised top cost two whole-die
+  passes. Giving the global route the other nets' usage changed nothing
+  (9,479 violations after the first pass, 9,561 with it). Holding the
+  unchanged nets out of the router was not built
+  (`runs/release_critical_path.rst`).
 - merge's setup slack is +15.5 ps at SS, against +38.6 ps before the denser
   M5 straps and the rebuilt tree. The worst path, read in r8's sign-off
   report, is an ingress input (`evt_tdata[244]` to
