@@ -25,7 +25,7 @@ four from the flow's final routing pictures.
 **Status: the base and both revisions are signed off at every level, each
 in a build that took run r8's base; release 1.0 is being built and is not
 made yet.** The release build is one `make signoff` of commit 3b3cd59 from
-an empty build (`runs/release_1_0.rst`), started at 22:09 UTC on
+an empty build (run record "Release 1.0 build"), started at 22:09 UTC on
 2026-12-24. It had not ended when this was written; it resumes on the same
 build folder, and the section Release 1.0 below says how far it got.
 `bank`, `merge` and `engine` each give SIGNOFF PASS at every corner and in
@@ -213,6 +213,32 @@ views-exact_match`, `make views-crossed_quote`). Nets rerouted are
 sign-off's count; the stage's own count for the tops was 347 and 5,705
 before repair.
 
+## Release 1.0
+
+Release 1.0 is built by one `make signoff` of commit 3b3cd59 from an empty
+build:
+
+    make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 ECO_CORES_bank=4 \
+        ECO_CORES_merge=4 ECO_CORES_engine=6 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record
+
+It started at 22:09 UTC on 2026-12-24 and had not ended at 02:22 UTC,
+when this was written (run record "Release 1.0 build"). By then the base
+partitions and the base top were built (the top's second ECO round at
+3 h 50 min), bank and merge had given SIGNOFF PASS with their recorded
+figures unchanged, and exact_match's merge had given SIGNOFF PASS with the
+10 ps repair margin (setup +15.0 ps, hold +10.3 ps). The base top's
+sign-off, exact_match's bank repair and crossed_quote's top ECO were
+running; exact_match's top, both revised tops' sign-off, the checks and
+the hand-off views had not started.
+
+The build continues with the same command on the same build folder. If
+that folder is gone, it starts again from empty. Once every level of a
+variant has passed, `make signoff SIGNOFF_FLAGS=--release` on the same
+build, at a commit that changes documents only (the renewed
+`runs/signoff.csv`), runs `signoff run --release` on each level and the
+project's checks again; the README then records the release, its cell
+counts, its ECO table and its stage times.
+
 ## Open
 
 - exact_match misses flat timing by 1.0 ps of setup at SS inside
@@ -227,7 +253,7 @@ before repair.
   signed-off exact_match layouts are the earlier ones. The release build
   makes the revision again with the margin; until it has passed flat
   timing there, this stays open.
-- Release 1.0 is not made. Its build (commit 3b3cd59, `runs/release_1_0.rst`)
+- Release 1.0 is not made. Its build (commit 3b3cd59, run record "Release 1.0 build")
   had not ended when this was written; it is continued with the same
   `make` command on the same build folder, at that commit or at one that
   changes documents only. Then `signoff run --release` runs on every level
@@ -239,7 +265,7 @@ before repair.
   passes. Giving the global route the other nets' usage changed nothing
   (9,479 violations after the first pass, 9,561 with it). Holding the
   unchanged nets out of the router was not built
-  (`runs/release_critical_path.rst`).
+  (run record "The release run's critical path").
 - merge's setup slack is +15.5 ps at SS, against +38.6 ps before the denser
   M5 straps and the rebuilt tree. The worst path, read in r8's sign-off
   report, is an ingress input (`evt_tdata[244]` to
