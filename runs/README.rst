@@ -302,7 +302,7 @@ parasitics. A dash means the stage did not produce the figure.
    * - s1
      - d1f37dd
      - engine
-     - full sign-off of run r6 (FAIL, record s1_top_signoff.rst)
+     - full sign-off of run r6 (FAIL, record "The top's first full sign-off")
      - +72.7
      - 0
      - -8.7 (5 endpoints); -2.4 at SS
@@ -598,7 +598,7 @@ parasitics. A dash means the stage did not produce the figure.
      - +3.0, +3.6 (FF, inside merge)
      - -
      - -
-     - ``runs/revision_flat_timing.rst``
+     - "Flat timing of the revised tops"
    * - x4
      - 2987367
      - bank, exact_match
@@ -610,40 +610,40 @@ parasitics. A dash means the stage did not produce the figure.
      - 0
      - 2 added, 1 resized, 123 nets routed again in round 1; rounds 2 and 3 changed nothing
 
-Records of the runs that decided something are in this folder:
+Records of the runs that decided something are in this folder, by title:
 
-* ``c1_partition_cts.rst``: hold repair after the partitions' clock trees ran
+* "Partition clock trees, first attempt": hold repair after the partitions' clock trees ran
   out of buffers.
-* ``rtl_reset_length.rst``: the four-state reset simulation that lengthened
+* "Four-state reset simulation and the core reset length": the four-state reset simulation that lengthened
   the core reset.
-* ``c3_merge_tree.rst``: merge's clock tree, trial trees and the settings
+* "merge clock tree, third attempt": merge's clock tree, trial trees and the settings
   that closed it.
-* ``c4_top_tree.rst``: the top's tree and why it misses the 400 ps cap.
-* ``e1_partition_eco.rst``: the routed ECO of the partitions.
-* ``r3_top_route.rst``: the top's detailed routing and the M6 shorts at
+* "Top clock tree on the routed partitions' views": the top's tree and why it misses the 400 ps cap.
+* "Routed ECO of the partitions": the routed ECO of the partitions.
+* "Top routing, first attempt": the top's detailed routing and the M6 shorts at
   merge's east-edge pins.
-* ``c5_hold_cells.rst``: merge's tree step out of hold buffers, and the
+* "Partition trees with the delay cells free": merge's tree step out of hold buffers, and the
   kit's delay cells freed for repair.
-* ``r6_top_rows.rst``: the top on the routed views, and its rows along the
+* "Top routed, and its rows along the banks' spine edges": the top on the routed views, and its rows along the
   banks' spine edges cut off the grid.
-* ``e4_eco_new_nets.rst``: the ECO's hold misses on the nets it makes, and
+* "ECO hold misses on the nets that the ECO makes": the ECO's hold misses on the nets it makes, and
   how the ECO now loads parasitics.
-* ``s1_top_signoff.rst``: the top's first full sign-off and the fixes that
+* "The top's first full sign-off": the top's first full sign-off and the fixes that
   followed.
-* ``c7_scan_restitch.rst``: the chains stitched again after the tree, the
+* "Scan chains stitched again after the tree": the chains stitched again after the tree, the
   register-launched input minimum, and hold cells by level.
-* ``revision_benches.rst``: the benches of the functional revisions on their
+* "Benches of the functional revisions": the benches of the functional revisions on their
   patched RTL, the same benches on wrong RTL, the protocol models with the
   exact-match rules, and the bank mutants that the exact_match bench missed.
-* ``revision_eco_bank.rst``: revision exact_match taken into bank's routed
+* "Revision exact_match on the routed bank": revision exact_match taken into bank's routed
   database by the functional ECO stage, and why its setup misses.
-* ``c8_merge_grid.rst``: merge's static drop and its M5 straps, and the ECO
+* "merge's static drop and the ECO's clock split": merge's static drop and its M5 straps, and the ECO
   clock split that now copies a leaf buffer.
-* ``e7_top_hold_round.rst``: the top's first ECO round's hold miss after its
+* "The top's second ECO round": the top's first ECO round's hold miss after its
   full reroute, and the second round on its extraction.
-* ``revision_eco_top.rst``: both revisions taken into the top's routed
+* "Revisions on the routed top": both revisions taken into the top's routed
   database, the port budgets' reference register, and the repair rounds.
-* ``revision_flat_timing.rst``: flat timing of both revised tops, exact_match's
+* "Flat timing of the revised tops": flat timing of both revised tops, exact_match's
   1 ps miss inside a bank, and the partitions' repair margin.
 
 The test command (``bash .ci/run`` with an empty HOME, on a clean clone of
@@ -702,5 +702,5 @@ documents only.
 
 The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4, on
 a clean clone of commit 91dea76) passed in 497 s, and on a clean clone of
-commit 3b3cd59 in 601 s, beside the release build (``runs/release_1_0.rst``)
+commit 3b3cd59 in 601 s, beside the release build (run record "Release 1.0 build")
 on the same machine.

@@ -1,7 +1,7 @@
 merge clock tree, third attempt
 ===============================
 
-The second attempt (``c1_partition_cts.rst``) stopped in hold repair. Trial
+The second attempt (run record "Partition clock trees, first attempt") stopped in hold repair. Trial
 trees were then built on merge's placed database (commit 24c451d) in
 OpenROAD sessions outside the flow, and the clock arrival of every register
 was measured against the mean with the same procedure that sign-off's SDC

@@ -3,7 +3,7 @@ Partition trees with the delay cells free
 
 The partitions were built again from synthesis on commit 191ead5, after the
 edge pins were moved off the supply straps' tracks (the fix for the top's
-M6 shorts, ``r3_top_route.rst``). merge's tree step then stopped in hold
+M6 shorts, run record "Top routing, first attempt"). merge's tree step then stopped in hold
 repair, three times:
 
 .. code-block:: text

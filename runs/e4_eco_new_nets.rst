@@ -1,7 +1,7 @@
 ECO hold misses on the nets that the ECO makes
 =============================================
 
-The first ECO pass (``e1_partition_eco.rst``) left merge 39.5 ps short of
+The first ECO pass (run record "Routed ECO of the partitions") left merge 39.5 ps short of
 hold at FF after its full reroute, which was put down to the reroute of the
 clock leaves. The ECO stage was run three more times on merge's routed
 database of this pass, each time reading the flow's final report of the

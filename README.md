@@ -45,7 +45,7 @@ the partitions' 10 ps repair margin. RTL freeze: declared at commit
 24c451d, with the RTL as last changed in commit 7256892; the base RTL has
 not changed since. `signoff/pending` is empty.
 
-The figures below come from run r8 (`runs/README.rst`): one uninterrupted
+The figures below come from run r8 (Runs, the run table): one uninterrupted
 `make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 SIGNOFF_JOBS=3
 SIGNOFF_FLAGS=--record VIEW_VARIANTS=base` on a clean clone of commit
 0374980, with `build/` empty, in 5 h 28 min (01:58 to 07:26 UTC on
@@ -86,7 +86,7 @@ the flow repeats exactly at fixed thread counts.
 | scan shift | every chain | passes at every level | `scripts/checks/scan_shift.py` |
 | four-state reset | no control output unknown after reset | passes | `scripts/checks/reset_xcheck.py` |
 
-The full targets table is in `runs/targets.rst`.
+The full targets table is the run record "Targets table".
 
 ## Cell counts
 
@@ -102,7 +102,7 @@ deepest accepted depth the block synthesizes to about 84,000 cells, and the
 specification (Latency and throughput) states that size. Placed counts leave
 out taps and filler. Hold cells among them: bank 1,560, merge 3,075, top
 6,740. The top's count doubled from 3,394 on the build before, because its
-first ECO round repairs hold to a 30 ps margin (`runs/e7_top_hold_round.rst`).
+first ECO round repairs hold to a 30 ps margin (run record "The top's second ECO round").
 
 ## Using the repository
 
@@ -123,7 +123,7 @@ revisions, `exact_match` and `crossed_quote`, as patched copies of the base,
 runs their model tests and runs the bench of each on its patched RTL.
 `make window-probe`, part of the test command, runs `test=hot_bank` of the
 base and of each revision with a probe of the bank windows
-(`scripts/checks/README.rst`, Freed window slot).
+(Project checks, section Freed window slot).
 
 The revisions are kept as patches in `eco/NAME/` and never change the base's
 files. `make eco-NAME-src` writes the patched tree to `build/eco/NAME/src`;
@@ -156,7 +156,7 @@ stopped halfway starts again from its beginning. If the build folder is
 gone, the build starts again from empty.
 
 The test command passed on a clean clone of commit c0d6549 with an empty
-HOME and `SIGNOFF_JOBS=2` in 858 s (`runs/README.rst`). Later commits
+HOME and `SIGNOFF_JOBS=2` in 858 s (Runs, the run table). Later commits
 change the ECO scripts, the revision bench and the revisions' sign-off
 configurations. It passed on a clean clone of commit 965fbcd with
 `SIGNOFF_JOBS=4` in 499 s, on a clean clone of commit 8bafdc0 (which
@@ -189,8 +189,8 @@ step), in 601 s beside that build; later commits change documents only.
 
 Each revision is built by its functional ECO stage on run r8's base
 databases, in clones whose build folders took r8's results
-(`runs/revision_eco_bank.rst`, `runs/revision_eco_merge.rst`,
-`runs/revision_eco_top.rst`). Figures are from the sign-off runs named in
+(run records "Revision exact_match on the routed bank",
+"Revision exact_match on the routed merge" and "Revisions on the routed top"). Figures are from the sign-off runs named in
 the last column; crossed_quote changes only the top, so its partitions are
 the base's.
 
@@ -207,7 +207,7 @@ power, and 1.93% of static drop. Flat timing across the levels
 checks-revisions`) passes for crossed_quote (worst setup +0.5 ps, worst
 hold +3.6 ps at FF inside merge) and fails for exact_match: -1.0 ps of
 setup at SS inside `u_bank1`, on a path that reads +4.4 ps in the bank's
-own run (`runs/revision_flat_timing.rst`). Scan shift passes on every revised level,
+own run (run record "Flat timing of the revised tops"). Scan shift passes on every revised level,
 and the hand-off views of both revisions were built in those clones (`make
 views-exact_match`, `make views-crossed_quote`). Nets rerouted are
 sign-off's count; the stage's own count for the tops was 347 and 5,705

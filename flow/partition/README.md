@@ -154,7 +154,7 @@ and `reports/.../NAME/eco_repair.rpt` lists each round's cells and nets.
 Repair sizes and buffers only: a pin swap on a cell of a changed net
 reconnects a held net on its other pins, which the database refuses
 (ODB-0372). On bank (exact_match) one round took setup from -38.5 to +23.1
-ps at SS (`runs/revision_eco_bank.rst`).
+ps at SS (run record "Revision exact_match on the routed bank").
 
 The floorplan, pins, macros, supply grid and clock tree are not changed,
 apart from new registers on existing clock leaves. A clock or scan enable
