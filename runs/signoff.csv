@@ -21,18 +21,18 @@ bank-exact_match-layout,bench_latency_cycles,19
 bank-exact_match-layout,bench_throughput_rpc,1
 bank-exact_match-layout,bench_workload_end_ns,3981.3
 bank-exact_match-layout,bench_workload_start_ns,466.3
-bank-exact_match-layout,cell_area_um2,3068.9
+bank-exact_match-layout,cell_area_um2,3069.21
 bank-exact_match-layout,core_area_um2,10775.1
 bank-exact_match-layout,die_area_um2,11233.7
 bank-exact_match-layout,excepted_endpoints,0
 bank-exact_match-layout,exceptions,2
-bank-exact_match-layout,hold_slack_ns,0.009198
+bank-exact_match-layout,hold_slack_ns,0.012833
 bank-exact_match-layout,period_ns,1.176
-bank-exact_match-layout,power_mw,25.6206
-bank-exact_match-layout,setup_slack_ns,0.004386
+bank-exact_match-layout,power_mw,25.6209
+bank-exact_match-layout,setup_slack_ns,0.036747
 bank-exact_match-layout,synth_cells,14226
 bank-exact_match-layout,timed_endpoints,18270
-bank-exact_match-layout,wire_length_um,172151
+bank-exact_match-layout,wire_length_um,172176
 engine,bench_cycles,5258
 engine,bench_latency_cycles,19
 engine,bench_throughput_rpc,1
@@ -85,7 +85,7 @@ engine-exact_match-layout,exceptions,10
 engine-exact_match-layout,hold_slack_ns,0.018047
 engine-exact_match-layout,max_delays_ns,7.9984
 engine-exact_match-layout,period_ns,1.176
-engine-exact_match-layout,power_mw,203.197
+engine-exact_match-layout,power_mw,203.198
 engine-exact_match-layout,setup_slack_ns,0.029087
 engine-exact_match-layout,synth_cells,11625
 engine-exact_match-layout,timed_endpoints,20328
@@ -112,15 +112,15 @@ merge-exact_match-layout,bench_latency_cycles,19
 merge-exact_match-layout,bench_throughput_rpc,1
 merge-exact_match-layout,bench_workload_end_ns,3981.3
 merge-exact_match-layout,bench_workload_start_ns,466.3
-merge-exact_match-layout,cell_area_um2,3446
+merge-exact_match-layout,cell_area_um2,3446.3
 merge-exact_match-layout,core_area_um2,9068.06
 merge-exact_match-layout,die_area_um2,9680.19
 merge-exact_match-layout,excepted_endpoints,0
 merge-exact_match-layout,exceptions,2
-merge-exact_match-layout,hold_slack_ns,0.006323
+merge-exact_match-layout,hold_slack_ns,0.010255
 merge-exact_match-layout,period_ns,1.176
 merge-exact_match-layout,power_mw,57.7589
-merge-exact_match-layout,setup_slack_ns,0.014834
+merge-exact_match-layout,setup_slack_ns,0.014956
 merge-exact_match-layout,synth_cells,15535
 merge-exact_match-layout,timed_endpoints,23790
 merge-exact_match-layout,wire_length_um,178020
