@@ -100,19 +100,21 @@ tops.
      - minor
      - Budgets count from the mean clock arrival; insertion is capped at
        400 ps for hold across levels.
-     - clock tree latency report; flat timing
+     - clock tree latency report; flat timing (release 1.0: every level
+       crossing passes at both corners and in both modes)
    * - 13
      - A flop driving a macro pin misses the 50 ps macro hold at the fast
        corner.
      - minor
      - Room for hold buffers beside the macro pins.
-     - hold at FF in the first routed run of each level
+     - hold at FF in the first routed run of each level, and in every
+       sign-off run of release 1.0
    * - 14
      - Register-port budgets sat on a cut path while ``reg_rdata`` came from
        ``clk_core``.
      - minor
      - ``reg_*`` are registered in ``clk_reg`` at the north pins.
-     - timing of the port budgets
+     - timing of the port budgets (release 1.0's sign-off runs)
    * - 15
      - Without a top-owned margin the ingress pins cannot reach merge.
      - minor
@@ -151,7 +153,8 @@ tops.
        top the expected insertion is derived from the trunk and the
        partitions' insertion (Clock tree), and every level crossing is held
        by flat timing at both corners with OCV on the non-common branches.
-     - ``targets.py`` clock insertion rows; ``flat_timing.tcl``
+     - ``targets.py`` clock insertion rows; ``flat_timing.tcl`` (release 1.0:
+       bank 273 ps, merge 273 ps, engine 560 ps; flat timing passes)
    * - 20
      - The tree steps added about 12,000 hold cells (1,505 in each bank,
        3,664 in merge, 2,436 at the top), and merge routed at 52.5% against
@@ -166,6 +169,7 @@ tops.
        clock-to-output. Hold repair keeps 20 ps of setup slack.
      - hold cell counts per level (run record Scan chains stitched again
        after the tree); ``floorplan_check.py`` utilization; ``flat_timing.tcl``
+       (release 1.0: bank 1,560, merge 3,075, top 6,740 hold cells)
    * - 21
      - The block was planned at about 128,000 cells with banks of 25,000.
        With the window at its deepest accepted depth of 10, the block
@@ -173,7 +177,7 @@ tops.
      - minor
      - The specification states the planned size from synthesis (Latency
        and throughput). Nothing is added to reach the estimate.
-     - cell count row of the README, from the routed databases
+     - cell count row of the README, from the routed databases of release 1.0
    * - 22
      - With ``exact_match`` an event at 2\ :sup:`48`-1 needs a reference head
        or watermark above it, which 48 bits cannot carry, so it is never
@@ -314,4 +318,5 @@ tops.
        in-block setup is +35.4 ps alone, and its merge's hold is +7.6 ps
        alone and +3.6 ps flat.
      - ``ECO_EXIT_MARGIN_PS`` in the revisions' ECO stage; flat timing in
-       ``make checks`` and ``make checks-revisions``
+       ``make checks`` and ``make checks-revisions`` (release 1.0:
+       exact_match's bank +36.7 ps of setup alone and +31.4 ps flat)

@@ -15,13 +15,17 @@ specification. This manual gives what chip integration needs to place and
 connect the block.
 
 The base block and both functional revisions are signed off at every level
-(the README, section Revisions, names the runs). The open items are listed
-at the end of this manual.
+in release 1.0 (the README, section Release 1.0, names the runs). The open
+items are listed at the end of this manual.
 
 Placement, pin and supply figures below are read from the signed-off top of
 run r8 (commit 0374980, its second ECO round) and partition figures from
 r8's routed ECO databases, by an odb session on those databases, unless a
-table names another build. The revised tops keep every one of them
+table names another build. Release 1.0 builds the same base: its hand-off
+LEF, netlist and Liberty views of every base level are byte for byte those
+of r8, and its SPEF and SDC differ only in the date line (compared with
+``md5sum`` and ``diff`` on 2026-12-25; the GDS files, which carry dates,
+were not compared). The revised tops keep every one of them
 (section Revisions). Earlier editions gave the positions of commit d1f37dd,
 before ``merge`` grew 1.728 um wider; every instance and pin east of it
 has moved east since.
@@ -706,11 +710,12 @@ evaluated to a number. Port budgets refer to a register's clock pin
 
 The top's clock insertion is several hundred picoseconds (section Clocks),
 so an input's hold constraint in the top's Liberty views is large and
-positive. In the views of runs r1 and r8 (``make views`` on the second ECO
-round's database; r8's read again on 2026-12-24), ``egress_tready`` has a hold constraint of
-359 ps at SS, 294 ps at TT and 276 ps at FF. The chip must launch the
-block's inputs from a clock that is skewed to match, as the port budgets
-describe.
+positive. In the base views of runs r1, r8 and release 1.0 (``make
+views`` on the second ECO round's database), ``egress_tready`` has a hold
+constraint of 359 ps at SS, 294 ps at TT and 276 ps at FF. The revised
+tops' views of release 1.0 give 368, 300 and 279 ps (exact_match) and 372,
+304 and 281 ps (crossed_quote). The chip must launch the block's inputs
+from a clock that is skewed to match, as the port budgets describe.
 
 Typical-only SRAM models
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,26 +738,24 @@ cells, since the flow allows empty cells for ``fake.*``.
 Open items
 ----------
 
-The base is signed off at every level (runs r1 and r8, the second one
-uninterrupted ``make signoff`` from a clean checkout, with equal figures).
-Both revisions are signed off at every level, each in a build that took run
-r8's base databases (``signoff run --release`` passes on every revised
-level); exact_match misses the project's own flat timing check. ``signoff/pending`` is empty. These items remain open:
+Release 1.0 signs off the base and both revisions at every level
+(``signoff run --release`` passes on base bank, merge and engine,
+exact_match bank, merge and engine, and crossed_quote engine), and the
+project's own checks pass on all three, flat timing across the levels
+included. ``signoff/pending`` is empty. These items remain open:
 
 .. list-table:: Open items
    :header-rows: 1
 
    * - item
      - state
-   * - release 1.0
-     - not made: ``make signoff`` has not built the base and both revisions
-       in one build from a clean checkout
-   * - exact_match, flat timing
-     - the project's flat timing of the revised top misses by 1.0 ps of
-       setup at SS inside ``u_bank1``, where the bank's own sign-off reads
-       +4.4 ps; revised partitions now repair to 10 ps, which on a trial
-       of the bank gave +39.6 ps and a passing flat timing, but the
-       revision was not signed off again on it
    * - price encoding
      - unsigned assumed by the specification (section Records), customer
        confirmation open
+   * - crossed_quote, setup margin
+     - the revised top meets setup at SS with +0.5 ps, in its own sign-off
+       run and in flat timing (path from ``u_result_check`` to the egress
+       buffer's flags), inside the setup uncertainty of 35 ps and the 5%
+       derates that every level applies (section Port budgets); a chip
+       clock with more jitter than that uncertainty covers eats into it
+       first

@@ -609,6 +609,76 @@ parasitics. A dash means the stage did not produce the figure.
      - -
      - 0
      - 2 added, 1 resized, 123 nets routed again in round 1; rounds 2 and 3 changed nothing
+   * - rel1
+     - 3b3cd59, 76816c0
+     - bank
+     - release 1.0: ``make signoff`` from empty (``--record``), continued once, then ``--release``: SIGNOFF PASS
+     - +35.4
+     - 0
+     - +9.2
+     - -
+     - 0
+     - 28 passed; figures equal r8's but mutants 27 of 30
+   * - rel1
+     - 3b3cd59, 76816c0
+     - merge
+     - release 1.0: ``make signoff`` from empty (``--record``), continued once, then ``--release``: SIGNOFF PASS
+     - +15.5
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 28 passed; figures equal r8's
+   * - rel1
+     - 3b3cd59, 76816c0
+     - engine
+     - release 1.0: ``make signoff`` from empty (``--record``), continued once, then ``--release``: SIGNOFF PASS
+     - +19.4
+     - 0
+     - +19.7
+     - -
+     - 0
+     - 30 passed; figures equal r8's; IR 1.93%
+   * - rel1
+     - 3b3cd59, 76816c0
+     - bank, exact_match
+     - release 1.0: ``make signoff`` from empty (``--record``), continued once, then ``--release``: SIGNOFF PASS
+     - +36.7
+     - 0
+     - +12.8
+     - -
+     - 0
+     - 30 passed; 1,238 added, 1 resized, 677 removed, 0 moved
+   * - rel1
+     - 3b3cd59, 76816c0
+     - merge, exact_match
+     - release 1.0: ``make signoff`` from empty (``--record``), continued once, then ``--release``: SIGNOFF PASS
+     - +15.0
+     - 0
+     - +10.3
+     - -
+     - 0
+     - 30 passed; 757 added, 829 removed, 0 moved
+   * - rel1
+     - 3b3cd59, 76816c0
+     - engine, exact_match
+     - release 1.0: ``make signoff`` from empty (``--record``), continued once, then ``--release``: SIGNOFF PASS
+     - +29.1
+     - 0
+     - +18.0
+     - -
+     - 0
+     - 31 passed; flat timing PASS, worst setup +31.4, hold +2.3 (inside merge)
+   * - rel1
+     - 3b3cd59, 76816c0
+     - engine, crossed_quote
+     - release 1.0: ``make signoff`` from empty (``--record``), continued once, then ``--release``: SIGNOFF PASS
+     - +0.5
+     - 0
+     - +16.8
+     - -
+     - 0
+     - 31 passed; 1,897 added, 12 moved, 45 resized, 912 removed; flat timing PASS
 
 Records of the runs that decided something are in this folder, by title:
 
@@ -643,6 +713,9 @@ Records of the runs that decided something are in this folder, by title:
   full reroute, and the second round on its extraction.
 * "Revisions on the routed top": both revisions taken into the top's routed
   database, the port budgets' reference register, and the repair rounds.
+* "Release 1.0 build": the release build from empty, its stop and
+  continuation, the ``--release`` round and the resume over the finished
+  build.
 * "Flat timing of the revised tops": flat timing of both revised tops, exact_match's
   1 ps miss inside a bank, and the partitions' repair margin.
 
@@ -704,3 +777,8 @@ The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4, on
 a clean clone of commit 91dea76) passed in 497 s, and on a clean clone of
 commit 3b3cd59 in 601 s, beside the release build (run record "Release 1.0 build")
 on the same machine.
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4, on
+a clean clone of commit 76816c0, the release commit) passed in 603 s,
+beside the release's ``--release`` round on the same machine (run record
+"Release 1.0 build").

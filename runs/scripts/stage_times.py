@@ -2,7 +2,9 @@
 """Prints when each stage of a build ended, from its results' dates.
 
 Usage: stage_times.py BUILD START_UTC, with START_UTC as 2026-12-24T22:09:51Z.
-A stage that has not ended is listed as such.
+A stage that has not ended is listed as such. A sign-off run or a check is
+dated by its status file, so a run made again shows its last end only. The
+hand-off views of a level are dated by their last file, the shift-mode SDC.
 """
 import datetime
 import sys
@@ -43,6 +45,14 @@ for revision, levels in (("exact_match", ("bank", "merge", "engine")), ("crossed
 for name in ("bank", "merge", "engine", "exact_match.bank", "exact_match.merge", "exact_match.engine",
              "crossed_quote.engine"):
     STAGES.append((name, "sign-off run", f"status/signoff.{name}"))
+for variant, level in (("base", "bank"), ("base", "merge"), ("base", "engine"), ("exact_match", "bank"),
+                       ("exact_match", "merge"), ("exact_match", "engine"), ("crossed_quote", "engine")):
+    STAGES.append((f"{variant} {level}", "hand-off views", f"handoff/{variant}/{level}/{level}_shift.sdc"))
+for check in ("floorplan.bank", "floorplan.merge", "floorplan.engine", "scan_shift.bank", "scan_shift.merge",
+              "scan_shift.engine", "reset_xcheck", "flat_timing", "targets", "scan_shift.exact_match.bank",
+              "scan_shift.exact_match.merge", "scan_shift.exact_match.engine", "scan_shift.crossed_quote.engine",
+              "flat_timing.exact_match", "flat_timing.crossed_quote"):
+    STAGES.append((check, "check", f"status/check.{check}"))
 
 
 def main():

@@ -12,64 +12,51 @@ forwarding window. The top checks the tolerance and restores event order in a
 ![engine, routed](doc/images/engine_routed.png)
 
 The picture is the routed top after its second ECO round (the flow's final
-routing picture, resized by `make readme-picture`; run r8, commit 0374980):
-merge is the strip on the west edge, the four banks stand in two rows on
-either side of the spine, and the east strip holds the top's own logic and
-the six egress macros. The partitions are drawn as their abstracts. Their
-own pictures are `doc/images/bank_routed.png` and
-`doc/images/merge_routed.png` (run r8, their routed ECO), and the top
-revised by crossed_quote is `doc/images/engine_crossed_quote_routed.png`
-(run x2, after its third repair round); `make readme-picture` makes all
-four from the flow's final routing pictures.
+routing picture, resized by `make readme-picture`; release 1.0, and
+pixel for pixel the same as run r8's): merge is the strip on the west edge,
+the four banks stand in two rows on either side of the spine, and the east
+strip holds the top's own logic and the six egress macros. The partitions
+are drawn as their abstracts. Their own pictures are
+`doc/images/bank_routed.png` and `doc/images/merge_routed.png` (their
+routed ECO), and the top revised by crossed_quote is
+`doc/images/engine_crossed_quote_routed.png`, all four from release 1.0.
 
-**Status: the base and both revisions are signed off at every level, each
-in a build that took run r8's base; release 1.0 is being built and is not
-made yet.** The release build is one `make signoff` of commit 3b3cd59 from
-an empty build (run record "Release 1.0 build"), started at 22:09 UTC on
-2026-12-24. It had not ended when this was written; it resumes on the same
-build folder, and the section Release 1.0 below says how far it got.
-`bank`, `merge` and `engine` each give SIGNOFF PASS at every corner and in
-both modes, and the project's own checks pass (floorplan and scan at every
-level, scan shift through every chain, four-state reset, flat timing across
-the levels, targets). `signoff run --release` gave SIGNOFF PASS on r8's
-base at commit b1b4283 (bank, merge, engine), on exact_match's bank and
-merge at commit b4da770, and on both revised tops in clones at commit
-123e33c with the recorded figures and the empty pending list committed
-after it (exact_match's top on its revised partitions, crossed_quote's top
-on the base partitions; crossed_quote changes only the top). Of the
-project's own checks on the revisions, scan shift passes on every revised
-level and flat timing passes for crossed_quote, but **exact_match's
-signed-off layouts miss flat timing by 1.0 ps of setup inside a bank**
-(see Revisions and Open); the release build makes exact_match again with
-the partitions' 10 ps repair margin. RTL freeze: declared at commit
-24c451d, with the RTL as last changed in commit 7256892; the base RTL has
-not changed since. `signoff/pending` is empty.
+**Status: release 1.0 is made, at commit 76816c0 (tag `release-1.0`).**
+The base and both revisions give SIGNOFF PASS with `signoff run --release`
+at every level (base bank, merge and engine; exact_match bank, merge and
+engine; crossed_quote engine, on the base partitions), and the project's
+own checks pass on all three: floorplan and scan at every base level, scan
+shift through every chain of every level, four-state reset, flat timing
+across the levels (exact_match's included, on its repaired bank) and
+targets. All of it comes from one build: `make signoff` of commit 3b3cd59
+from an empty build folder, stopped once and continued on the same folder
+with the same command, then `make signoff SIGNOFF_FLAGS=--release` on that
+build at commit 76816c0, which adds to 3b3cd59 only documents and the
+figures that the build recorded (section Release 1.0). The hand-off views
+of the base and both revisions were built in that build. `signoff/pending`
+is empty. RTL freeze: declared at commit 24c451d, with the RTL as last
+changed in commit 7256892; the base RTL has not changed since. What stays
+open is listed under Open.
 
-The figures below come from run r8 (Runs, the run table): one uninterrupted
-`make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 SIGNOFF_JOBS=3
-SIGNOFF_FLAGS=--record VIEW_VARIANTS=base` on a clean clone of commit
-0374980, with `build/` empty, in 5 h 28 min (01:58 to 07:26 UTC on
-2026-12-24); every level gave SIGNOFF PASS, `make checks` passed and the
-base's hand-off views were built. At that commit `make signoff` covered
-the base alone. The later commits add the revisions to it; they
-change no file that a base stage or a base sign-off configuration reads,
-and `scripts/checks/scan_shift.py` gained only a `--work` option that the
-base's checks do not use. Every sign-off figure of r8 equals
-that of run r1 (a build continued across commits bb80069 to 8122c90), so
-the flow repeats exactly at fixed thread counts.
+The figures below are release 1.0's. The base's equal those of runs r1 and
+r8 (earlier builds of the same flow at the same thread counts) in every
+sign-off figure but the bank's mutant score, which the bench's freed-slot
+step raised from 26 to 27 of 30, and the simulator's run time (compared
+with r8's sign-off reports); the flow repeats exactly at fixed thread
+counts.
 
 ## Targets and results
 
-| target | limit | measured (run r8) | source |
+| target | limit | measured (release 1.0, base) | source |
 | --- | --- | --- | --- |
 | sign-off verdict | SIGNOFF PASS | bank PASS, merge PASS, engine PASS | `signoff run` on each level |
 | core clock, setup at SS | slack >= 0 at 1.176 ns | bank +35.4 ps, merge +15.5 ps, engine +19.4 ps | same |
 | hold, worst corner | slack >= 0 | bank +9.2 ps, merge +7.6 ps, engine +19.7 ps | same |
-| flat timing across the levels | slack >= 0, both corners and modes | every row passes; worst hold +3.6 ps at FF inside merge, bank to engine +13.6 ps, merge to bank +37.1 ps; worst setup +28.3 ps | `scripts/checks/flat_timing.tcl` |
+| flat timing across the levels | slack >= 0, both corners and modes | every row passes; worst hold +3.6 ps at FF inside merge, bank to engine +13.6 ps, merge to bank +37.1 ps; worst setup +28.3 ps (exact_match +31.4 and +2.3 ps, crossed_quote +0.5 and +3.6 ps) | `scripts/checks/flat_timing.tcl` |
 | throughput | 1.0 record/cycle | 1.0 | bench, every sign-off run |
 | latency, event beat to egress | 21 cycles | 19 | same |
 | coverage, lines and branches | 90% | passes at every level | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | pass at every level | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 control | pass at every level (bank 27 of 30) | sign-off `mutants` |
 | outline | 1.6:1, 100,230 to 100,235 um2 | 400.464 x 250.290 um, 100,232 um2, 1.6000:1 | `targets.py`, sign-off goals |
 | plain channels | <= 12 um | 6.048, 10.584, 6.048 um | `targets.py` |
 | bank utilization (routed) | 46% +- 0.5 | 45.8% | `floorplan_check.py bank` |
@@ -100,8 +87,8 @@ The full targets table is the run record "Targets table".
 The planned figure assumed banks of 25,000 cells; with the window at its
 deepest accepted depth the block synthesizes to about 84,000 cells, and the
 specification (Latency and throughput) states that size. Placed counts leave
-out taps and filler. Hold cells among them: bank 1,560, merge 3,075, top
-6,740. The top's count doubled from 3,394 on the build before, because its
+out taps and filler. Hold cells among them (release 1.0, as in run r8):
+bank 1,560, merge 3,075, top 6,740. The top's count doubled from 3,394 on the build before, because its
 first ECO round repairs hold to a 30 ps margin (run record "The top's second ECO round").
 
 ## Using the repository
@@ -166,7 +153,9 @@ commit 01feab0 (the ECO repair's exit margin, flat timing of the
 revisions) in 596 s, and on a clean clone of commit dfe603d (the revised
 tops' own make) in 484 s. It passed on a clean clone of commit 3b3cd59, the
 release build's commit (the resumable build and the bench's freed-slot
-step), in 601 s beside that build; later commits change documents only.
+step), in 601 s beside that build, and on a clean clone of commit 76816c0,
+the release commit, in 603 s beside the release's `--release` round;
+later commits change documents only.
 
 ## Layout
 
@@ -187,92 +176,111 @@ step), in 601 s beside that build; later commits change documents only.
 
 ## Revisions
 
-Each revision is built by its functional ECO stage on run r8's base
-databases, in clones whose build folders took r8's results
-(run records "Revision exact_match on the routed bank",
-"Revision exact_match on the routed merge" and "Revisions on the routed top"). Figures are from the sign-off runs named in
-the last column; crossed_quote changes only the top, so its partitions are
-the base's.
+Each revision is built by its functional ECO stage on the base's routed
+databases of the same build (the partitions' routed ECO and the top's
+second ECO round). crossed_quote changes only the top, so its partitions
+are the base's. The figures are sign-off's, from release 1.0's `--release`
+runs (printed by `runs/scripts/release_table.py`); moved cells stand
+against the specification's limit of 200 per level, and nets rerouted is
+sign-off's count.
 
-| revision, level | cells added | moved | resized | removed | nets rerouted | setup, hold (ps) | sign-off |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| exact_match, merge | 754 | 0 | 0 | 829 | 4,449 | +14.8, +6.3 | `--release` at b4da770: SIGNOFF PASS |
-| exact_match, bank | 1,235 | 0 | 0 | 677 | 5,546 | +4.4, +9.2 | `--release` at b4da770: SIGNOFF PASS (mutants 26 of 30) |
-| exact_match, engine | 40 | 0 | 2 | 15 | 311 | +29.1, +18.0 | `--record`, then `--release` at 123e33c: SIGNOFF PASS |
-| crossed_quote, engine | 1,897 | 12 | 45 | 912 | 6,138 | +0.5, +16.8 | `--record`, then `--release` at 123e33c: SIGNOFF PASS |
+| revision, level | cells added | moved (limit 200) | resized | removed | nets rerouted |
+| --- | --- | --- | --- | --- | --- |
+| exact_match, bank | 1,238 | 0 | 1 | 677 | 5,566 |
+| exact_match, merge | 757 | 0 | 0 | 829 | 4,470 |
+| exact_match, engine | 40 | 0 | 2 | 15 | 311 |
+| crossed_quote, engine | 1,897 | 12 | 45 | 912 | 6,138 |
 
-Both revised tops read 203.2 mW at TT on the workload with the partitions'
-power, and 1.93% of static drop. Flat timing across the levels
-(`scripts/checks/flat_timing.tcl` on the release runs, now part of `make
-checks-revisions`) passes for crossed_quote (worst setup +0.5 ps, worst
-hold +3.6 ps at FF inside merge) and fails for exact_match: -1.0 ps of
-setup at SS inside `u_bank1`, on a path that reads +4.4 ps in the bank's
-own run (run record "Flat timing of the revised tops"). Scan shift passes on every revised level,
-and the hand-off views of both revisions were built in those clones (`make
-views-exact_match`, `make views-crossed_quote`). Nets rerouted are
-sign-off's count; the stage's own count for the tops was 347 and 5,705
-before repair.
+The revised partitions now repair to 10 ps of slack, which took
+exact_match's bank from +4.4 to +36.7 ps of setup at SS and its merge's
+hold from +6.3 to +10.3 ps, against the earlier build of the revisions on
+r8's base (runs x2 and x3 in the run table; those figures are not release
+1.0's). Both revised tops read 203.2 mW at TT on the workload with the
+partitions' power, and 1.93% of static drop. Flat timing across the levels
+(`scripts/checks/flat_timing.tcl`, in `make checks-revisions`) passes for
+both: exact_match's worst setup is +31.4 ps at SS inside `u_bank1` and its
+worst hold +2.3 ps at FF inside merge; crossed_quote's worst setup is
++0.5 ps at SS in the top (`u_result_check` to the egress buffer's flags)
+and its worst hold +3.6 ps at FF inside merge. Scan shift passes through
+every chain of every revised level.
 
 ## Release 1.0
 
-Release 1.0 is built by one `make signoff` of commit 3b3cd59 from an empty
-build:
+Release 1.0 is commit 76816c0, tagged `release-1.0` (run record "Release
+1.0 build"). It was built by
 
     make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 ECO_CORES_bank=4 \
         ECO_CORES_merge=4 ECO_CORES_engine=6 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record
 
-It started at 22:09 UTC on 2026-12-24 and had not ended at 02:22 UTC,
-when this was written (run record "Release 1.0 build"). By then the base
-partitions and the base top were built (the top's second ECO round at
-3 h 50 min), bank and merge had given SIGNOFF PASS with their recorded
-figures unchanged, and exact_match's merge had given SIGNOFF PASS with the
-10 ps repair margin (setup +15.0 ps, hold +10.3 ps). The base top's
-sign-off, exact_match's bank repair and crossed_quote's top ECO were
-running; exact_match's top, both revised tops' sign-off, the checks and
-the hand-off views had not started.
+on a clean clone of commit 3b3cd59 with `build/` linked to an empty
+folder, from 22:09:51 UTC on 2026-12-24. The end of a working session
+stopped it after crossed_quote's top ECO was built (04:31 UTC), with both
+revised tops' sign-off runs under way. Their build folder stayed on the
+machine; at 04:51 UTC the same command continued on it in a fresh clone of
+3b3cd59, after a dry run that planned only the two cut-off sign-off runs,
+the checks and the views. It ended at 06:47:41 UTC with exit 0: 8 h 38 min
+from the start, stop included, with the last layout stage at 6 h 22 min.
+The hand-off views were built beside it by `make views` with the same
+variables (04:51 to 04:56). Commit 76816c0 adds to 3b3cd59 the figures
+that the build recorded (`runs/signoff.csv`) and documents only; the same
+command with `SIGNOFF_FLAGS=--release` then ran on the same build at that
+commit from 06:48 to 08:54 UTC, and planned the seven sign-off runs and
+the checks only.
 
-The build continues with the same command on the same build folder. If
-that folder is gone, it starts again from empty. Once every level of a
-variant has passed, `make signoff SIGNOFF_FLAGS=--release` on the same
-build, at a commit that changes documents only (the renewed
-`runs/signoff.csv`), runs `signoff run --release` on each level and the
-project's checks again; the README then records the release, its cell
-counts, its ECO table and its stage times.
+| variant | level | verdict | release bars | setup at SS (ps) | hold, worst corner (ps) | synthesis cells | placed cells |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| base | bank | SIGNOFF PASS | yes | +35.4 | +9.2 | 14,152 | 16,627 |
+| base | merge | SIGNOFF PASS | yes | +15.5 | +7.6 | 15,785 | 21,711 |
+| base | engine | SIGNOFF PASS | yes | +19.4 | +19.7 | 11,651 | 21,061 |
+| exact_match | bank | SIGNOFF PASS | yes | +36.7 | +12.8 | 14,226 | 17,188 |
+| exact_match | merge | SIGNOFF PASS | yes | +15.0 | +10.3 | 15,535 | 21,639 |
+| exact_match | engine | SIGNOFF PASS | yes | +29.1 | +18.0 | 11,625 | 21,086 |
+| crossed_quote | engine | SIGNOFF PASS | yes | +0.5 | +16.8 | 12,039 | 22,046 |
+
+Cell counts are sign-off's: synthesis of the level's netlist, and the
+level's placed cells without taps and filler. The project's checks of the
+`--release` round passed on the base and both revisions (`make checks`,
+`make checks-revisions`): floorplan and scan at every base level, scan
+shift through every chain of every level, four-state reset, flat timing of
+the base, exact_match and crossed_quote, and targets.
+
+A fresh clone of 76816c0 with `build/` linked to the finished build plans
+nothing for `make -n signoff` with the release command, and a change to
+one revision's ECO input plans that revision's stages and runs only (run
+record "Release 1.0 build", section Resume over the finished build).
 
 ## Open
 
-- exact_match misses flat timing by 1.0 ps of setup at SS inside
-  `u_bank1` (`read_meta[109]` to `u_window.visible[9]`), although the
-  bank's own sign-off reads +4.4 ps and every sign-off run of the revision
-  passes. A partition's paths read 4 to 6 ps worse flat, with the top's
-  tree at its clock pin, and the bank's ECO repair ended at any positive
-  slack. Revised partitions now repair to 10 ps (commit 2987367 and
-  after). Tried on exact_match's bank, one round took its setup from
-  +4.4 to +39.6 ps; that bank alone passes every sign-off check but
-  `record`, and flat timing with it passes (worst setup +34.2 ps). The
-  signed-off exact_match layouts are the earlier ones. The release build
-  makes the revision again with the margin; until it has passed flat
-  timing there, this stays open.
-- Release 1.0 is not made. Its build (commit 3b3cd59, run record "Release 1.0 build")
-  had not ended when this was written; it is continued with the same
-  `make` command on the same build folder, at that commit or at one that
-  changes documents only. Then `signoff run --release` runs on every level
-  and the README records the release.
+- crossed_quote's top meets setup at SS by +0.5 ps, in its sign-off run
+  and in flat timing (`u_result_check.check_difference[7]` to
+  `u_egress_buffer.flags[39]`). It passes, with no margin left for a
+  change of the top.
+- Hold inside merge is the thinnest margin in flat timing: +3.6 ps at FF
+  in the base and in crossed_quote, +2.3 ps in exact_match, on merge's
+  event-port scan links, against +7.6 ps (base) and +10.3 ps (exact_match)
+  in merge's own sign-off runs.
 - The revisions' ECO routes stay slow. The router's first two passes take
   the whole die apart and route it again on any change (a probe on the
   unchanged bank made 87 violations of its own), so exact_match's bank
   route and every detailed route of a revised top cost two whole-die
-  passes. Giving the global route the other nets' usage changed nothing
-  (9,479 violations after the first pass, 9,561 with it). Holding the
-  unchanged nets out of the router was not built
-  (run record "The release run's critical path").
+  passes; in release 1.0 crossed_quote's top repair took 1 h 38 min and
+  exact_match's bank route 1 h 59 min. Giving the global route the other
+  nets' usage changed nothing (9,479 violations after the first pass,
+  9,561 with it). Holding the unchanged nets out of the router was not
+  built (run record "The release run's critical path").
 - merge's setup slack is +15.5 ps at SS, against +38.6 ps before the denser
   M5 straps and the rebuilt tree. The worst path, read in r8's sign-off
-  report, is an ingress input (`evt_tdata[244]` to
+  report (equal in release 1.0), is an ingress input (`evt_tdata[244]` to
   `u_event.port_tdata[244]`): three hold delay cells (`HB4xp67`, about
   350 ps together) stand on it for the input's minimum delay, and the
   capture register's clock arrives 282 ps after the edge through four
   delay buffers of the register tree. Why the slack moved between the two
   builds was not studied.
+- The price encoding is assumed unsigned (specification, section
+  Records); the customer's confirmation is open.
 - The kit has one set of extraction rules, so the hand-off SPEF of each
   corner is the one extraction.
+- `signoff run --record` writes its rows into the clone's
+  `runs/signoff.csv`, outside the build folder, so a stop that loses the
+  clone loses them; in release 1.0 exact_match's partitions were signed
+  off again to write them.
