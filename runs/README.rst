@@ -782,3 +782,7 @@ The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4, on
 a clean clone of commit 76816c0, the release commit) passed in 603 s,
 beside the release's ``--release`` round on the same machine (run record
 "Release 1.0 build").
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4, on
+a clean clone of commit ed04734, which records release 1.0) passed in
+565 s. Later commits change documents only.

@@ -154,8 +154,9 @@ revisions) in 596 s, and on a clean clone of commit dfe603d (the revised
 tops' own make) in 484 s. It passed on a clean clone of commit 3b3cd59, the
 release build's commit (the resumable build and the bench's freed-slot
 step), in 601 s beside that build, and on a clean clone of commit 76816c0,
-the release commit, in 603 s beside the release's `--release` round;
-later commits change documents only.
+the release commit, in 603 s beside the release's `--release` round,
+and on a clean clone of commit ed04734, which records the release, in
+565 s; later commits change documents only.
 
 ## Layout
 
