@@ -128,12 +128,21 @@ model:
 # the partitions' views and the top's layout, the longest chain, then the
 # partitions' sign-off and exact_match's partition ECOs beside it.
 SIGNOFF_FLAGS ?=
+RECORDING = $(findstring --record,$(SIGNOFF_FLAGS))
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k signoff-engine signoff-revisions signoff-bank signoff-merge || status=1; \
+	$(if $(RECORDING),$(MAKE) --no-print-directory records || status=1;) \
 	$(MAKE) --no-print-directory -k checks checks-revisions CHECKS_ONLY=1 || status=1; \
 	$(MAKE) --no-print-directory -k views || status=1; \
 	exit $$status
+
+# With --record, each run's rows are kept beside its status, and put back
+# into runs/signoff.csv at the end, so a build continued on a new checkout
+# keeps the rows of the runs that the first checkout made.
+.PHONY: records
+records:
+	python3 scripts/record_rows.py restore runs/signoff.csv $(sort $(wildcard $(STATUS)/record.*.csv))
 
 # Each sign-off run and each check leaves its exit status in build/status.
 # It runs again only when a result that it reads is remade, or when the
@@ -152,8 +161,10 @@ define signoff_rules
 $(eval $(call content_stamp,$(STATUS)/stamps/signoff.$(1).sha1,$(2) $(5) $(SIGNOFF_SOURCES),,$(SIGNOFF_VERSION) $(SIGNOFF_FLAGS)))
 ifndef CHECKS_ONLY
 $(STATUS)/signoff.$(1): $(4) $(STATUS)/stamps/signoff.$(1).sha1
-	rm -f $$@
+	rm -f $$@ $(STATUS)/record.$(1).csv
 	signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(3); echo $$$$? > $$@.new
+	$(if $(RECORDING),python3 scripts/record_rows.py save $(3)/report.json runs/signoff.csv $(STATUS)/record.$(1).csv \
+	    || echo 1 > $$@.new)
 	mv $$@.new $$@
 endif
 endef
