@@ -679,6 +679,66 @@ parasitics. A dash means the stage did not produce the figure.
      - -
      - 0
      - 31 passed; 1,897 added, 12 moved, 45 resized, 912 removed; flat timing PASS
+   * - h1
+     - 5733aeb
+     - bank
+     - release 1.0's layout built again from empty; sign-off SIGNOFF PASS
+     - +35.4
+     - 0
+     - +9.2
+     - -
+     - 0
+     - 28 passed; 1,560 hold cells; 25.59 mW
+   * - h1
+     - 5733aeb
+     - merge
+     - release 1.0's layout built again from empty; sign-off SIGNOFF PASS
+     - +15.5
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 28 passed; 3,075 hold cells; 57.74 mW
+   * - h1
+     - 5733aeb
+     - engine
+     - release 1.0's layout built again; sign-off timing and power only (PARTIAL)
+     - +19.4
+     - 0
+     - +19.7
+     - -
+     - not run
+     - 6,740 hold cells; 203.04 mW; flat timing PASS, setup +28.3, hold +3.6
+   * - h2
+     - h1's placement, flow of this pass
+     - engine
+     - top from the tree with hold margins 5 ps before routing and 10 ps in both ECO rounds; sign-off timing and power only (PARTIAL)
+     - +50.4
+     - 0
+     - +7.5
+     - -
+     - not run
+     - 2,178 hold cells; 202.92 mW; flat timing PASS, setup +27.5, hold +1.6 (bank to top)
+   * - h3
+     - h1's placement, ``runs/trials/egress_clock_advance.patch``
+     - engine
+     - tree step only, egress macros clocked 50 ps early; not adopted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 927 hold cells after the tree (1,064 without); macro write data setup +12.3 (+42.3 without)
+   * - h4
+     - h1's routed merge, ``runs/trials/eco_small_hold_cells.patch``
+     - merge
+     - routed ECO with HB1xp67 and buffers for hold; sign-off timing only (PARTIAL); not adopted
+     - +94.5
+     - 0
+     - +10.3
+     - -
+     - not run
+     - 3,108 hold cells (33 more than h1)
 
 Records of the runs that decided something are in this folder, by title:
 
@@ -716,6 +776,14 @@ Records of the runs that decided something are in this folder, by title:
 * "Release 1.0 build": the release build from empty, its stop and
   continuation, the ``--release`` round and the resume over the finished
   build.
+* "Hold cells and power of release 1.0": release 1.0's layout built again,
+  its hold cells by endpoint class with their slack before repair, and its
+  power at TT by clock tree, macros, hold cells and other logic.
+* "merge's setup slack between runs e6 and r8": why merge's setup fell from
+  +38.6 to +15.5 ps, read on both layouts built again.
+* "The top's hold repair on routed parasitics": the top's hold margins moved
+  onto the routed layout (run h2), the egress macros clocked early (h3) and
+  merge's ECO with small hold cells (h4).
 * "Flat timing of the revised tops": flat timing of both revised tops, exact_match's
   1 ps miss inside a bank, and the partitions' repair margin.
 
