@@ -73,15 +73,18 @@ export PRE_CTS_TCL = $(ENGINE_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(ENGINE_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ENGINE_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
-# The routed ECO (flow/partition/eco.tcl) repairs hold to a wider margin.
-# On the database of commit de1c0bb it met +15.0 ps on its estimate, sign-off
-# then read +3.0 ps after the data nets were routed again, and flat timing
-# across the levels read two paths 6 to 9 ps worse than the top's own
-# sign-off on the partition views (-1.2 ps from u_bank0's result outputs,
-# -5.7 ps from egress_tready). 30 ps covers both spreads with about 3 ps
-# to spare; setup stood at +52 ps.
-export ECO_HOLD_MARGIN = 30
+# Hold is repaired where the parasitics are sign-off's. The flow's SPEF is
+# sign-off's extraction line for line, so on routed wires the ECO's estimate
+# is sign-off's figure. Before routing, the estimates called for cells that
+# the routed layout did not need: of the 2,906 hold cells that release 1.0
+# had before its ECO rounds, 358 served partition input pins that met hold
+# by 22 ps without them (run record "Hold cells and power of release 1.0").
+# The tree step and the repair after global routing therefore keep only a
+# small margin, and the ECO rounds repair the routed layout to the margin
+# that flat timing needs: boundary paths read up to 9 ps worse flat than in
+# the top's own run on the partition views.
+export HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 export ADDITIONAL_GDS = $(BANK_VIEWS)/bank.gds $(MERGE_VIEWS)/merge.gds
