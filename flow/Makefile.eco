@@ -20,12 +20,14 @@ ECO_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_function.tcl $(ECO_ROOT)/flow/parti
 ECO_REPAIR_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_repair.tcl $(ECO_ROOT)/flow/partition/eco_procs.tcl \
     $(ECO_ROOT)/flow/partition/eco_extract.tcl $(ECO_ROOT)/flow/partition/delay_cells.tcl
 
-# Repair of a revised partition ends only at this slack (ps), which covers the
-# 4 to 6 ps by which its paths read worse in flat timing at the top than in
-# its own run (flow/partition/eco_repair.tcl); the top is timed flat as it is.
+# Repair of a revised level ends only at this slack (ps). At a partition it
+# covers the 4 to 6 ps by which its paths read worse in flat timing at the
+# top than in its own run (flow/partition/eco_repair.tcl). A revised top
+# ends at the same slack, so that it keeps margin for a later change: at 0,
+# crossed_quote's top ended at +0.5 ps of setup on the cone that it added.
 ECO_EXIT_MARGIN_PS_bank = 10
 ECO_EXIT_MARGIN_PS_merge = 10
-ECO_EXIT_MARGIN_PS_engine = 0
+ECO_EXIT_MARGIN_PS_engine = 10
 
 ECO_BASE_bank = $(ECO_ROOT)/build/flow/bank/results/asap7/bank/eco
 ECO_BASE_merge = $(ECO_ROOT)/build/flow/merge/results/asap7/merge/eco

@@ -61,7 +61,8 @@ proc eco_extract {label} {
 # bank read +4.4 ps of setup alone and -1.0 ps flat (inside u_bank1), and the
 # base's merge +7.6 ps of hold alone and +3.6 ps flat. ECO_EXIT_MARGIN_PS
 # (default 0, in the library's unit) is that margin; flow/Makefile.eco gives
-# the partitions 10 and the top, which is timed flat as it stands, 0.
+# every level 10, the top too, so that a revised top keeps room for a later
+# change.
 set ::eco_exit_margin [expr {[env_var_exists_and_non_empty ECO_EXIT_MARGIN_PS] ? $::env(ECO_EXIT_MARGIN_PS) : 0}]
 puts "ECO repair ends at a slack of $::eco_exit_margin"
 
@@ -126,6 +127,13 @@ proc eco_free_failing {sides release} {
 }
 
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+
+# Setup is repaired to twice the exit margin, as the partitions' flow margin
+# (20 ps) does, so that the routed result clears the exit margin in one round.
+set setup_margin [expr {max($setup_margin, 2 * $::eco_exit_margin)}]
+
+# the top keeps a small margin before routing and repairs its routed layout to ECO_HOLD_MARGIN
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 set route_args [list -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 set report [open $::env(REPORTS_DIR)/eco_repair.rpt w]
@@ -172,12 +180,12 @@ for {set round 1} {$round <= 3} {incr round} {
     # cell's other pins, which the database refuses (ODB-0372), so repair
     # sizes and buffers.
     set moves "vt_swap,sizeup,buffer"
-    repair_timing -setup -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin \
         -repair_tns 100 -max_passes 20 -sequence $moves
     set late [eco_free_failing min 1]
     puts "ECO round $round hold endpoint nets freed after setup repair [llength $late]"
     puts $report "round $round hold endpoint nets freed after setup repair [llength $late]"
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -repair_tns 100
     foreach object $held { $object setDoNotTouch 0 }
     eco_legalize $before
 

@@ -112,8 +112,12 @@ its loads, each net counted once, and is legalized with every existing cell
 locked. With every pin counted, a wide input net drew its gates toward its
 far loads (bank, exact_match: a NAND2x1 14 um from its only load, whose
 two-pin net cost 358 ps at SS). Repair (slew with a 15% margin, setup with
-`SETUP_SLACK_MARGIN`, hold with `HOLD_SLACK_MARGIN`) reaches only the new
-logic, since every net that the patch did not touch is dont_touch. Held by
+`SETUP_SLACK_MARGIN` or twice the exit margin, whichever is larger, hold
+with `ECO_HOLD_MARGIN` where the level sets one, as the top does, and
+`HOLD_SLACK_MARGIN` elsewhere) reaches only the new logic, since every
+net that the patch did not touch is dont_touch. It ends once the routed
+result clears the exit margin (`ECO_EXIT_MARGIN_PS`, 10 ps at every
+level) or after three rounds. Held by
 instance instead, `repair_design` stopped with RSZ-3006 on a reused net
 whose old loads it could not buffer. The nets of new, moved and resized
 cells lose their wires, and so do the data nets of every cell within 1 um
