@@ -10,7 +10,7 @@ the results of the first full pass to GDS. The rows from 22 on come from the
 review of the revision plan, done before the revision scripts were written,
 by reviewers who had no part in the plan and worked from the requirements,
 the specification and the plan. Row 36 comes from flat timing of the revised
-tops.
+tops, and rows 37 and 38 from a reading of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +320,39 @@ tops.
      - ``ECO_EXIT_MARGIN_PS`` in the revisions' ECO stage; flat timing in
        ``make checks`` and ``make checks-revisions`` (release 1.0:
        exact_match's bank +36.7 ps of setup alone and +31.4 ps flat)
+   * - 37
+     - crossed_quote's top signs off at +0.5 ps of setup at SS, in its own
+       run and in flat timing, on a path that its ECO added
+       (``u_result_check.check_difference[7]`` to
+       ``u_egress_buffer.flags[39]``), because only a revised partition's
+       repair ends at 10 ps; the top's stops at the first round that reads
+       0. A later change of the top or a new extraction can turn it into a
+       miss.
+     - serious
+     - A revised top's repair ends at the same 10 ps as a partition's
+       (``ECO_EXIT_MARGIN_PS_engine``), repairs setup to twice that and hold
+       to the top's routed margin. A path that the margin cannot reach is
+       to be read and fixed at its cause.
+     - both revised tops' sign-off and flat timing in the next release, at
+       10 ps or more of setup. Not yet covered: the change is in the flow
+       and has not been built.
+   * - 38
+     - Release 1.0 places 16,055 hold cells in 109,280 (1,560 in each bank,
+       3,075 in merge, 6,740 at the top). They switch with the data that
+       they delay, and on merge's worst setup path a third delay cell that
+       the routed ECO added for a 1 ps shortfall below its margin costs
+       about 145 ps of setup at SS. The partitions' outlines are fixed with
+       their utilization targets, so cells taken out of a partition lower
+       its utilization below the target unless its outline shrinks.
+     - moderate
+     - Hold cells are counted by endpoint class, with each class's slack
+       before repair, and power is split by clock tree, macros, hold cells
+       and other logic. At the top, hold is repaired where the parasitics
+       are sign-off's: a 5 ps margin before routing and 10 ps in both
+       routed ECO rounds, the first keeping every untouched wire. The
+       routed ECO repairs hold with the smallest delay cell and plain
+       buffers. A partition's class is removed only where its utilization
+       stays within the target.
+     - run record "Hold cells and power of release 1.0" (census, power
+       split, top trial h2, merge trial h4); hold cells per level and
+       class, and power at TT, in the next release's record

@@ -21,7 +21,7 @@ are drawn as their abstracts. Their own pictures are
 routed ECO), and the top revised by crossed_quote is
 `doc/images/engine_crossed_quote_routed.png`, all four from release 1.0.
 
-**Status: release 1.0 is made, at commit 76816c0 (tag `release-1.0`).**
+**Status: release 1.0 is made, at commit 76816c0.**
 The base and both revisions give SIGNOFF PASS with `signoff run --release`
 at every level (base bank, merge and engine; exact_match bank, merge and
 engine; crossed_quote engine, on the base partitions), and the project's
@@ -35,8 +35,11 @@ build at commit 76816c0, which adds to 3b3cd59 only documents and the
 figures that the build recorded (section Release 1.0). The hand-off views
 of the base and both revisions were built in that build. `signoff/pending`
 is empty. RTL freeze: declared at commit 24c451d, with the RTL as last
-changed in commit 7256892; the base RTL has not changed since. What stays
-open is listed under Open.
+changed in commit 7256892; the base RTL has not changed since. Release
+1.1 is not made: the flow changes for it that are committed so far have
+not been built from empty (section Towards release 1.1), so the flow at
+the head of the branch differs from the one that built release 1.0, which
+builds from its own commit. What stays open is listed under Open.
 
 The figures below are release 1.0's. The base's equal those of runs r1 and
 r8 (earlier builds of the same flow at the same thread counts) in every
@@ -140,7 +143,12 @@ nothing (`make -n signoff`). A sign-off run or a check that has ended
 leaves its exit status in `build/status/`, is not run again on unchanged
 inputs, and a recorded failure still fails `make`. A stage that was
 stopped halfway starts again from its beginning. If the build folder is
-gone, the build starts again from empty.
+gone, the build starts again from empty. With `SIGNOFF_FLAGS=--record`,
+each run's rows of `runs/signoff.csv` are kept beside its status
+(`scripts/record_rows.py`) and written back into the checkout's
+`runs/signoff.csv` at the end of `make signoff`, so a build continued on
+a new checkout keeps the rows of the runs made before the stop without
+signing those levels off again (`make records` writes them back alone).
 
 The test command passed on a clean clone of commit c0d6549 with an empty
 HOME and `SIGNOFF_JOBS=2` in 858 s (Runs, the run table). Later commits
@@ -205,10 +213,25 @@ worst hold +2.3 ps at FF inside merge; crossed_quote's worst setup is
 and its worst hold +3.6 ps at FF inside merge. Scan shift passes through
 every chain of every revised level.
 
+## Releases
+
+| release | commit | built by | hold cells (bank, merge, top) | power at TT (top, sign-off) | setup at SS (bank, merge, top; flat) | hold, worst corner (bank, merge, top; flat) |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1.0 | 76816c0 | `make signoff` from empty, then `--release` (section Release 1.0) | 1,560, 3,075, 6,740 | 203.0 mW | +35.4, +15.5, +19.4 ps; +28.3 ps | +9.2, +7.6, +19.7 ps; +3.6 ps |
+| 1.1 | not made | | | | | |
+
+Release 1.0's revisions read, in the same order: exact_match +36.7, +15.0,
++29.1 ps of setup (flat +31.4 ps) and +12.8, +10.3, +18.0 ps of hold (flat
++2.3 ps); crossed_quote's top +0.5 ps of setup and +16.8 ps of hold (flat
++0.5 and +3.6 ps). Release 1.0 builds from its commit with the command
+below. Release 1.1 is not made: its flow changes are committed (section
+Towards release 1.1) but have not been built from empty, and its targets
+are not all met.
+
 ## Release 1.0
 
-Release 1.0 is commit 76816c0, tagged `release-1.0` (run record "Release
-1.0 build"). It was built by
+Release 1.0 is commit 76816c0 (run record "Release 1.0 build"). The
+repository holds no tag for it. It was built by
 
     make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 ECO_CORES_bank=4 \
         ECO_CORES_merge=4 ECO_CORES_engine=6 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record
@@ -250,38 +273,91 @@ nothing for `make -n signoff` with the release command, and a change to
 one revision's ECO input plans that revision's stages and runs only (run
 record "Release 1.0 build", section Resume over the finished build).
 
+## Towards release 1.1
+
+Release 1.0's layout was built again from empty (run h1) and gave release
+1.0's figures. Its hold cells were counted by endpoint class, with each
+class's slack before and after repair, and its power at TT was split into
+clock tree, macros, hold cells and other logic
+(`runs/scripts/hold_census.sh`, `runs/scripts/power_split.py`; run record
+"Hold cells and power of release 1.0"). Hold cells draw 0.23 mW of the
+top's 203.0 mW. The partitions draw 160.1 mW of it and the egress macros
+37.3 mW. At the top, the hold cells follow the margins more than the
+misses: the repairs before routing add cells that the routed layout does
+not need, and the first ECO round's 30 ps margin doubled the count.
+
+The flow's SPEF is sign-off's extraction line for line, so the top now
+repairs hold where the parasitics are sign-off's: 5 ps before routing,
+10 ps in both routed ECO rounds, the first keeping every untouched wire.
+Run h2 took release 1.0's placed top through those stages (run record
+"The top's hold repair on routed parasitics"):
+
+| top | release 1.0 (h1) | h2 |
+| --- | --- | --- |
+| hold cells | 6,740 | 2,178 |
+| setup at SS, own sign-off | +19.4 ps | +50.4 ps |
+| hold, own sign-off | +19.7 ps | +7.5 ps |
+| power at TT, own sign-off | 203.04 mW | 202.92 mW |
+| flat timing | setup +28.3 ps, hold +3.6 ps (bank to top +13.6 ps) | setup +27.5 ps, hold +1.6 ps (bank to top) |
+
+A revised top's ECO now repairs to the same 10 ps exit margin as a revised
+partition's. merge's setup loss since run e6 is a routed-ECO hold cell on
+an ingress input (run record "merge's setup slack between runs e6 and
+r8"). A repair with the smallest delay cell took merge to +94.5 ps of
+setup but added 33 cells, so it was not applied (run h4). None of these
+changes has been built from empty, and neither revision has been built on
+them.
+
 ## Open
 
-- crossed_quote's top meets setup at SS by +0.5 ps, in its sign-off run
-  and in flat timing (`u_result_check.check_difference[7]` to
-  `u_egress_buffer.flags[39]`). It passes, with no margin left for a
-  change of the top.
-- Hold inside merge is the thinnest margin in flat timing: +3.6 ps at FF
-  in the base and in crossed_quote, +2.3 ps in exact_match, on merge's
-  event-port scan links, against +7.6 ps (base) and +10.3 ps (exact_match)
-  in merge's own sign-off runs.
+- Release 1.1 is not made. The top's new hold margins, the revised tops'
+  10 ps exit margin and the kept `--record` rows are committed but have
+  not been built from empty, and the release's `--release` round has not
+  run. Its targets stand as follows, on what was measured: top hold cells
+  2,178 in run h2 against at most 3,400; bank and merge unchanged
+  (1,560, 3,075); top power at TT 202.92 mW against 203.04 mW in h2; setup of 10 ps or
+  more not shown for crossed_quote's top, which was not built on the new
+  flow.
+- crossed_quote's top meets setup at SS by +0.5 ps in release 1.0, in its
+  sign-off run and in flat timing (`u_result_check.check_difference[7]`
+  to `u_egress_buffer.flags[39]`). Its repair now ends at 10 ps, which
+  has not been run. If the margin cannot reach the path, its cone's depth
+  and placement against the egress buffer are the causes to read.
+- In h2, flat timing's worst hold is +1.6 ps at FF from `u_bank0`'s
+  result outputs into `u_result_capture0`, against +13.6 ps for the same
+  crossing in release 1.0: the 10 ps margin of the top's ECO rounds is
+  nearly spent by the 8 ps by which flat timing reads these paths worse
+  than the top's own run on the bank's view. The top's own hold is
+  +7.5 ps, under the rounds' 10 ps, on a scan link inside the egress
+  logic. Hold inside merge is
+  the thinnest margin in flat timing: +3.6 ps at FF in the base and in
+  crossed_quote, +2.3 ps in exact_match, on merge's event-port scan
+  links, against +7.6 ps (base) and +10.3 ps (exact_match) in merge's
+  own sign-off runs.
+- Hold cells that the routed layout does not need remain at the top: 50
+  on the block's inputs into `u_merge` meet hold by 22 ps without them,
+  and 601 of the 643 register-to-register endpoints with cells meet it
+  without them, all put in on estimates before routing (run h2).
+- In the partitions, the ingress, macro and scan classes are real misses
+  and were left. Register-to-register cells there are mostly margin (34
+  of bank's 1,205 and 142 of merge's 1,716 endpoints miss without them),
+  but removing them lowers utilization, which sits at 45.8% and 48.1%
+  against 46% and 48% +-0.5, and was not tried.
+- merge's setup is +15.5 ps at SS because the routed ECO adds an
+  `HB4xp67` (about 145 ps at SS) on an ingress bit that is a few
+  picoseconds under its hold margin (run record "merge's setup slack
+  between runs e6 and r8"). The smallest delay cell fixes it at the cost
+  of 33 more cells (run h4); a count-neutral `BUFx2` by each such pin was
+  not tried.
 - The revisions' ECO routes stay slow. The router's first two passes take
   the whole die apart and route it again on any change (a probe on the
   unchanged bank made 87 violations of its own), so exact_match's bank
   route and every detailed route of a revised top cost two whole-die
   passes; in release 1.0 crossed_quote's top repair took 1 h 38 min and
-  exact_match's bank route 1 h 59 min. Giving the global route the other
-  nets' usage changed nothing (9,479 violations after the first pass,
-  9,561 with it). Holding the unchanged nets out of the router was not
-  built (run record "The release run's critical path").
-- merge's setup slack is +15.5 ps at SS, against +38.6 ps before the denser
-  M5 straps and the rebuilt tree. The worst path, read in r8's sign-off
-  report (equal in release 1.0), is an ingress input (`evt_tdata[244]` to
-  `u_event.port_tdata[244]`): three hold delay cells (`HB4xp67`, about
-  350 ps together) stand on it for the input's minimum delay, and the
-  capture register's clock arrives 282 ps after the edge through four
-  delay buffers of the register tree. Why the slack moved between the two
-  builds was not studied.
+  exact_match's bank route 1 h 59 min. Holding the unchanged nets out of
+  the router was not built (run record "The release run's critical
+  path").
 - The price encoding is assumed unsigned (specification, section
   Records); the customer's confirmation is open.
 - The kit has one set of extraction rules, so the hand-off SPEF of each
   corner is the one extraction.
-- `signoff run --record` writes its rows into the clone's
-  `runs/signoff.csv`, outside the build folder, so a stop that loses the
-  clone loses them; in release 1.0 exact_match's partitions were signed
-  off again to write them.
