@@ -162,7 +162,7 @@ added for a shortfall below its 15 ps margin (run record "merge's setup
 slack between runs e6 and r8"). ``runs/trials/eco_small_hold_cells.patch``
 bars ``HB2xp67`` to ``HB4xp67`` in the ECO's hold round, so it repairs with
 ``HB1xp67`` and plain buffers. Run h4 ran merge's ECO so
-(``runs/trials/merge_eco_trial.sh``) on h1's routed merge, and sign-off
+(``runs/trials/partition_eco_trial.sh merge WORK runs/trials/eco_small_hold_cells.patch``) on h1's routed merge, and sign-off
 timing (``--only parasitics,slack,clocks``) read it:
 
 .. code-block:: text

@@ -92,7 +92,10 @@ deepest accepted depth the block synthesizes to about 84,000 cells, and the
 specification (Latency and throughput) states that size. Placed counts leave
 out taps and filler. Hold cells among them (release 1.0, as in run r8):
 bank 1,560, merge 3,075, top 6,740. The top's count doubled from 3,394 on the build before, because its
-first ECO round repairs hold to a 30 ps margin (run record "The top's second ECO round").
+first ECO round repaired hold to a 30 ps margin (run record "The top's second ECO round"). The run
+record "Hold cells and power of release 1.0" counts them by endpoint class. The flow now repairs
+the top's hold on its routed layout to 10 ps, which left 2,178 at the top in run h2 (section
+Towards release 1.1).
 
 ## Using the repository
 
