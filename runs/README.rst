@@ -739,6 +739,16 @@ parasitics. A dash means the stage did not produce the figure.
      - -
      - not run
      - 3,108 hold cells (33 more than h1)
+   * - h5
+     - h1's routed merge and bank, ``runs/trials/eco_port_buffers.patch``
+     - merge
+     - routed ECO with a BUFx2 by each input under the hold margin; sign-off timing only (PARTIAL); not adopted
+     - +97.3
+     - 0
+     - +5.8
+     - -
+     - not run
+     - 3,061 hold cells and 15 port buffers (one more than h1); flat timing FAIL, hold -5.6 at evt_tdata[61]; bank's ECO unchanged
 
 Records of the runs that decided something are in this folder, by title:
 
@@ -782,8 +792,8 @@ Records of the runs that decided something are in this folder, by title:
 * "merge's setup slack between runs e6 and r8": why merge's setup fell from
   +38.6 to +15.5 ps, read on both layouts built again.
 * "The top's hold repair on routed parasitics": the top's hold margins moved
-  onto the routed layout (run h2), the egress macros clocked early (h3) and
-  merge's ECO with small hold cells (h4).
+  onto the routed layout (run h2), the egress macros clocked early (h3),
+  merge's ECO with small hold cells (h4) and with port buffers (h5).
 * "Flat timing of the revised tops": flat timing of both revised tops, exact_match's
   1 ps miss inside a bank, and the partitions' repair margin.
 

@@ -173,15 +173,49 @@ timing (``--only parasitics,slack,clocks``) read it:
 
 Setup went up by 79 ps and the hold cells' area went down (``HB1xp67`` is
 0.058 um2, ``HB4xp67`` 0.102 um2), but merge gained 33 cells, against the
-target of no more cells than release 1.0. The patch was not applied. A
-change that keeps the count, one ``BUFx2`` beside each ingress pin that is
-under the margin before the repair, as the scan outputs already get theirs,
-was not tried.
+target of no more cells than release 1.0. The patch was not applied.
+
+Run h5: a buffer by each input under the margin
+-----------------------------------------------
+
+``runs/trials/eco_port_buffers.patch`` gives each input port whose paths
+are under the ECO's hold margin a ``BUFx2`` by its pin before the hold
+round (``hold_port_N``), as the scan outputs already get theirs, and leaves
+the round's cells as they are. Run h5 ran it on h1's routed merge and bank
+(``runs/trials/partition_eco_trial.sh``). In bank no input was under the
+margin, so its ECO was unchanged (1,560 hold cells, and its final netlist
+equal to h1's byte for byte). In merge 15 inputs got a buffer:
+
+.. code-block:: text
+
+   ECO 15 inputs under the hold margin given a buffer by their pin
+   [INFO RSZ-0046] Found 315 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 318 hold buffers.
+
+                  ECO cells          merge hold cells        setup at SS   hold at FF
+   h1             332 HB4xp67        3,075                   +15.5 ps      +7.6 ps
+   h5             15 BUFx2 + 318     3,061 + 15 = 3,076      +97.3 ps      +5.8 ps
+
+The input class fell from 910 to 896 delay cells. merge's worst setup is
+now an ingress bit with its tree-step cells only (``ref_tdata[106]``), and
+its worst hold is ``evt_tdata[61]``, the input with the largest shortfall
+(12 ps), for which one ``BUFx2`` gave 1.8 ps less than the repair's cell.
+Flat timing with h5's merge, h1's banks and h1's top fails on that input:
+
+.. code-block:: text
+
+   func   FF     hold   overall    -0.0056  evt_tdata[61] -> u_merge/u_event.port_tdata[61]$_DFF_P_/D  MISS
+   flat_timing: FAIL, 1 of 56 rows missed
+
+The patch was not applied: merge would have one hold cell more than
+release 1.0, and the block's input into merge misses hold by 5.6 ps in
+flat timing. A port buffer sized to each input's shortfall, judged by flat
+timing, is the next form to try.
 
 Not checked
 -----------
 
 h2 was timed by sign-off's timing and power checks and by flat timing
 only. Its DRC, LVS, IR drop, routing and function checks were not run, and
-the revised tops were not built on it. h3 stopped at the tree step, and h4
-was not routed into the top.
+the revised tops were not built on it. h3 stopped at the tree step, and
+h4 and h5 were not built into the top; their sign-off ran for timing only.

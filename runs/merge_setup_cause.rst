@@ -139,8 +139,11 @@ buffers only, was built on the release database as run h4 (run record
 "The top's hold repair on routed parasitics"): merge's setup rose to
 +94.5 ps and its hold to +10.3 ps, but the ECO put in 365 cells against
 332, so merge would hold 33 more hold cells than release 1.0, and the
-change was not applied. The count-neutral ``BUFx2`` by each ingress pin
-was not built.
+change was not applied. The ``BUFx2`` by each ingress pin under the margin
+was built as run h5: setup +97.3 ps and hold +5.8 ps, with 15 port buffers
+in place of 14 delay cells, one hold cell more than release 1.0, and flat
+timing with it fails on ``evt_tdata[61]`` (-5.6 ps of hold at FF), so it
+was not applied either.
 
 Not checked
 -----------

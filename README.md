@@ -307,7 +307,9 @@ A revised top's ECO now repairs to the same 10 ps exit margin as a revised
 partition's. merge's setup loss since run e6 is a routed-ECO hold cell on
 an ingress input (run record "merge's setup slack between runs e6 and
 r8"). A repair with the smallest delay cell took merge to +94.5 ps of
-setup but added 33 cells, so it was not applied (run h4). None of these
+setup but added 33 cells (run h4), and a buffer by each input pin under
+the margin took it to +97.3 ps with one cell more and a flat-timing hold miss of 5.6 ps
+on `evt_tdata[61]` (run h5), so neither was applied. None of these
 changes has been built from empty, and neither revision has been built on
 them.
 
@@ -350,8 +352,10 @@ them.
   `HB4xp67` (about 145 ps at SS) on an ingress bit that is a few
   picoseconds under its hold margin (run record "merge's setup slack
   between runs e6 and r8"). The smallest delay cell fixes it at the cost
-  of 33 more cells (run h4); a count-neutral `BUFx2` by each such pin was
-  not tried.
+  of 33 more cells (run h4), and a `BUFx2` by each input pin under the
+  margin takes setup to +97.3 ps at the cost of one more cell and a
+  5.6 ps hold miss in flat timing on `evt_tdata[61]` (run h5). Neither was applied; a port buffer sized to each
+  input's shortfall is the next form to try.
 - The revisions' ECO routes stay slow. The router's first two passes take
   the whole die apart and route it again on any change (a probe on the
   unchanged bank made 87 violations of its own), so exact_match's bank
