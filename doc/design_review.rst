@@ -354,5 +354,5 @@ tops, and rows 37 and 38 from a reading of release 1.0.
        buffers. A partition's class is removed only where its utilization
        stays within the target.
      - run record "Hold cells and power of release 1.0" (census, power
-       split, top trial h2, merge trial h4); hold cells per level and
+       split, top trial h2, merge trials h4 and h5); hold cells per level and
        class, and power at TT, in the next release's record

@@ -167,7 +167,10 @@ release build's commit (the resumable build and the bench's freed-slot
 step), in 601 s beside that build, and on a clean clone of commit 76816c0,
 the release commit, in 603 s beside the release's `--release` round,
 and on a clean clone of commit ed04734, which records the release, in
-565 s; later commits change documents only.
+565 s. It passed on a clean clone of commit 7401d7f, which holds the
+top's new hold margins and the revised tops' exit margin, in 576 s, and
+on a clean clone of commit 0da5896 in 572 s; later commits change
+documents only.
 
 ## Layout
 
