@@ -867,5 +867,5 @@ a clean clone of commit ed04734, which records release 1.0) passed in
 
 The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4)
 passed on a clean clone of commit 7401d7f in 576 s and on a clean clone of
-commit 0da5896 in 572 s, beside runs h4 and h5 on the same machine. Later
+commit 0da5896 in 572 s, the first beside run h5's ECO routes on the same machine. Later
 commits change documents only.
