@@ -1,0 +1,179 @@
+Release 1.1 build
+=================
+
+Release 1.1 is one ``make signoff`` from an empty build, on a clean clone
+with ``build/`` linked to an empty folder under ``/var/cache``, then the
+same command with ``SIGNOFF_FLAGS=--release`` on that build. The command
+is release 1.0's:
+
+.. code-block:: text
+
+   make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 ECO_CORES_bank=4 \
+       ECO_CORES_merge=4 ECO_CORES_engine=6 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record
+   make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 ECO_CORES_bank=4 \
+       ECO_CORES_merge=4 ECO_CORES_engine=6 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release
+
+This record is written while the build runs; a section that says "not yet"
+has not been measured.
+
+Timeline (UTC)
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - event
+   * - 2026-12-26 00:35:11
+     - ``make signoff ... --record`` started in a clean clone of 7a97558
+       (``/work/r11``), ``build/`` linked to the empty folder
+       ``/var/cache/aje-r11``; log kept beside it
+   * - 00:46
+     - both base partitions past global routing, in detailed routing;
+       exact_match's partitions in their patch and route stages
+   * - 00:49:15
+     - the clone moved to 1755340 (``git pull --ff-only``), which changes
+       one stage input, ``flow/partition/views.tcl`` (section Partition
+       views at the fast corner). No views stage had run; every views
+       stage of the build runs the new script. The stamps that make wrote
+       when it read the Makefile at 00:35 hold the old script's content,
+       so the next ``make`` in a clone of the release commit runs each
+       views step once more; the views that it writes are byte for byte
+       the same (the rewrite is deterministic), so no later stage follows
+
+Partition views at the fast corner
+----------------------------------
+
+Run h2's flat timing read the worst hold of the block at +1.6 ps at FF, from
+``u_bank0/result_ref_ts[40]`` into ``u_result_capture0.ref_ts[40]``, where
+the top's own run on the bank's view read +11.3 ps. The cause was read on
+h2's layout without a flow change:
+
+* The view's arc. ``bank_fast.lib`` gives ``result_ref_ts[40]`` a
+  clock-to-output of 227.1 ps (falling, at the pin's 2.149 fF), 215.7 ps
+  after the top's 0.95 early derate. Flat timing reaches the same pin
+  through the bank's clock tree, the register, an inverter and the output
+  buffer 10 ps sooner.
+* The bank alone, timed as the view is written (one corner, FF, the
+  routed SPEF, ``constraints/bank/view.sdc``), reaches that output at
+  215.0 ps on its early path (register output falling, output rising) and
+  at 227.7 ps on its late path (the other edge, the larger pin
+  capacitances, slower slews down the clock tree: the register's clock
+  pin at 163.5 ps against 155.0 ps). The view's table equals the late
+  path. ``write_timing_model`` writes each output's late arrival, with one
+  corner loaded as with several.
+* Over all 237 bank outputs the late arrival exceeds the early one by 7.1
+  to 12.7 ps (median 11.2 ps); over merge's 1,094 outputs by up to
+  13.1 ps. The views' input arcs were checked on three bank inputs
+  (``dispatch_op``, ``dispatch_valid``, ``dispatch_quote[5]``): their hold
+  constraints equal the early data path against the late clock, to the
+  last digit (88.754 ps for ``dispatch_op``), so they are right.
+
+The top's hold check at FF, and its ECO rounds, therefore read every
+partition output up to about 12 ps late, which is the spread between the
+top's run and flat timing that the 10 ps margin was covering.
+
+The fix, ``view_hold_arcs`` in ``flow/partition/views.tcl`` (commit
+1755340), rewrites the fast view only: each output's rising_edge and
+falling_edge table, every value less the late-minus-early difference of
+that output and edge at that table's load, timed in the session that
+wrote the view. The slow view keeps the late arcs, which setup needs; setup
+at FF, which the fast view now reads up to 13 ps optimistic, is hundreds of
+picoseconds from binding. The top's own hand-off view, written by the same
+script, gets the same treatment (largest shift 25.3 ps, on
+``egress_tvalid``).
+
+``runs/scripts/partition_hold_spread.tcl`` times every top endpoint fed
+from a partition output at FF, on the views (openroad) or flat (sta), and
+``runs/scripts/partition_hold_spread.py`` compares them. On h2's top
+(``signoff/engine/layout`` and ``parasitics/FF.spef`` of its sign-off run)
+with release 1.0's partitions (run h1's bank and merge sign-off runs, and
+their fast views as built and as rewritten):
+
+.. code-block:: text
+
+   SPREAD_MODE=view SPREAD_TOP_ODB=... SPREAD_TOP_SPEF=... SPREAD_BANK_LIB=... \
+       SPREAD_MERGE_LIB=... SPREAD_OUT=late.tsv openroad -exit runs/scripts/partition_hold_spread.tcl
+   (the same with the rewritten views, SPREAD_OUT=early.tsv)
+   SPREAD_MODE=flat SPREAD_TOP_NETLIST=... SPREAD_BANK_NETLIST=... SPREAD_MERGE_NETLIST=... \
+       SPREAD_TOP_SPEF=... SPREAD_BANK_SPEF=... SPREAD_MERGE_SPEF=... SPREAD_OUT=flat.tsv \
+       sta -exit runs/scripts/partition_hold_spread.tcl
+   runs/scripts/partition_hold_spread.py flat.tsv late.tsv early.tsv
+
+.. code-block:: text
+
+   late views (as built):  1196 endpoints in both
+     from u_bank:  932 endpoints, flat minus view min -9.7 median -0.0 max +6.8 ps
+     from u_merge: 264 endpoints, flat minus view min -3.2 median +4.1 max +14.3 ps
+     view >= 10 ps but flat < 10 ps: 130; view < 10 ps: 1; flat < 10 ps: 131; view < 0: 0; flat < 0: 0
+   early views (view_hold_arcs):
+     from u_bank:  932 endpoints, flat minus view min +1.4 median +10.6 max +17.7 ps
+     from u_merge: 264 endpoints, flat minus view min +8.1 median +14.5 max +24.8 ps
+     view >= 10 ps but flat < 10 ps: 0; view < 10 ps: 206; flat < 10 ps: 131; view < 0: 2; flat < 0: 0
+
+The Tcl script stopped with exit 2 when a view was not named, and the
+comparison stopped on a table line of two fields.
+
+On the rewritten views no endpoint reads better than in flat timing. They
+read worse by a median of 12.5 ps, because a lumped load on a view's
+output delays a long top-level net's driver more than its RC network does
+(merge's outputs into the egress buffer, up to 24.8 ps); that part stays
+pessimistic. On h2's layout the top's ECO would then repair about 205 more
+endpoints to its 10 ps margin, and flat timing would read each of them at
+11.4 ps or more. The hold at SS is still read on the late arcs of the slow
+view, up to the slow corner's spread optimistic; flat timing reads it (h2:
++9.1 ps, bank to top).
+
+``view_hold_arcs`` was run through the flow's own ``run`` target on
+release 1.0's bank and merge and on h2's top, and gave the same files as
+the probe session. It stops with an error on a table that it cannot read
+or time; it was seen to stop on a values line one value short, on a view
+with no clock-to-output arc, and, before it took each pin's own loads, on
+the top's view, whose scan outputs use larger loads than its other pins.
+
+Before and after
+----------------
+
+Release 1.0 from its run records ("Release 1.0 build"; "Hold cells and
+power of release 1.0"); release 1.1 not yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - hold cells, bank (input, macro data, macro address, macro enable,
+       scan, register to register)
+     - 1,560 (328, 340, 18, 9, 355, 510)
+     - not yet
+   * - hold cells, merge (same classes)
+     - 3,075 (910, 706, 45, 5, 425, 984)
+     - not yet
+   * - hold cells, top (input, macro data, macro address, macro enable,
+       scan, register to register, from partition, block input)
+     - 6,740 (358, 839, 19, 1, 3,376, 1,131, 905, 111)
+     - not yet
+   * - top power at TT, sign-off (partitions, egress macros, clock tree,
+       hold cells, other)
+     - 203.04 mW (160.1, 37.31, 2.76, 0.23, 2.66)
+     - not yet
+   * - setup at SS, base: bank, merge, top; flat
+     - +35.4, +15.5, +19.4; +28.3 ps
+     - not yet
+   * - hold, worst corner, base: bank, merge, top; flat
+     - +9.2, +7.6, +19.7; +3.6 ps (bank to top +13.6 ps)
+     - not yet
+   * - exact_match: setup bank, merge, top; flat / hold the same
+     - +36.7, +15.0, +29.1; +31.4 / +12.8, +10.3, +18.0; +2.3 ps
+     - not yet
+   * - crossed_quote top: setup; flat / hold; flat
+     - +0.5; +0.5 / +16.8; +3.6 ps
+     - not yet
+   * - placed cells: bank, merge, top (base)
+     - 16,627; 21,711; 21,061
+     - not yet
+   * - layout from start to the last layout stage; whole first command;
+       ``--release`` round
+     - 6 h 22 min; 8 h 38 min (one stop); 2 h 06 min
+     - not yet

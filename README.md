@@ -224,7 +224,7 @@ every chain of every revised level.
 | release | commit | built by | hold cells (bank, merge, top) | power at TT (top, sign-off) | setup at SS (bank, merge, top; flat) | hold, worst corner (bank, merge, top; flat) |
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | 76816c0 | `make signoff` from empty, then `--release` (section Release 1.0) | 1,560, 3,075, 6,740 | 203.0 mW | +35.4, +15.5, +19.4 ps; +28.3 ps | +9.2, +7.6, +19.7 ps; +3.6 ps |
-| 1.1 | not made | | | | | |
+| 1.1 | not made; building (section Release 1.1) | | | | | |
 
 Release 1.0's revisions read, in the same order: exact_match +36.7, +15.0,
 +29.1 ps of setup (flat +31.4 ps) and +12.8, +10.3, +18.0 ps of hold (flat
@@ -278,6 +278,27 @@ A fresh clone of 76816c0 with `build/` linked to the finished build plans
 nothing for `make -n signoff` with the release command, and a change to
 one revision's ECO input plans that revision's stages and runs only (run
 record "Release 1.0 build", section Resume over the finished build).
+
+## Release 1.1
+
+Release 1.1 is being built (run record "Release 1.1 build"): the release
+command of release 1.0 started at 00:35:11 UTC on 2026-12-26 in a clean
+clone of 7a97558 with `build/` linked to an empty folder. At 00:49, before
+any views stage had run, the clone moved to 1755340, which changes one
+stage input: the partitions' fast timing views now carry each output's
+early clock-to-output arc (next paragraph). The build had not ended when
+this was written; its figures are not in this README yet.
+
+The top read hold at FF from the partitions' outputs up to about 12 ps
+later than flat timing does, because `write_timing_model` writes each
+output's late clock-to-output arrival (7.1 to 12.7 ps over the early one
+on bank's outputs, up to 13.1 ps on merge's). On run h2's layout the top's
+own run read +11.3 ps where flat timing read +1.6 ps. `flow/partition/views.tcl`
+now rewrites the fast view's output arcs to the early arrival, timed in
+the same session; on h2's layout the top then reads every one of 1,196
+partition-to-top endpoints 1.4 to 24.8 ps below flat timing, never above
+it (`runs/scripts/partition_hold_spread.tcl`). The slow view keeps the
+late arcs that setup needs.
 
 ## Towards release 1.1
 
@@ -333,9 +354,13 @@ them.
   and placement against the egress buffer are the causes to read.
 - In h2, flat timing's worst hold is +1.6 ps at FF from `u_bank0`'s
   result outputs into `u_result_capture0`, against +13.6 ps for the same
-  crossing in release 1.0: the 10 ps margin of the top's ECO rounds is
-  nearly spent by the 8 ps by which flat timing reads these paths worse
-  than the top's own run on the bank's view. The top's own hold is
+  crossing in release 1.0. The cause is the views' late clock-to-output
+  arcs (section Release 1.1); the fast views now carry the early ones,
+  which the release build is the first to use. They are pessimistic by a
+  median 12.5 ps on h2's layout (a lumped load on a long top-level net),
+  so the top repairs some partition-to-top endpoints that flat timing
+  would pass. Hold at SS is still read on the slow view's late arcs;
+  flat timing reads it. The top's own hold is
   +7.5 ps, under the rounds' 10 ps, on a scan link inside the egress
   logic. Hold inside merge is
   the thinnest margin in flat timing: +3.6 ps at FF in the base and in
