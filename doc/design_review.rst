@@ -356,3 +356,24 @@ tops, and rows 37 and 38 from a reading of release 1.0.
      - run record "Hold cells and power of release 1.0" (census, power
        split, top trial h2, merge trials h4 and h5); hold cells per level and
        class, and power at TT, in the next release's record
+   * - 39
+     - The partitions' fast timing views give each output its late
+       clock-to-output arrival (``write_timing_model`` writes the late
+       path, with one corner loaded as with several): 7.1 to 12.7 ps over
+       the early path on bank's outputs at FF, up to 13.1 ps on merge's.
+       The top's hold check and its ECO rounds read partition-to-top paths
+       that much later than flat timing: in run h2, +11.3 ps on the view
+       and +1.6 ps flat from ``u_bank0/result_ref_ts[40]``. A smaller margin
+       or another layout turns it into a hold miss that only flat timing
+       shows, and the hand-off views give chip integration the same
+       optimism.
+     - serious
+     - ``flow/partition/views.tcl`` rewrites the fast view's output arcs to
+       the early arrival, timed in the session that writes the view
+       (``view_hold_arcs``); the slow view keeps the late arcs for setup.
+       On h2's layout the top then reads all 1,196 partition-to-top
+       endpoints below flat timing (by 1.4 to 24.8 ps), never above.
+     - run record "Release 1.1 build", section Partition views at the fast
+       corner (``runs/scripts/partition_hold_spread.tcl``); flat timing in
+       ``make checks`` on the release build. Hold at SS is still read on
+       late arcs and is covered by flat timing only.
