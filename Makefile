@@ -183,7 +183,7 @@ endef
 BASE_VIEWS_GDS := $(VIEWS_ROOT)/bank/bank.gds $(VIEWS_ROOT)/merge/merge.gds
 $(eval $(call signoff_rules,bank,signoff/bank.toml,build/signoff/bank,$(bank_ECO)/6_final.gds,signoff/bank.limits.toml))
 $(eval $(call signoff_rules,merge,signoff/merge.toml,build/signoff/merge,$(merge_ECO)/6_final.gds,signoff/merge.limits.toml))
-$(eval $(call signoff_rules,engine,signoff/engine.toml,build/signoff/engine,$(ENGINE_HOLD)/6_final.gds $(BASE_VIEWS_GDS),\
+$(eval $(call signoff_rules,engine,signoff/engine.toml,build/signoff/engine,$(ENGINE_CHECKED)/6_final.gds $(BASE_VIEWS_GDS),\
     signoff/engine.limits.toml))
 
 signoff-bank: $(STATUS)/signoff.bank
@@ -196,11 +196,13 @@ signoff-engine: engine-build
 
 # The top is built on the routed partitions' views to its GDS and through
 # its routed ECO (flow/partition/eco.tcl) in two rounds, the second on the
-# first's extraction, whose database sign-off reads.
+# first's extraction, and then checked on the second's extraction
+# (engine-checked, flow/Makefile.eco), whose database sign-off reads.
 engine-build: bank-views merge-views
 	$(MAKE) --no-print-directory engine-gds
 	$(MAKE) --no-print-directory engine-eco
 	$(MAKE) --no-print-directory engine-hold
+	$(MAKE) --no-print-directory engine-checked
 
 # Early views from the partitions' clock-tree databases let the top be
 # placed and routed while the partitions are routed. The routed abstract
@@ -305,7 +307,7 @@ checks-revisions: $(addprefix $(STATUS)/check.,$(CHECKS_REVISIONS))
 # top revised by crossed_quote, resized by ImageMagick.
 .PHONY: readme-picture
 readme-picture:
-	convert build/flow/engine/reports/asap7/engine/hold/final_routing.webp.png -resize '900x1100>' doc/images/engine_routed.png
+	convert build/flow/engine/reports/asap7/engine/checked/final_routing.webp.png -resize '900x1100>' doc/images/engine_routed.png
 	convert build/flow/bank/reports/asap7/bank/eco/final_routing.webp.png -resize '900x1100>' doc/images/bank_routed.png
 	convert build/flow/merge/reports/asap7/merge/eco/final_routing.webp.png -resize '900x1100>' doc/images/merge_routed.png
 	convert build/flow/engine/reports/asap7/engine/crossed_quote/final_routing.webp.png -resize '900x1100>' \

@@ -9,7 +9,7 @@
 # .sdc and scan_chains.tsv), ECO_NETLIST the base netlist that it was built
 # from, and BANK_VIEWS and MERGE_VIEWS the partition views of the top. By
 # default each level starts from the base database that sign-off reads:
-# the partitions' variant eco and the top's second round, hold.
+# the partitions' variant eco and the top's checked ECO, checked.
 ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ECO_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 ECO_CORES ?= 3
@@ -31,7 +31,7 @@ ECO_EXIT_MARGIN_PS_engine = 10
 
 ECO_BASE_bank = $(ECO_ROOT)/build/flow/bank/results/asap7/bank/eco
 ECO_BASE_merge = $(ECO_ROOT)/build/flow/merge/results/asap7/merge/eco
-ECO_BASE_engine = $(ECO_ROOT)/build/flow/engine/results/asap7/engine/hold
+ECO_BASE_engine = $(ECO_ROOT)/build/flow/engine/results/asap7/engine/checked
 ECO_NETLIST_bank = $(ECO_ROOT)/build/flow/bank/results/asap7/bank/base/1_2_yosys.v
 ECO_NETLIST_merge = $(ECO_ROOT)/build/flow/merge/results/asap7/merge/base/1_2_yosys.v
 ECO_NETLIST_engine = $(ECO_ROOT)/build/flow/engine/results/asap7/engine/base/1_2_yosys.v
@@ -129,3 +129,35 @@ $(eval $(call eco_level_rules,exact_match,engine))
 $(eval $(call eco_level_rules,crossed_quote,engine))
 $(eval $(call eco_views_rules,exact_match,bank))
 $(eval $(call eco_views_rules,exact_match,merge))
+
+# The top's ECO check. The top's routed ECO rounds (flow/partition/eco.tcl)
+# repair to 10 ps of hold on estimates for the nets that they change, and the
+# second round's routed result was not timed again in the flow: in the
+# release 1.1 build a scan link that its repair had read at +10 ps on the
+# estimate of a changed net came out at -2.0 ps at FF once routed
+# (u_egress_output.egress_tdata[305] to entry[0].word[1]/SI, also -1.3 ps
+# at SS). This stage extracts that result, and repairs what it finds under
+# ENGINE_CHECK_MARGIN_PS, as a revision's repair does (eco_repair.tcl: the
+# failing endpoints' nets alone, hold to ECO_HOLD_MARGIN, everything else
+# held, rounds until setup and hold both reach the margin, three at most).
+# The margin is half the rounds' 10 ps, so that endpoints that the rounds
+# left a few tenths under 10 ps stay as they are. A check that finds
+# nothing only takes the filler cells out and puts them back.
+ENGINE_CHECK_MARGIN_PS = 5
+ENGINE_CHECKED = $(ECO_ROOT)/build/flow/engine/results/asap7/engine/checked
+.PHONY: engine-checked
+engine-checked: $(ENGINE_CHECKED)/6_final.gds
+$(eval $(call content_stamp,$(ENGINE_STAMPS)/checked.sha1,$(ECO_REPAIR_SCRIPTS) \
+    $(ECO_ROOT)/flow/engine/check_prepare.tcl $(ECO_ROOT)/constraints/engine/engine.sdc,,\
+    margin $(ENGINE_CHECK_MARGIN_PS)))
+$(ENGINE_CHECKED)/6_1_fill.odb: $(ENGINE_HOLD)/6_final.gds $(ENGINE_STAMPS)/checked.sha1
+	mkdir -p $(ENGINE_CHECKED)
+	$(ENGINE_ORFS) FLOW_VARIANT=checked ECO_SOURCE=$(ENGINE_HOLD) \
+	    RUN_SCRIPT=$(ECO_ROOT)/flow/engine/check_prepare.tcl RUN_LOG_NAME_STEM=6_0_check_prepare run
+	$(ENGINE_ORFS) FLOW_VARIANT=checked ECO_SOURCE=$(ENGINE_HOLD) ECO_EXIT_MARGIN_PS=$(ENGINE_CHECK_MARGIN_PS) \
+	    ECO_SDC=$(ECO_ROOT)/constraints/engine/engine.sdc \
+	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl ECO_EXTRACT=$(ECO_ROOT)/flow/partition/eco_extract.tcl \
+	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco_repair run
+$(ENGINE_CHECKED)/6_final.gds: $(ENGINE_CHECKED)/6_1_fill.odb
+	$(ENGINE_ORFS) FLOW_VARIANT=checked do-6_report do-gds
+	$(call ENGINE_CHECK_TRACKS,../checked/6_final.odb)

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/engine/results/asap7/engine/base/1_2_yosys.v"
-odb = "build/flow/engine/results/asap7/engine/hold/6_final.odb"
-gds = "build/flow/engine/results/asap7/engine/hold/6_final.gds"
+odb = "build/flow/engine/results/asap7/engine/checked/6_final.odb"
+gds = "build/flow/engine/results/asap7/engine/checked/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -30,6 +30,7 @@ STAGES = [
     ("engine", "GDS", "flow/engine/results/asap7/engine/base/6_final.gds"),
     ("engine", "ECO round 1", "flow/engine/results/asap7/engine/eco/6_final.gds"),
     ("engine", "ECO round 2", "flow/engine/results/asap7/engine/hold/6_final.gds"),
+    ("engine", "ECO check", "flow/engine/results/asap7/engine/checked/6_final.gds"),
 ]
 for revision, levels in (("exact_match", ("bank", "merge", "engine")), ("crossed_quote", ("engine",))):
     for level in levels:

@@ -540,8 +540,9 @@ def read_record(path):
 
 def latest_database(level):
     folder = ROOT / "build" / "flow" / level / "results" / "asap7" / level / "base"
-    # the top's second ECO round (hold) comes after the first (eco)
-    for variant in ("hold", "eco"):
+    # the top's ECO check (checked) comes after its second ECO round (hold),
+    # and that after the first (eco)
+    for variant in ("checked", "hold", "eco"):
         final = folder.parent / variant / "6_final.odb"
         if final.exists():
             return final

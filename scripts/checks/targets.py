@@ -58,8 +58,9 @@ class Table:
 
 def database(folder, level):
     results = folder / level / "results" / "asap7" / level / "base"
-    # the top's second ECO round (hold) comes after the first (eco)
-    for variant in ("hold", "eco"):
+    # the top's ECO check (checked) comes after its second ECO round (hold),
+    # and that after the first (eco)
+    for variant in ("checked", "hold", "eco"):
         final = results.parent / variant / "6_final.odb"
         if final.exists():
             return final

@@ -13,7 +13,7 @@ gds = "build/flow/engine/results/asap7/engine/crossed_quote/6_final.gds"
 # The ECO copies the changed cones in and sweeps the old ones, so logic,
 # netlist and placement differ from the start by design.
 [frozen]
-start = "build/flow/engine/results/asap7/engine/hold/6_final.odb"
+start = "build/flow/engine/results/asap7/engine/checked/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_register_file.crossed_en*", "u_egress_output.output_crossed*"]
 reason = "the revision adds the CROSSED_EN and egress_tuser[3] flip-flops, which join the clock tree"
