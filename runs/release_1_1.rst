@@ -35,11 +35,47 @@ Timeline (UTC)
      - the clone moved to 1755340 (``git pull --ff-only``), which changes
        one stage input, ``flow/partition/views.tcl`` (section Partition
        views at the fast corner). No views stage had run; every views
-       stage of the build runs the new script. The stamps that make wrote
-       when it read the Makefile at 00:35 hold the old script's content,
-       so the next ``make`` in a clone of the release commit runs each
-       views step once more; the views that it writes are byte for byte
-       the same (the rewrite is deterministic), so no later stage follows
+       stage of the build runs the new script. On the empty build the views
+       stamps could not be written when make read the Makefile; each was
+       written when make reached its stage (01:39 and 02:01), with the new
+       script's content, and a dry run on a later commit plans no views
+       step again
+   * - 01:39:57, 02:01:01
+     - merge's and bank's routed ECO and views ended. Both partitions'
+       netlists equal run h1's (release 1.0's layout built again) byte for
+       byte (``cmp`` of ``eco/6_final.v``), and so do their slow views;
+       their fast views equal the rewritten views of the trial above
+   * - 01:55:28, 02:46:50
+     - merge and bank SIGNOFF PASS (``--record``), with release 1.0's
+       figures: merge setup +15.5 ps at SS and hold +7.6 ps at FF, bank
+       +35.4 and +9.2 ps, 21,711 and 16,627 placed cells, 57.74 and
+       25.59 mW
+   * - 02:11:58
+     - the top's tree step ended: 1,066 endpoints under the 5 ps hold
+       margin, 1,016 hold cells (run h2, on the late views: 922 and 1,064)
+   * - 02:39:19
+     - the top's route ended; its repair after global routing had added
+       860 hold cells for 511 endpoints
+   * - 02:44:33
+     - the top's GDS before the ECO rounds. ECO round 1 read -17.2 ps of
+       hold and +44.0 ps of setup, repaired 378 hold endpoints with 90
+       cells (386 cells added, resized or moved; 765 nets to route again;
+       h2: 209, 51, 216 and 428). Its detailed route with the untouched
+       wires kept stopped with DRT-1231 (a scan-enable pin of
+       ``u_egress_buffer.flags[9]``), and the round routed all 18,779 data
+       and clock nets again, as it is written to do
+   * - 03:51
+     - the top's second ECO round ended. It started at -39.4 ps of hold
+       (``u_result_capture1.evt_ts[8]/D``, after the first round's full
+       reroute), repaired 69 endpoints with 26 cells (66 changed, 132 nets
+       routed again) and read +10.06 ps on its estimate. The top's
+       sign-off run and crossed_quote's top ECO started on it
+   * - 03:55
+     - the top's sign-off timing read hold -1.95 ps at FF and -1.35 ps at
+       SS on a scan link, ``u_egress_output.egress_tdata[305]`` to
+       ``u_egress_output.entry[0].word[1]/SI`` (section A hold miss at the
+       top). Both runs on that database were stopped (04:00); exact_match's
+       partitions went on
 
 Partition views at the fast corner
 ----------------------------------
@@ -130,6 +166,47 @@ the probe session. It stops with an error on a table that it cannot read
 or time; it was seen to stop on a values line one value short, on a view
 with no clock-to-output arc, and, before it took each pin's own loads, on
 the top's view, whose scan outputs use larger loads than its other pins.
+
+A hold miss at the top
+----------------------
+
+The top's sign-off run on the second ECO round's database read, at FF,
+-1.95 ps of hold at ``u_egress_output.entry[0].word[1]/SI`` from
+``u_egress_output.egress_tdata[305]`` (-1.35 ps at SS), and +0.84 ps at
+``u_egress_buffer.flags[108]/SI``: a scan link between the egress output
+registers' clock branch and entry 0's gated branch, where the capture
+clock arrives 51 ps after the launch clock at FF. 15 endpoints were under
+10 ps at FF and none under 0 but that one. Setup was met everywhere.
+
+The second round's session was opened again on its input database
+(``eco/6_final.odb`` and its SPEF, both corners, ``engine.sdc``, as
+``flow/partition/eco.tcl`` opens it): it read the endpoint at -2.09 ps at
+FF and -1.15 ps at SS, and its worst hold at -39.427 ps, the round's own
+figure. Its repair, replayed there, found the same 69 endpoints and added
+the same 26 cells, and afterwards read this endpoint at +12.1 ps with no
+cell on its net: the register's QN delay rose from 47.6 to 57.4 ps and the
+wire from 2.8 to 4.2 ps, because the net became one whose parasitics the
+session estimates from placement once the repair changed a cell on it. The
+routed database reads the net as its extraction gives it, and the endpoint
+at -1.95 ps. The round's routed result is not timed again in the flow, so
+nothing caught it before sign-off.
+
+Fix (commit 42025d3): a check stage after the second round,
+``engine-checked`` in ``flow/Makefile.eco``. It takes the second round's
+database with its filler cells out (``flow/engine/check_prepare.tcl``)
+through the revisions' repair, ``flow/partition/eco_repair.tcl``, which
+extracts the routed database, frees the nets into endpoints under
+``ENGINE_CHECK_MARGIN_PS`` (5 ps), repairs hold on them to the top's
+10 ps with everything else held, routes what changed, and extracts again,
+until setup and hold both reach 5 ps or three rounds are spent. Sign-off
+of the top, both revised tops (their ECO starts from the checked database,
+and their frozen checks compare with it), the hand-off views and the
+project's checks read the checked database. The change touches no input of
+the partitions' stages or of the top's earlier stages, so the build goes
+on from the second round's database: a dry run of the release command on
+42025d3 over the build planned the check stage, the top's sign-off, both
+revised tops and the exact_match bank stages still running, and nothing
+else of the layout.
 
 Before and after
 ----------------
