@@ -180,7 +180,8 @@ clock arrives 51 ps after the launch clock at FF. 15 endpoints were under
 
 The second round's session was opened again on its input database
 (``eco/6_final.odb`` and its SPEF, both corners, ``engine.sdc``, as
-``flow/partition/eco.tcl`` opens it): it read the endpoint at -2.09 ps at
+``flow/partition/eco.tcl`` opens it; ``runs/scripts/eco_round_replay.tcl``,
+which stopped with an error when no endpoint was named): it read the endpoint at -2.09 ps at
 FF and -1.15 ps at SS, and its worst hold at -39.427 ps, the round's own
 figure. Its repair, replayed there, found the same 69 endpoints and added
 the same 26 cells, and afterwards read this endpoint at +12.1 ps with no
