@@ -192,8 +192,8 @@ documents only.
 ## Revisions
 
 Each revision is built by its functional ECO stage on the base's routed
-databases of the same build (the partitions' routed ECO and the top's
-second ECO round). crossed_quote changes only the top, so its partitions
+databases of the same build (the partitions' routed ECO and, since commit
+42025d3, the top's ECO check; in release 1.0 the top's second ECO round). crossed_quote changes only the top, so its partitions
 are the base's. The figures are sign-off's, from release 1.0's `--release`
 runs (printed by `runs/scripts/release_table.py`); moved cells stand
 against the specification's limit of 200 per level, and nets rerouted is
@@ -283,11 +283,28 @@ record "Release 1.0 build", section Resume over the finished build).
 
 Release 1.1 is being built (run record "Release 1.1 build"): the release
 command of release 1.0 started at 00:35:11 UTC on 2026-12-26 in a clean
-clone of 7a97558 with `build/` linked to an empty folder. At 00:49, before
-any views stage had run, the clone moved to 1755340, which changes one
-stage input: the partitions' fast timing views now carry each output's
-early clock-to-output arc (next paragraph). The build had not ended when
-this was written; its figures are not in this README yet.
+clone of 7a97558 with `build/` linked to an empty folder. Two changes were
+made during the build, each to the inputs of stages that had not run or
+had to run again:
+
+- At 00:49, before any views stage had run, the clone moved to 1755340:
+  the partitions' fast timing views now carry each output's early
+  clock-to-output arc (next paragraph).
+- The top's sign-off on its second ECO round read -1.95 ps of hold at FF
+  (-1.35 ps at SS) on a scan link in the egress output registers: the
+  round's repair had read the net on a placement estimate 10 ps slower
+  than its routed wire, and the routed result was not timed again. The
+  runs on that database were stopped at 04:18, and the same command went
+  on at commit 1680e56, which adds an ECO check stage after the second
+  round (`engine-checked`, flow/Makefile.eco): extraction of the routed
+  database, and repair of what is under 5 ps, in rounds, as a revision's
+  repair does. Sign-off, the revisions and the hand-off views read the
+  checked database.
+
+The partitions were built to the same netlists as release 1.0 and signed
+off with its figures (SIGNOFF PASS, `--record`). The build had not ended
+when this was written; the top's and the revisions' figures are not in
+this README yet.
 
 The top read hold at FF from the partitions' outputs up to about 12 ps
 later than flat timing does, because `write_timing_model` writes each
