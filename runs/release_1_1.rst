@@ -76,6 +76,30 @@ Timeline (UTC)
        ``u_egress_output.entry[0].word[1]/SI`` (section A hold miss at the
        top). Both runs on that database were stopped (04:00); exact_match's
        partitions went on
+   * - 04:17:39
+     - exact_match's bank repair ended (one round: 3 cells added, 1
+       resized, 138 nets routed again, as in release 1.0)
+   * - 04:18:43
+     - the command was stopped, with exact_match's bank in its report and
+       GDS step; the clone moved to 1680e56 (the top's ECO check, commit
+       42025d3, and documents)
+   * - 04:18:48
+     - the same command continued on the same build folder
+       (``/var/cache/aje-r11.log2``). It made exact_match's bank report,
+       GDS and views again, and started the top's ECO check
+   * - 04:19 to 05:11
+     - the top's ECO check. Extraction 1 read hold -1.95 ps (the scan
+       link) and setup +43.04 ps; round 1 freed 2 nets, added 1 cell and
+       routed 2 nets again. Extraction 2 read -0.22 ps at the same
+       endpoint: the round's cell had gone, on the estimate, beside the
+       link's other load, and bought 1.7 ps once routed. Round 2 added 1
+       cell and routed 2 nets again. Extraction 3 read hold +7.92 ps
+       (``u_egress_output.egress_tdata[117]/SI``, untouched) and setup
+       +42.24 ps, over the 5 ps margin, and the check ended
+   * - 05:02
+     - exact_match's bank and merge SIGNOFF PASS (``--record``) with
+       release 1.0's figures: setup +36.7 and +15.0 ps at SS, hold +12.8 and
+       +10.3 ps at FF, 17,188 and 21,639 placed cells
 
 Partition views at the fast corner
 ----------------------------------
