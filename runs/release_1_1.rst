@@ -89,11 +89,13 @@ Timeline (UTC)
        GDS and views again, and started the top's ECO check
    * - 04:19 to 05:11
      - the top's ECO check. Extraction 1 read hold -1.95 ps (the scan
-       link) and setup +43.04 ps; round 1 freed 2 nets, added 1 cell and
-       routed 2 nets again. Extraction 2 read -0.22 ps at the same
-       endpoint: the round's cell had gone, on the estimate, beside the
-       link's other load, and bought 1.7 ps once routed. Round 2 added 1
-       cell and routed 2 nets again. Extraction 3 read hold +7.92 ps
+       link) and setup +43.04 ps; round 1 freed the 2 nets under 5 ps, put
+       an ``HB4xp67`` on ``u_egress_buffer.flags[108]/SI`` (+0.84 ps) and
+       none on the scan link, which its repair then read at +7.9 ps or more
+       with no cell on it, as the second round had read it, and routed 2
+       nets again. Extraction 2 read the link at -0.22 ps.
+       Round 2 put an ``HB4xp67`` on it (``hold9928``) and routed 2 nets
+       again. Extraction 3 read hold +7.92 ps
        (``u_egress_output.egress_tdata[117]/SI``, untouched) and setup
        +42.24 ps, over the 5 ps margin, and the check ended
    * - 05:02
