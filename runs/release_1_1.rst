@@ -235,6 +235,49 @@ on from the second round's database: a dry run of the release command on
 revised tops and the exact_match bank stages still running, and nothing
 else of the layout.
 
+The checked top
+---------------
+
+The top's sign-off run on the checked database (``--record``, started
+05:11) read, in its timing step: setup +43.5 ps at SS (func,
+``egress_tready`` to ``u_egress_output.write_pointer[1]``), hold +7.9 ps
+at FF (``u_egress_output.egress_tdata[143]`` to ``egress_tdata[117]/SI``,
+a scan link that no round touched) and +11.2 ps at SS. Its verdict was not
+in when this was written.
+
+Flat timing (``scripts/checks/flat_timing.tcl``, run by hand beside the
+build with ``FLAT_TIMING_WORK`` of its own, on the build's sign-off
+folders: the partitions' finished runs and the top's run above, whose
+layout and parasitics steps had ended) passed: setup +20.2 ps at SS
+(``scan_in[0]`` to ``u_bank0/port_tag[0]/SI``), hold +3.6 ps at FF inside
+merge (``u_event.clamp_record[53]`` to ``port_tdata[55]/SI``, as in release
+1.0), bank to top +12.4 ps at FF (``u_bank0/result_quote[57]`` into
+``u_result_capture0``; +1.6 ps in h2, +13.6 ps in release 1.0), merge to
+top +5.1 ps.
+
+Hold cells of the checked top by class (``runs/scripts/hold_census.sh``,
+at FF with the flow's SDC on the early views):
+
+.. code-block:: text
+
+   class            cells  mixed endpoints   before_ps  before<0    after_ps   after<0
+   input               54      0        54       +22.4         0       +34.2         0
+   macro_data         751      0       384       -95.4       384        +8.8         0
+   macro_address       12      6        42       -65.6        24       +21.2         0
+   macro_enable         1      0         8       -19.0         4       +39.7         0
+   scan               149      6       137       -87.8       100       +12.0         0
+   reg2reg            708      3       644       -52.3        70       +10.1         0
+   from_partition     780      0       776       -52.2       649       +13.5         0
+   chip_input          54      4        58       -57.3        56       +18.4         0
+   total             2509     19      2103
+
+2,509 cells against release 1.0's 6,740 and h2's 2,178. The 331 more than
+h2 are mostly the partition-to-top class (780 against 500): on the early
+views 649 of its 776 endpoints miss without their cells, and the views
+read those paths a median 12.5 ps below flat timing (section Partition
+views at the fast corner). The 54 input cells and most register-to-register
+cells are still margin, as in h2.
+
 Before and after
 ----------------
 
@@ -250,33 +293,33 @@ power of release 1.0"); release 1.1 not yet.
    * - hold cells, bank (input, macro data, macro address, macro enable,
        scan, register to register)
      - 1,560 (328, 340, 18, 9, 355, 510)
-     - not yet
+     - 1,560, the same netlist (``cmp``)
    * - hold cells, merge (same classes)
      - 3,075 (910, 706, 45, 5, 425, 984)
-     - not yet
+     - 3,075, the same netlist (``cmp``)
    * - hold cells, top (input, macro data, macro address, macro enable,
        scan, register to register, from partition, block input)
      - 6,740 (358, 839, 19, 1, 3,376, 1,131, 905, 111)
-     - not yet
+     - 2,509 (54, 751, 12, 1, 149, 708, 780, 54)
    * - top power at TT, sign-off (partitions, egress macros, clock tree,
        hold cells, other)
      - 203.04 mW (160.1, 37.31, 2.76, 0.23, 2.66)
      - not yet
    * - setup at SS, base: bank, merge, top; flat
      - +35.4, +15.5, +19.4; +28.3 ps
-     - not yet
+     - +35.4, +15.5, +43.5 (timing step; verdict not in); +20.2 ps
    * - hold, worst corner, base: bank, merge, top; flat
      - +9.2, +7.6, +19.7; +3.6 ps (bank to top +13.6 ps)
-     - not yet
+     - +9.2, +7.6, +7.9 (timing step); +3.6 ps (bank to top +12.4 ps)
    * - exact_match: setup bank, merge, top; flat / hold the same
      - +36.7, +15.0, +29.1; +31.4 / +12.8, +10.3, +18.0; +2.3 ps
-     - not yet
+     - partitions +36.7, +15.0 / +12.8, +10.3 ps; top and flat not yet
    * - crossed_quote top: setup; flat / hold; flat
      - +0.5; +0.5 / +16.8; +3.6 ps
      - not yet
    * - placed cells: bank, merge, top (base)
      - 16,627; 21,711; 21,061
-     - not yet
+     - 16,627; 21,711; top not yet
    * - layout from start to the last layout stage; whole first command;
        ``--release`` round
      - 6 h 22 min; 8 h 38 min (one stop); 2 h 06 min
