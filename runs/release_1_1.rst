@@ -253,7 +253,7 @@ layout and parasitics steps had ended) passed: setup +20.2 ps at SS
 merge (``u_event.clamp_record[53]`` to ``port_tdata[55]/SI``, as in release
 1.0), bank to top +12.4 ps at FF (``u_bank0/result_quote[57]`` into
 ``u_result_capture0``; +1.6 ps in h2, +13.6 ps in release 1.0), merge to
-top +5.1 ps.
+top +51.3 ps.
 
 Hold cells of the checked top by class (``runs/scripts/hold_census.sh``,
 at FF with the flow's SDC on the early views):
