@@ -356,30 +356,37 @@ them.
 
 ## Open
 
-- Release 1.1 is not made. The top's new hold margins, the revised tops'
-  10 ps exit margin and the kept `--record` rows are committed but have
-  not been built from empty, and the release's `--release` round has not
-  run. Its targets stand as follows, on what was measured: top hold cells
-  2,178 in run h2 against at most 3,400; bank and merge unchanged
-  (1,560, 3,075); top power at TT 202.92 mW against 203.04 mW in h2; setup of 10 ps or
-  more not shown for crossed_quote's top, which was not built on the new
-  flow.
+- Release 1.1 is not made: its build from empty (section Release 1.1)
+  had not ended when this was written. Done in it: both partitions and
+  exact_match's partitions signed off (SIGNOFF PASS, `--record`, release
+  1.0's figures and netlists); the top built, checked and timed by its
+  sign-off run (setup +43.5 ps at SS, hold +7.9 ps at FF; verdict not
+  in); flat timing of the base passing by hand (setup +20.2 ps, hold
+  +3.6 ps, bank to top +12.4 ps). Not done: the top's sign-off verdict and
+  power, both revised tops and their sign-off, the checks and hand-off
+  views of the build, the `--release` round. Targets so far: top hold
+  cells 2,509 against at most 3,400; bank and merge unchanged (1,560,
+  3,075); setup of 10 ps or more at every base level and flat; top power
+  and crossed_quote's setup not yet measured.
 - crossed_quote's top meets setup at SS by +0.5 ps in release 1.0, in its
   sign-off run and in flat timing (`u_result_check.check_difference[7]`
   to `u_egress_buffer.flags[39]`). Its repair now ends at 10 ps, which
   has not been run. If the margin cannot reach the path, its cone's depth
   and placement against the egress buffer are the causes to read.
-- In h2, flat timing's worst hold is +1.6 ps at FF from `u_bank0`'s
-  result outputs into `u_result_capture0`, against +13.6 ps for the same
-  crossing in release 1.0. The cause is the views' late clock-to-output
-  arcs (section Release 1.1); the fast views now carry the early ones,
-  which the release build is the first to use. They are pessimistic by a
-  median 12.5 ps on h2's layout (a lumped load on a long top-level net),
-  so the top repairs some partition-to-top endpoints that flat timing
-  would pass. Hold at SS is still read on the slow view's late arcs;
-  flat timing reads it. The top's own hold is
-  +7.5 ps, under the rounds' 10 ps, on a scan link inside the egress
-  logic. Hold inside merge is
+- The partitions' fast views now carry early clock-to-output arcs
+  (section Release 1.1): flat hold from bank to top went from +1.6 ps
+  (run h2) to +12.4 ps in the release build. The early views are
+  pessimistic by a median 12.5 ps on h2's layout (a lumped load on a long
+  top-level net), so the top repairs partition-to-top endpoints that flat
+  timing would pass (780 cells in that class against h2's 500). Hold at
+  SS is still read on the slow view's late arcs; flat timing reads it.
+- The top's routed ECO rounds repair on placement estimates for the nets
+  that they change, and read a scan link 12 ps better than its routed
+  wire; the ECO check stage catches such endpoints, but it took two of
+  its rounds for one link. The first round's route with kept wires
+  stopped with DRT-1231 and routed all 18,779 nets again, after which the
+  second round started at -39.4 ps. The top's own hold is +7.9 ps at FF
+  on an untouched egress scan link. Hold inside merge is
   the thinnest margin in flat timing: +3.6 ps at FF in the base and in
   crossed_quote, +2.3 ps in exact_match, on merge's event-port scan
   links, against +7.6 ps (base) and +10.3 ps (exact_match) in merge's
