@@ -391,10 +391,11 @@ them.
   crossed_quote, +2.3 ps in exact_match, on merge's event-port scan
   links, against +7.6 ps (base) and +10.3 ps (exact_match) in merge's
   own sign-off runs.
-- Hold cells that the routed layout does not need remain at the top: 50
-  on the block's inputs into `u_merge` meet hold by 22 ps without them,
-  and 601 of the 643 register-to-register endpoints with cells meet it
-  without them, all put in on estimates before routing (run h2).
+- Hold cells that the routed layout does not need remain at the top. In
+  the release 1.1 build, 54 on the block's inputs into `u_merge` meet hold
+  by 22.4 ps without them, and 574 of the 644 register-to-register
+  endpoints with cells meet it without them, all put in on estimates
+  before routing (run h2: 50, and 601 of 643).
 - In the partitions, the ingress, macro and scan classes are real misses
   and were left. Register-to-register cells there are mostly margin (34
   of bank's 1,205 and 142 of merge's 1,716 endpoints miss without them),
