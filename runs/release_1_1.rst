@@ -76,6 +76,13 @@ Timeline (UTC)
        ``u_egress_output.entry[0].word[1]/SI`` (section A hold miss at the
        top). Both runs on that database were stopped (04:00); exact_match's
        partitions went on
+   * - 03:45 to 03:47
+     - the top's sign-off sub-make made bank's and merge's views again:
+       their stamps, rewritten at 01:39 and 02:01 with the new script's
+       content just after the views were written, were newer than the
+       views. The views came out byte for byte the same (``cmp`` of the
+       fast views with the trial's); it happens once, and delayed
+       crossed_quote's top synthesis by two minutes
    * - 04:17:39
      - exact_match's bank repair ended (one round: 3 cells added, 1
        resized, 138 nets routed again, as in release 1.0)
