@@ -35,11 +35,10 @@ Timeline (UTC)
      - the clone moved to 1755340 (``git pull --ff-only``), which changes
        one stage input, ``flow/partition/views.tcl`` (section Partition
        views at the fast corner). No views stage had run; every views
-       stage of the build runs the new script. On the empty build the views
-       stamps could not be written when make read the Makefile; each was
-       written when make reached its stage (01:39 and 02:01), with the new
-       script's content, and a dry run on a later commit plans no views
-       step again
+       stage of the build runs the new script. The views stamps that make wrote
+       when it read the Makefile held the old script's content; a sub-make
+       that read it again at 02:01:01 rewrote both with the new content
+       (03:45 below)
    * - 01:39:57, 02:01:01
      - merge's and bank's routed ECO and views ended. Both partitions'
        netlists equal run h1's (release 1.0's layout built again) byte for
@@ -77,10 +76,10 @@ Timeline (UTC)
        top). Both runs on that database were stopped (04:00); exact_match's
        partitions went on
    * - 03:45 to 03:47
-     - the top's sign-off sub-make made bank's and merge's views again:
-       their stamps, rewritten at 01:39 and 02:01 with the new script's
-       content just after the views were written, were newer than the
-       views. The views came out byte for byte the same (``cmp`` of the
+     - the top's sign-off sub-make made bank's and merge's views again: both
+       stamps had been rewritten with the new script's content at 02:01:01,
+       after merge's views (01:39:57) and bank's (02:01:01) were written,
+       and so were newer than the views. The views came out byte for byte the same (``cmp`` of the
        fast views with the trial's); it happens once, and delayed
        crossed_quote's top synthesis by two minutes
    * - 04:17:39
