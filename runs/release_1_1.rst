@@ -330,3 +330,59 @@ power of release 1.0"); release 1.1 not yet.
        ``--release`` round
      - 6 h 22 min; 8 h 38 min (one stop); 2 h 06 min
      - not yet
+
+Stage ends so far
+-----------------
+
+``runs/scripts/stage_times.py /var/cache/aje-r11 2026-12-26T00:35:11Z`` at
+05:58 UTC, stages that had ended only. A stage is dated by its result, so
+bank's and merge's views show their second making (03:45, above), and
+exact_match's bank GDS and views their making after the continuation.
+
+.. code-block:: text
+
+   level | stage | ended (UTC) | after start
+   bank | synthesis | 00:36:08 | 0 h 00 min
+   bank | placement | 00:40:47 | 0 h 05 min
+   bank | clock tree | 00:42:04 | 0 h 06 min
+   bank | route | 01:21:35 | 0 h 46 min
+   bank | routed ECO | 02:00:07 | 1 h 24 min
+   bank | views | 03:46:15 | 3 h 11 min
+   merge | synthesis | 00:36:00 | 0 h 00 min
+   merge | placement | 00:40:28 | 0 h 05 min
+   merge | clock tree | 00:41:38 | 0 h 06 min
+   merge | route | 01:06:22 | 0 h 31 min
+   merge | routed ECO | 01:39:06 | 1 h 03 min
+   merge | views | 03:47:14 | 3 h 12 min
+   engine | synthesis | 02:01:41 | 1 h 26 min
+   engine | placement | 02:10:31 | 1 h 35 min
+   engine | clock tree | 02:11:58 | 1 h 36 min
+   engine | route | 02:39:19 | 2 h 04 min
+   engine | GDS | 02:44:33 | 2 h 09 min
+   engine | ECO round 1 | 03:18:56 | 2 h 43 min
+   engine | ECO round 2 | 03:44:38 | 3 h 09 min
+   engine | ECO check | 05:10:27 | 4 h 35 min
+   exact_match bank | synthesis | 00:35:48 | 0 h 00 min
+   exact_match bank | patch and route | 03:35:48 | 3 h 00 min
+   exact_match bank | repair | 04:17:39 | 3 h 42 min
+   exact_match bank | GDS | 04:20:59 | 3 h 45 min
+   exact_match bank | views | 04:21:59 | 3 h 46 min
+   exact_match merge | synthesis | 00:36:23 | 0 h 01 min
+   exact_match merge | patch and route | 02:30:18 | 1 h 55 min
+   exact_match merge | repair | 03:23:42 | 2 h 48 min
+   exact_match merge | GDS | 03:25:41 | 2 h 50 min
+   exact_match merge | views | 03:26:41 | 2 h 51 min
+   exact_match engine | synthesis | 05:11:23 | 4 h 36 min
+   exact_match engine | patch and route | 05:49:54 | 5 h 14 min
+   crossed_quote engine | synthesis | 03:47:41 | 3 h 12 min
+   bank | sign-off run | 02:46:50 (exit 0) | 2 h 11 min
+   merge | sign-off run | 01:55:28 (exit 0) | 1 h 20 min
+   exact_match.bank | sign-off run | 04:43:31 (exit 0) | 4 h 08 min
+   exact_match.merge | sign-off run | 03:45:18 (exit 0) | 3 h 10 min
+
+At 05:58 these were running: the top's sign-off run (``--record``; its
+timing, power and parasitics steps done, the deck on 48 of its windows),
+exact_match's top repair, and crossed_quote's top patch and route, which
+had started again at 05:11 on the checked top. Not started: both revised
+tops' sign-off, the checks, the hand-off views and the ``--release``
+round.
