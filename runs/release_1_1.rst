@@ -386,3 +386,16 @@ exact_match's top repair, and crossed_quote's top patch and route, which
 had started again at 05:11 on the checked top. Not started: both revised
 tops' sign-off, the checks, the hand-off views and the ``--release``
 round.
+
+Continuing
+----------
+
+The build folder is ``/var/cache/aje-r11`` on this machine. It continues
+in a fresh clone of the latest commit (which changes no stage input after
+1680e56) with ``build/`` linked to it: first ``make -n signoff`` with the
+release command, which should plan only the stages and runs that were cut
+off (the top's sign-off run, both revised tops from their patch and route
+or repair, their sign-off, the checks and the views), then the command
+itself. The rows that ``--record`` wrote stay in ``build/status`` and
+return with ``make records`` (the partitions' rows equal the committed
+ones). If the folder is lost, the build starts again from empty.
