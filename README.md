@@ -169,7 +169,9 @@ the release commit, in 603 s beside the release's `--release` round,
 and on a clean clone of commit ed04734, which records the release, in
 565 s. It passed on a clean clone of commit 7401d7f, which holds the
 top's new hold margins and the revised tops' exit margin, in 576 s, and
-on a clean clone of commit 0da5896 in 572 s; later commits change
+on a clean clone of commit 0da5896 in 572 s. It passed on a clean clone
+of commit 1680e56, which holds the early fast views and the top's ECO
+check, in 833 s beside the release 1.1 build; later commits change
 documents only.
 
 ## Layout
