@@ -16,8 +16,28 @@ is release 1.0's:
 This record is written while the build runs; a section that says "not yet"
 has not been measured.
 
-Timeline (UTC)
---------------
+Starts
+------
+
+* **First start**, 2026-12-26 00:35:11 UTC, in a clean clone of 7a97558.
+  Two changes entered it during the build (1755340 at 00:49, 1680e56 at
+  04:18: sections Partition views at the fast corner and A hold miss at
+  the top). It had signed off the four partitions, built the top to its
+  checked database and was signing it off when its working session ended
+  (about 06:14). The machine was then replaced, and the build folder with
+  it: none of its databases or logs remain. Its figures below are those
+  written into this record while it ran.
+* **Second start**, 2026-12-26 06:28:50 UTC, from empty, in a clean clone
+  of fd9bb6f (``/work/r11``), ``build/`` linked to the empty folder
+  ``/var/cache/aje-r11``, the same command, log
+  ``/var/cache/aje-r11.log``. fd9bb6f holds both changes of the first
+  start; the commits after 1680e56 change documents only. The flow pins
+  every thread count, so the second start should repeat the first start's
+  layouts; where both have a figure, the table Before and after gives
+  both.
+
+First start: timeline (UTC)
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +261,8 @@ on from the second round's database: a dry run of the release command on
 revised tops and the exact_match bank stages still running, and nothing
 else of the layout.
 
-The checked top
----------------
+The checked top (first start)
+-----------------------------
 
 The top's sign-off run on the checked database (``--record``, started
 05:11) read, in its timing step: setup +43.5 ps at SS (func,
@@ -288,51 +308,63 @@ Before and after
 ----------------
 
 Release 1.0 from its run records ("Release 1.0 build"; "Hold cells and
-power of release 1.0"); release 1.1 not yet.
+power of release 1.0"); release 1.1 from this record, first start and
+second start.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - release 1.0
-     - release 1.1
+     - release 1.1, first start
+     - release 1.1, second start
    * - hold cells, bank (input, macro data, macro address, macro enable,
        scan, register to register)
      - 1,560 (328, 340, 18, 9, 355, 510)
      - 1,560, the same netlist (``cmp``)
+     - not yet
    * - hold cells, merge (same classes)
      - 3,075 (910, 706, 45, 5, 425, 984)
      - 3,075, the same netlist (``cmp``)
+     - not yet
    * - hold cells, top (input, macro data, macro address, macro enable,
        scan, register to register, from partition, block input)
      - 6,740 (358, 839, 19, 1, 3,376, 1,131, 905, 111)
      - 2,509 (54, 751, 12, 1, 149, 708, 780, 54)
+     - not yet
    * - top power at TT, sign-off (partitions, egress macros, clock tree,
        hold cells, other)
      - 203.04 mW (160.1, 37.31, 2.76, 0.23, 2.66)
      - not yet
+     - not yet
    * - setup at SS, base: bank, merge, top; flat
      - +35.4, +15.5, +19.4; +28.3 ps
      - +35.4, +15.5, +43.5 (timing step; verdict not in); +20.2 ps
+     - not yet
    * - hold, worst corner, base: bank, merge, top; flat
      - +9.2, +7.6, +19.7; +3.6 ps (bank to top +13.6 ps)
      - +9.2, +7.6, +7.9 (timing step); +3.6 ps (bank to top +12.4 ps)
+     - not yet
    * - exact_match: setup bank, merge, top; flat / hold the same
      - +36.7, +15.0, +29.1; +31.4 / +12.8, +10.3, +18.0; +2.3 ps
      - partitions +36.7, +15.0 / +12.8, +10.3 ps; top and flat not yet
+     - not yet
    * - crossed_quote top: setup; flat / hold; flat
      - +0.5; +0.5 / +16.8; +3.6 ps
+     - not yet
      - not yet
    * - placed cells: bank, merge, top (base)
      - 16,627; 21,711; 21,061
      - 16,627; 21,711; top not yet
+     - not yet
    * - layout from start to the last layout stage; whole first command;
        ``--release`` round
      - 6 h 22 min; 8 h 38 min (one stop); 2 h 06 min
      - not yet
+     - not yet
 
-Stage ends so far
------------------
+First start: stage ends
+-----------------------
 
 ``runs/scripts/stage_times.py /var/cache/aje-r11 2026-12-26T00:35:11Z`` at
 05:58 UTC, stages that had ended only. A stage is dated by its result, so
@@ -387,15 +419,26 @@ had started again at 05:11 on the checked top. Not started: both revised
 tops' sign-off, the checks, the hand-off views and the ``--release``
 round.
 
+Second start: timeline (UTC)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - event
+   * - 2026-12-26 06:28:50
+     - ``make signoff ... --record`` started from empty in a clean clone of
+       fd9bb6f (section Starts)
+
 Continuing
 ----------
 
-The build folder is ``/var/cache/aje-r11`` on this machine. It continues
-in a fresh clone of the latest commit (which changes no stage input after
-1680e56) with ``build/`` linked to it: first ``make -n signoff`` with the
-release command, which should plan only the stages and runs that were cut
-off (the top's sign-off run, both revised tops from their patch and route
-or repair, their sign-off, the checks and the views), then the command
-itself. The rows that ``--record`` wrote stay in ``build/status`` and
-return with ``make records`` (the partitions' rows equal the committed
-ones). If the folder is lost, the build starts again from empty.
+The build folder of the second start is ``/var/cache/aje-r11``. If it is
+still on the machine, the build continues in a fresh clone of the latest
+commit (which changes no stage input after fd9bb6f) with ``build/`` linked
+to it: first ``make -n signoff`` with the release command, which should
+plan only the stages and runs that were cut off, then the command itself.
+The rows that ``--record`` wrote stay in ``build/status`` and return with
+``make records``. If the folder is lost, as the first start's was, the
+build starts again from empty.

@@ -283,11 +283,15 @@ record "Release 1.0 build", section Resume over the finished build).
 
 ## Release 1.1
 
-Release 1.1 is being built (run record "Release 1.1 build"): the release
-command of release 1.0 started at 00:35:11 UTC on 2026-12-26 in a clean
-clone of 7a97558 with `build/` linked to an empty folder. Two changes were
-made during the build, each to the inputs of stages that had not run or
-had to run again:
+Release 1.1 is being built (run record "Release 1.1 build"). The release
+command of release 1.0 first started at 00:35:11 UTC on 2026-12-26 in a
+clean clone of 7a97558 with `build/` linked to an empty folder. That
+build was lost with its machine after its working session ended (about
+06:14 UTC), while the top's sign-off ran; the command started again from
+empty at 06:28:50 UTC in a clean clone of fd9bb6f, which holds both
+changes below and otherwise documents only. Two changes were made during
+the first start, each to the inputs of stages that had not run or had to
+run again:
 
 - At 00:49, before any views stage had run, the clone moved to 1755340:
   the partitions' fast timing views now carry each output's early
@@ -303,10 +307,12 @@ had to run again:
   repair does. Sign-off, the revisions and the hand-off views read the
   checked database.
 
-The partitions were built to the same netlists as release 1.0 and signed
-off with its figures (SIGNOFF PASS, `--record`). The build had not ended
-when this was written; the top's and the revisions' figures are not in
-this README yet.
+In the first start the partitions were built to the same netlists as
+release 1.0 and signed off with its figures (SIGNOFF PASS, `--record`);
+the top reached its checked database, and its sign-off's timing step read
++43.5 ps of setup at SS and +7.9 ps of hold at FF. The second start had
+not ended when this was written; the top's and the revisions' figures are
+not in this README yet.
 
 The top read hold at FF from the partitions' outputs up to about 12 ps
 later than flat timing does, because `write_timing_model` writes each
