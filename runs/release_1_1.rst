@@ -322,11 +322,11 @@ second start.
        scan, register to register)
      - 1,560 (328, 340, 18, 9, 355, 510)
      - 1,560, the same netlist (``cmp``)
-     - not yet
+     - 1,560 (328, 340, 18, 9, 355, 510)
    * - hold cells, merge (same classes)
      - 3,075 (910, 706, 45, 5, 425, 984)
      - 3,075, the same netlist (``cmp``)
-     - not yet
+     - 3,075 (910, 706, 45, 5, 425, 984)
    * - hold cells, top (input, macro data, macro address, macro enable,
        scan, register to register, from partition, block input)
      - 6,740 (358, 839, 19, 1, 3,376, 1,131, 905, 111)
@@ -340,11 +340,11 @@ second start.
    * - setup at SS, base: bank, merge, top; flat
      - +35.4, +15.5, +19.4; +28.3 ps
      - +35.4, +15.5, +43.5 (timing step; verdict not in); +20.2 ps
-     - not yet
+     - +35.4, +15.5; top and flat not yet
    * - hold, worst corner, base: bank, merge, top; flat
      - +9.2, +7.6, +19.7; +3.6 ps (bank to top +13.6 ps)
      - +9.2, +7.6, +7.9 (timing step); +3.6 ps (bank to top +12.4 ps)
-     - not yet
+     - +9.2, +7.6; top and flat not yet
    * - exact_match: setup bank, merge, top; flat / hold the same
      - +36.7, +15.0, +29.1; +31.4 / +12.8, +10.3, +18.0; +2.3 ps
      - partitions +36.7, +15.0 / +12.8, +10.3 ps; top and flat not yet
@@ -356,7 +356,7 @@ second start.
    * - placed cells: bank, merge, top (base)
      - 16,627; 21,711; 21,061
      - 16,627; 21,711; top not yet
-     - not yet
+     - 16,627; 21,711; top not yet
    * - layout from start to the last layout stage; whole first command;
        ``--release`` round
      - 6 h 22 min; 8 h 38 min (one stop); 2 h 06 min
@@ -430,6 +430,40 @@ Second start: timeline (UTC)
    * - 2026-12-26 06:28:50
      - ``make signoff ... --record`` started from empty in a clean clone of
        fd9bb6f (section Starts)
+   * - 07:36:14, 07:57:14
+     - merge's and bank's routed ECO and views ended, 1 min and 1 min later
+       than in the first start after its start
+   * - 07:54:01, 08:41:47
+     - merge and bank SIGNOFF PASS (``--record``) with release 1.0's
+       figures, as in the first start: merge setup +15.5 ps at SS and hold
+       +7.6 ps at FF, bank +35.4 and +9.2 ps, 21,711 and 16,627 placed
+       cells, 57.74 and 25.59 mW; ``runs/signoff.csv`` unchanged by their
+       rows. Their hold cells by class (``runs/scripts/hold_census.sh`` on
+       each ``eco/6_final.odb``) equal release 1.0's class by class
+   * - 08:39:18
+     - the top's GDS before the ECO rounds (2 h 10 min after the start;
+       2 h 09 min in the first start)
+
+Build time against a working session
+------------------------------------
+
+From the stage ends of release 1.0's build, of the first start and of the
+second start so far, the longest chain of the record round is: both
+partitions to their views (1 h 28 min in the second start, bank's routed
+ECO last), the top to its GDS (about 45 min), its two ECO rounds (about
+1 h) and its check (51 min in the first start), then crossed_quote's top:
+patch and route (48 min in release 1.0), repair (1 h 38 min in release
+1.0) and sign-off (about 1 h 40 min after the continuation in release
+1.0), then the checks (about 20 min). That
+is about 8 h 30 min from the start, and the ``--release`` round adds about
+2 h (2 h 06 min in release 1.0). A working session lasts at most 8 h and
+lands within 6 h, so one build needs at least two sessions on the same
+machine and its build folder. When the machine is replaced between
+sessions, as after the first start, the build starts again from empty and
+cannot end within a session. The largest single stage is crossed_quote's
+top repair, whose detailed route takes the whole die apart twice for a
+small change (README, Open); holding the unchanged nets out of the router
+is the fix that would shorten the chain most, and it is not built.
 
 Continuing
 ----------
