@@ -331,7 +331,7 @@ second start.
        scan, register to register, from partition, block input)
      - 6,740 (358, 839, 19, 1, 3,376, 1,131, 905, 111)
      - 2,509 (54, 751, 12, 1, 149, 708, 780, 54)
-     - not yet
+     - 2,509 (54, 751, 12, 1, 149, 708, 780, 54)
    * - top power at TT, sign-off (partitions, egress macros, clock tree,
        hold cells, other)
      - 203.04 mW (160.1, 37.31, 2.76, 0.23, 2.66)
@@ -340,15 +340,15 @@ second start.
    * - setup at SS, base: bank, merge, top; flat
      - +35.4, +15.5, +19.4; +28.3 ps
      - +35.4, +15.5, +43.5 (timing step; verdict not in); +20.2 ps
-     - +35.4, +15.5; top and flat not yet
+     - +35.4, +15.5, +43.5 (timing step; verdict not in); flat not yet
    * - hold, worst corner, base: bank, merge, top; flat
      - +9.2, +7.6, +19.7; +3.6 ps (bank to top +13.6 ps)
      - +9.2, +7.6, +7.9 (timing step); +3.6 ps (bank to top +12.4 ps)
-     - +9.2, +7.6; top and flat not yet
+     - +9.2, +7.6, +7.9 (timing step); flat not yet
    * - exact_match: setup bank, merge, top; flat / hold the same
      - +36.7, +15.0, +29.1; +31.4 / +12.8, +10.3, +18.0; +2.3 ps
      - partitions +36.7, +15.0 / +12.8, +10.3 ps; top and flat not yet
-     - not yet
+     - partitions +36.7, +15.0 / +12.8, +10.3 ps; top and flat not yet
    * - crossed_quote top: setup; flat / hold; flat
      - +0.5; +0.5 / +16.8; +3.6 ps
      - not yet
@@ -443,6 +443,40 @@ Second start: timeline (UTC)
    * - 08:39:18
      - the top's GDS before the ECO rounds (2 h 10 min after the start;
        2 h 09 min in the first start)
+   * - 09:10:23
+     - the top's ECO round 1 ended. As in the first start, its detailed
+       route with the untouched wires kept stopped with DRT-1231 on
+       ``u_egress_buffer.flags[9]$_DFFE_PP_/SE``, and the round routed all
+       18,779 nets again
+   * - 09:32:57
+     - the top's ECO round 2 ended (3 h 04 min; the first start's second
+       round ended 3 h 09 min after its start)
+   * - 09:34:28
+     - exact_match's merge SIGNOFF PASS (``--record``): setup +15.0 ps at
+       SS, hold +10.3 ps at FF, 21,639 placed cells, as in the first start
+   * - 10:09:18
+     - the top's ECO check ended (3 h 40 min after the start; in the first
+       start it was added at 04:18 and ended 4 h 35 min after the start).
+       It went as in the first start: extraction 1 read hold -1.95 ps and
+       setup +43.04 ps, round 1 added one cell, extraction 2 read -0.22 ps,
+       round 2 added one cell, extraction 3 read hold +7.92 ps and setup
+       +42.24 ps. Its two detailed routes of 2 nets each took 1,014 s and
+       819 s
+   * - 10:06 to 10:10
+     - the top's sign-off run (``--record``) started, with both revised
+       tops' synthesis (crossed_quote's ended 10:10:00, exact_match's
+       10:19:47)
+   * - 10:19:24
+     - exact_match's bank SIGNOFF PASS (``--record``): setup +36.7 ps at
+       SS, hold +12.8 ps at FF, 17,188 placed cells, as in the first start.
+       ``runs/signoff.csv`` is unchanged by the four partitions' rows
+   * - 10:41
+     - the top's sign-off timing step had ended, with the first start's
+       figures: setup +43.5 ps at SS (+192.0 ps at TT, +264.7 ps at FF),
+       hold +7.9 ps at FF, +11.2 ps at SS, +16.4 ps at TT; shift mode
+       setup +404.0 ps at SS. Its deck was on 40 of its 214 windows. The
+       top's hold cells by class (``runs/scripts/hold_census.sh`` on the
+       checked database) equal the first start's class by class: 2,509
 
 Build time against a working session
 ------------------------------------
@@ -451,11 +485,11 @@ From the stage ends of release 1.0's build, of the first start and of the
 second start so far, the longest chain of the record round is: both
 partitions to their views (1 h 28 min in the second start, bank's routed
 ECO last), the top to its GDS (about 45 min), its two ECO rounds (about
-1 h) and its check (51 min in the first start), then crossed_quote's top:
+1 h) and its check (36 min in the second start), then crossed_quote's top:
 patch and route (48 min in release 1.0), repair (1 h 38 min in release
 1.0) and sign-off (about 1 h 40 min after the continuation in release
 1.0), then the checks (about 20 min). That
-is about 8 h 30 min from the start, and the ``--release`` round adds about
+is about 8 h 15 min from the start, and the ``--release`` round adds about
 2 h (2 h 06 min in release 1.0). A working session lasts at most 8 h and
 lands within 6 h, so one build needs at least two sessions on the same
 machine and its build folder. When the machine is replaced between
