@@ -340,11 +340,11 @@ second start.
    * - setup at SS, base: bank, merge, top; flat
      - +35.4, +15.5, +19.4; +28.3 ps
      - +35.4, +15.5, +43.5 (timing step; verdict not in); +20.2 ps
-     - +35.4, +15.5, +43.5 (timing step; verdict not in); flat not yet
+     - +35.4, +15.5, +43.5 (timing step; verdict not in); +20.2 ps
    * - hold, worst corner, base: bank, merge, top; flat
      - +9.2, +7.6, +19.7; +3.6 ps (bank to top +13.6 ps)
      - +9.2, +7.6, +7.9 (timing step); +3.6 ps (bank to top +12.4 ps)
-     - +9.2, +7.6, +7.9 (timing step); flat not yet
+     - +9.2, +7.6, +7.9 (timing step); +3.6 ps (bank to top +12.4 ps)
    * - exact_match: setup bank, merge, top; flat / hold the same
      - +36.7, +15.0, +29.1; +31.4 / +12.8, +10.3, +18.0; +2.3 ps
      - partitions +36.7, +15.0 / +12.8, +10.3 ps; top and flat not yet
@@ -477,6 +477,16 @@ Second start: timeline (UTC)
        setup +404.0 ps at SS. Its deck was on 40 of its 214 windows. The
        top's hold cells by class (``runs/scripts/hold_census.sh`` on the
        checked database) equal the first start's class by class: 2,509
+   * - 10:45 to 10:50
+     - flat timing of the base (``scripts/checks/flat_timing.tcl`` by hand,
+       ``FLAT_TIMING_WORK`` of its own, on the build's sign-off folders: the
+       partitions' finished runs and the top's run, whose layout and
+       parasitics steps had ended) passed with the first start's figures:
+       setup +20.2 ps at SS (``scan_in[0]`` to ``u_bank0/port_tag[0]/SI``),
+       hold +3.6 ps at FF inside merge
+       (``u_event.clamp_record[53]`` to ``port_tdata[55]/SI``), bank to top
+       +12.4 ps at FF (``u_bank0/result_quote[57]`` into
+       ``u_result_capture0``), merge to top +51.3 ps at FF
 
 Build time against a working session
 ------------------------------------
