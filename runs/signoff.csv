@@ -38,20 +38,20 @@ engine,bench_latency_cycles,19
 engine,bench_throughput_rpc,1
 engine,bench_workload_end_ns,3981.3
 engine,bench_workload_start_ns,466.3
-engine,cell_area_um2,3188.09
+engine,cell_area_um2,2762.75
 engine,core_area_um2,99584.3
 engine,die_area_um2,100232
 engine,die_aspect,1.6
 engine,excepted_endpoints,1044
 engine,exceptions,10
-engine,hold_slack_ns,0.019667
+engine,hold_slack_ns,0.007921
 engine,max_delays_ns,7.9984
 engine,period_ns,1.176
-engine,power_mw,203.042
-engine,setup_slack_ns,0.019429
+engine,power_mw,202.932
+engine,setup_slack_ns,0.043479
 engine,synth_cells,11651
 engine,timed_endpoints,20328
-engine,wire_length_um,417642
+engine,wire_length_um,414275
 engine-crossed_quote-layout,bench_cycles,5258
 engine-crossed_quote-layout,bench_latency_cycles,19
 engine-crossed_quote-layout,bench_throughput_rpc,1
