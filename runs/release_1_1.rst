@@ -335,16 +335,16 @@ second start.
    * - top power at TT, sign-off (partitions, egress macros, clock tree,
        hold cells, other)
      - 203.04 mW (160.1, 37.31, 2.76, 0.23, 2.66)
-     - not yet
-     - not yet
+     - not measured (its sign-off run did not end)
+     - 202.93 mW (160.1, 37.31, 2.75, 0.11, 2.68)
    * - setup at SS, base: bank, merge, top; flat
      - +35.4, +15.5, +19.4; +28.3 ps
      - +35.4, +15.5, +43.5 (timing step; verdict not in); +20.2 ps
-     - +35.4, +15.5, +43.5 (timing step; verdict not in); +20.2 ps
+     - +35.4, +15.5, +43.5; +20.2 ps
    * - hold, worst corner, base: bank, merge, top; flat
      - +9.2, +7.6, +19.7; +3.6 ps (bank to top +13.6 ps)
      - +9.2, +7.6, +7.9 (timing step); +3.6 ps (bank to top +12.4 ps)
-     - +9.2, +7.6, +7.9 (timing step); +3.6 ps (bank to top +12.4 ps)
+     - +9.2, +7.6, +7.9; +3.6 ps (bank to top +12.4 ps)
    * - exact_match: setup bank, merge, top; flat / hold the same
      - +36.7, +15.0, +29.1; +31.4 / +12.8, +10.3, +18.0; +2.3 ps
      - partitions +36.7, +15.0 / +12.8, +10.3 ps; top and flat not yet
@@ -356,7 +356,7 @@ second start.
    * - placed cells: bank, merge, top (base)
      - 16,627; 21,711; 21,061
      - 16,627; 21,711; top not yet
-     - 16,627; 21,711; top not yet
+     - 16,627; 21,711; 16,838
    * - layout from start to the last layout stage; whole first command;
        ``--release`` round
      - 6 h 22 min; 8 h 38 min (one stop); 2 h 06 min
@@ -487,6 +487,68 @@ Second start: timeline (UTC)
        (``u_event.clamp_record[53]`` to ``port_tdata[55]/SI``), bank to top
        +12.4 ps at FF (``u_bank0/result_quote[57]`` into
        ``u_result_capture0``), merge to top +51.3 ps at FF
+   * - 10:48:10
+     - exact_match's top patch and route ended; its repair started
+       (below, The revised tops' repair and the base's hold)
+   * - 11:23:31
+     - crossed_quote's top patch and route ended. Its repair's first
+       extraction read setup -204.67 ps and hold -57.03 ps at the added
+       cone; round 1 added 119 cells, resized 93 and routed 1,648 nets
+       again
+   * - 11:29:05
+     - the top SIGNOFF PASS (``--record``, 1 h 23 min): setup +43.5 ps at
+       SS, hold +7.9 ps at FF, 202.93 mW at TT, 16,838 placed cells
+       (release 1.0: 21,061), 11,651 synthesis cells, 414,275 um of wire.
+       Its rows are committed in ``runs/signoff.csv``
+
+The top's power at TT
+---------------------
+
+``runs/scripts/power_split.py`` on the top's sign-off run of the second
+start (``build/signoff/engine``, ``signoff/engine.toml``, the roles that
+``hold_census.sh`` wrote for the checked database):
+
+.. code-block:: text
+
+   part               cells         mW   share
+   clock tree           657     2.7520   1.36%
+   macros                 6    37.3084  18.38%
+   hold cells         2,509     0.1078   0.05%
+   other logic       13,672     2.6777   1.32%
+   fill and taps    145,766     0.0000   0.00%
+   partition bank         4   102.3600  50.44%
+   partition merge        1    57.7400  28.45%
+   total            162,615   202.9460
+   report.json power_mw 202.9323, difference +0.0137 mW
+
+202.93 mW against release 1.0's 203.04 mW: the target (below 203.0 mW) is
+met by 0.07 mW. The hold cells draw 0.11 mW (0.23 mW in release 1.0), and
+the partitions and the egress macros, which release 1.1 does not change,
+draw 197.4 mW of the total; the top's own logic and clock tree are 5.5 mW.
+
+The revised tops' repair and the base's hold
+--------------------------------------------
+
+A revised top's repair (``flow/partition/eco_repair.tcl``) ends only when
+setup and hold both reach ``ECO_EXIT_MARGIN_PS_engine``, 10 ps, a margin
+set for crossed_quote's setup. The base top's check ends at 5 ps
+(``ENGINE_CHECK_MARGIN_PS``), and the checked top meets hold by +7.92 ps on
+an untouched egress scan link (``u_egress_output.egress_tdata[143]`` to
+``egress_tdata[117]/SI``). Every revised top therefore starts under its
+exit margin on the base's own endpoints. exact_match's top, whose change
+met setup by +66.1 ps, spent its repair on them: round 1 put 10 hold cells
+on 11 endpoints between 7.92 and 10 ps (read +10.05 ps on its estimate),
+routed 83 nets again in a detailed route of 1,836 s, and its extraction
+read +7.92 ps again; round 2 found 4 endpoints and added 3 cells. In
+release 1.0 (exit margin 0) the same repair ended at once.
+
+Planned fix, not made in this build: a revised top's hold exit margin
+equal to the base check's 5 ps, with 10 ps kept for setup, so that a
+revision repairs its own misses and not the base's margin. It changes
+``eco_repair.tcl``, which exact_match's partition repairs read too, so
+made now it would redo those stages in a continued build; in a build from
+empty it costs nothing. The other form, the base check ending at 10 ps,
+adds check rounds at the base top, each a detailed route of 14 to 17 min.
 
 Build time against a working session
 ------------------------------------
@@ -508,6 +570,60 @@ cannot end within a session. The largest single stage is crossed_quote's
 top repair, whose detailed route takes the whole die apart twice for a
 small change (README, Open); holding the unchanged nets out of the router
 is the fix that would shorten the chain most, and it is not built.
+
+Second start: stage ends
+------------------------
+
+``runs/scripts/stage_times.py /var/cache/aje-r11 2026-12-26T06:28:50Z`` at
+11:39 UTC, stages that had ended only:
+
+.. code-block:: text
+
+   level | stage | ended (UTC) | after start
+   bank | synthesis | 06:29:56 | 0 h 01 min
+   bank | placement | 06:35:29 | 0 h 06 min
+   bank | clock tree | 06:37:04 | 0 h 08 min
+   bank | route | 07:17:18 | 0 h 48 min
+   bank | routed ECO | 07:56:33 | 1 h 27 min
+   bank | views | 07:57:14 | 1 h 28 min
+   merge | synthesis | 06:29:44 | 0 h 00 min
+   merge | placement | 06:35:22 | 0 h 06 min
+   merge | clock tree | 06:36:37 | 0 h 07 min
+   merge | route | 07:04:21 | 0 h 35 min
+   merge | routed ECO | 07:35:17 | 1 h 06 min
+   merge | views | 07:36:14 | 1 h 07 min
+   engine | synthesis | 07:57:51 | 1 h 29 min
+   engine | placement | 08:06:25 | 1 h 37 min
+   engine | clock tree | 08:07:50 | 1 h 39 min
+   engine | route | 08:33:55 | 2 h 05 min
+   engine | GDS | 08:39:18 | 2 h 10 min
+   engine | ECO round 1 | 09:10:23 | 2 h 41 min
+   engine | ECO round 2 | 09:32:57 | 3 h 04 min
+   engine | ECO check | 10:09:18 | 3 h 40 min
+   exact_match bank | synthesis | 06:29:41 | 0 h 00 min
+   exact_match bank | patch and route | 09:24:06 | 2 h 55 min
+   exact_match bank | repair | 10:00:37 | 3 h 31 min
+   exact_match bank | GDS | 10:02:12 | 3 h 33 min
+   exact_match bank | views | 10:02:59 | 3 h 34 min
+   exact_match merge | synthesis | 06:30:11 | 0 h 01 min
+   exact_match merge | patch and route | 08:25:31 | 1 h 56 min
+   exact_match merge | repair | 09:14:22 | 2 h 45 min
+   exact_match merge | GDS | 09:16:01 | 2 h 47 min
+   exact_match merge | views | 09:16:57 | 2 h 48 min
+   exact_match engine | synthesis | 10:19:47 | 3 h 50 min
+   exact_match engine | patch and route | 10:48:10 | 4 h 19 min
+   crossed_quote engine | synthesis | 10:10:00 | 3 h 41 min
+   crossed_quote engine | patch and route | 11:23:31 | 4 h 54 min
+   bank | sign-off run | 08:41:47 (exit 0) | 2 h 12 min
+   merge | sign-off run | 07:54:01 (exit 0) | 1 h 25 min
+   engine | sign-off run | 11:29:05 (exit 0) | 5 h 00 min
+   exact_match.bank | sign-off run | 10:19:24 (exit 0) | 3 h 50 min
+   exact_match.merge | sign-off run | 09:34:28 (exit 0) | 3 h 05 min
+
+At 11:39 these were running: exact_match's top repair (round 2 of at most
+three) and crossed_quote's top repair (round 1). Not started: both revised
+tops' GDS, views and sign-off, the checks, the hand-off views and the
+``--release`` round.
 
 Continuing
 ----------
