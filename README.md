@@ -171,8 +171,9 @@ and on a clean clone of commit ed04734, which records the release, in
 top's new hold margins and the revised tops' exit margin, in 576 s, and
 on a clean clone of commit 0da5896 in 572 s. It passed on a clean clone
 of commit 1680e56, which holds the early fast views and the top's ECO
-check, in 833 s beside the release 1.1 build; later commits change
-documents only.
+check, in 833 s beside the release 1.1 build, and on a clean clone of
+commit 8292d12 in about 23 min beside the second start of that build;
+later commits change documents and recorded rows only.
 
 ## Layout
 
@@ -310,9 +311,30 @@ run again:
 In the first start the partitions were built to the same netlists as
 release 1.0 and signed off with its figures (SIGNOFF PASS, `--record`);
 the top reached its checked database, and its sign-off's timing step read
-+43.5 ps of setup at SS and +7.9 ps of hold at FF. The second start had
-not ended when this was written; the top's and the revisions' figures are
-not in this README yet.
++43.5 ps of setup at SS and +7.9 ps of hold at FF. The second start
+repeated every figure that the first start had reached. By 11:39 UTC
+(5 h 10 min after its start) it had signed off, with `--record`:
+
+| level | verdict | setup at SS (ps) | hold, worst corner (ps) | placed cells | power at TT (mW) | hold cells |
+| --- | --- | --- | --- | --- | --- | --- |
+| bank | SIGNOFF PASS | +35.4 | +9.2 | 16,627 | 25.59 | 1,560 |
+| merge | SIGNOFF PASS | +15.5 | +7.6 | 21,711 | 57.74 | 3,075 |
+| engine (top) | SIGNOFF PASS | +43.5 | +7.9 | 16,838 | 202.93 | 2,509 |
+| exact_match bank | SIGNOFF PASS | +36.7 | +12.8 | 17,188 | 25.62 | not counted |
+| exact_match merge | SIGNOFF PASS | +15.0 | +10.3 | 21,639 | 57.76 | not counted |
+
+Flat timing of the base passed when run by hand on those sign-off runs
+(setup +20.2 ps at SS, hold +3.6 ps at FF inside merge, bank to top
++12.4 ps). The top's power at TT splits into 160.1 mW of partitions,
+37.31 mW of egress macros, 2.75 mW of clock tree, 0.11 mW of hold cells
+and 2.68 mW of other logic. The top's rows are committed in
+`runs/signoff.csv`; the partitions' rows equal the committed ones. Not
+yet built: both revised tops (their repair was running), their sign-off,
+the checks and hand-off views of the build, and the `--release` round.
+The build takes about 8 h 15 min to the end of its first command, and the
+`--release` round about 2 h more (run record "Release 1.1 build", section
+Build time against a working session): it needs its build folder to
+outlive the working session.
 
 The top read hold at FF from the partitions' outputs up to about 12 ps
 later than flat timing does, because `write_timing_model` writes each
@@ -365,17 +387,26 @@ them.
 ## Open
 
 - Release 1.1 is not made: its build from empty (section Release 1.1)
-  had not ended when this was written. Done in it: both partitions and
-  exact_match's partitions signed off (SIGNOFF PASS, `--record`, release
-  1.0's figures and netlists); the top built, checked and timed by its
-  sign-off run (setup +43.5 ps at SS, hold +7.9 ps at FF; verdict not
-  in); flat timing of the base passing by hand (setup +20.2 ps, hold
-  +3.6 ps, bank to top +12.4 ps). Not done: the top's sign-off verdict and
-  power, both revised tops and their sign-off, the checks and hand-off
-  views of the build, the `--release` round. Targets so far: top hold
-  cells 2,509 against at most 3,400; bank and merge unchanged (1,560,
-  3,075); setup of 10 ps or more at every base level and flat; top power
-  and crossed_quote's setup not yet measured.
+  had not ended when this was written; the first start's build folder
+  was lost with its machine, and the second start ran from 06:28:50 UTC.
+  Done in it: the base's three levels and exact_match's partitions signed
+  off (SIGNOFF PASS, `--record`); flat timing of the base passing by hand
+  (setup +20.2 ps, hold +3.6 ps, bank to top +12.4 ps). Not done: both
+  revised tops and their sign-off, the checks and hand-off views of the
+  build, the `--release` round. Targets so far: top hold cells 2,509
+  against at most 3,400; bank and merge unchanged (1,560, 3,075); setup
+  of 10 ps or more at every base level and flat (+15.5 ps worst, merge);
+  top power 202.93 mW against below 203.0 mW; crossed_quote's setup not
+  yet measured.
+- A revised top's repair ends only when setup and hold both reach 10 ps,
+  but the base top is checked to 5 ps and meets hold by +7.9 ps on an
+  untouched egress scan link. Each revised top so runs repair rounds on
+  the base's own endpoints (exact_match: 10 hold cells and a detailed
+  route of 1,836 s in round 1, after which the link read +7.92 ps again).
+  Planned fix: a hold exit margin of 5 ps for a revised top, 10 ps kept
+  for setup (run record "Release 1.1 build", section The revised tops'
+  repair and the base's hold). Not made during this build, since it would
+  redo exact_match's partition repairs on a continued build.
 - crossed_quote's top meets setup at SS by +0.5 ps in release 1.0, in its
   sign-off run and in flat timing (`u_result_check.check_difference[7]`
   to `u_egress_buffer.flags[39]`). Its repair now ends at 10 ps, which
