@@ -469,7 +469,11 @@ Second start: timeline (UTC)
    * - 10:19:24
      - exact_match's bank SIGNOFF PASS (``--record``): setup +36.7 ps at
        SS, hold +12.8 ps at FF, 17,188 placed cells, as in the first start.
-       ``runs/signoff.csv`` is unchanged by the four partitions' rows
+       ``runs/signoff.csv`` is unchanged by the four partitions' rows.
+       exact_match's partitions hold 1,566 and 3,084 hold cells
+       (``hold_census.sh`` on each repaired ``6_final.odb``, at 11:40:
+       bank 328, 339, 18, 9, 357, 515 and merge 910, 706, 45, 4, 430, 989
+       by the classes of the table Before and after)
    * - 10:41
      - the top's sign-off timing step had ended, with the first start's
        figures: setup +43.5 ps at SS (+192.0 ps at TT, +264.7 ps at FF),

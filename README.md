@@ -320,8 +320,8 @@ repeated every figure that the first start had reached. By 11:39 UTC
 | bank | SIGNOFF PASS | +35.4 | +9.2 | 16,627 | 25.59 | 1,560 |
 | merge | SIGNOFF PASS | +15.5 | +7.6 | 21,711 | 57.74 | 3,075 |
 | engine (top) | SIGNOFF PASS | +43.5 | +7.9 | 16,838 | 202.93 | 2,509 |
-| exact_match bank | SIGNOFF PASS | +36.7 | +12.8 | 17,188 | 25.62 | not counted |
-| exact_match merge | SIGNOFF PASS | +15.0 | +10.3 | 21,639 | 57.76 | not counted |
+| exact_match bank | SIGNOFF PASS | +36.7 | +12.8 | 17,188 | 25.62 | 1,566 |
+| exact_match merge | SIGNOFF PASS | +15.0 | +10.3 | 21,639 | 57.76 | 3,084 |
 
 Flat timing of the base passed when run by hand on those sign-off runs
 (setup +20.2 ps at SS, hold +3.6 ps at FF inside merge, bank to top
