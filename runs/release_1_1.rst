@@ -504,6 +504,13 @@ Second start: timeline (UTC)
        SS, hold +7.9 ps at FF, 202.93 mW at TT, 16,838 placed cells
        (release 1.0: 21,061), 11,651 synthesis cells, 414,275 um of wire.
        Its rows are committed in ``runs/signoff.csv``
+   * - by 12:00
+     - exact_match's top repair: extraction 3, after round 2's detailed
+       route (1,322 s), read setup +66.00 ps and hold +7.92 ps, the base's
+       link still its worst; its third and last round started.
+       crossed_quote's top repair: extraction 2, after round 1's detailed
+       route (1,633 s), read setup -6.73 ps and hold +3.40 ps; its second
+       round started
 
 The top's power at TT
 ---------------------
@@ -543,8 +550,9 @@ exit margin on the base's own endpoints. exact_match's top, whose change
 met setup by +66.1 ps, spent its repair on them: round 1 put 10 hold cells
 on 11 endpoints between 7.92 and 10 ps (read +10.05 ps on its estimate),
 routed 83 nets again in a detailed route of 1,836 s, and its extraction
-read +7.92 ps again; round 2 found 4 endpoints and added 3 cells. In
-release 1.0 (exit margin 0) the same repair ended at once.
+read +7.92 ps again; round 2 found 4 endpoints and added 3 cells, routed in 1,322 s, and
+extraction 3 read +7.92 ps once more. In release 1.0 (exit margin 0) the
+same repair ended at once.
 
 Planned fix, not made in this build: a revised top's hold exit margin
 equal to the base check's 5 ps, with 10 ps kept for setup, so that a

@@ -172,8 +172,9 @@ top's new hold margins and the revised tops' exit margin, in 576 s, and
 on a clean clone of commit 0da5896 in 572 s. It passed on a clean clone
 of commit 1680e56, which holds the early fast views and the top's ECO
 check, in 833 s beside the release 1.1 build, and on a clean clone of
-commit 8292d12 in about 23 min beside the second start of that build;
-later commits change documents and recorded rows only.
+commit 8292d12 in about 23 min and on a clean clone of commit 3fef95c
+in 722 s, both beside the second start of that build; later commits
+change documents only.
 
 ## Layout
 
