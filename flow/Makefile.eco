@@ -29,6 +29,26 @@ ECO_EXIT_MARGIN_PS_bank = 10
 ECO_EXIT_MARGIN_PS_merge = 10
 ECO_EXIT_MARGIN_PS_engine = 10
 
+# The hold side of the exit margin. A partition keeps 10 ps for the flat
+# shift. A revised top starts from the checked base, whose check ends at
+# 5 ps of hold (ENGINE_CHECK_MARGIN_PS, below), so it ends there too: at
+# 10 ps exact_match's top spent its three rounds on an untouched base link
+# at +7.92 ps and changed no cell. Setup keeps 10 ps at every level.
+ECO_EXIT_HOLD_MARGIN_PS_bank = 10
+ECO_EXIT_HOLD_MARGIN_PS_merge = 10
+ECO_EXIT_HOLD_MARGIN_PS_engine = 5
+
+# Each repair round runs in its own session (flow/partition/eco_repair.tcl),
+# logged as 6_1_eco_repair_N.log; the session that ends the repair writes
+# 6_1_fill.odb. $(1) the ORFS command with the level's settings.
+ECO_REPAIR_ROUNDS = rm -f $@; \
+    for round in 1 2 3; do \
+        $(1) ECO_REPAIR_ROUND=$$round RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_repair.tcl \
+            RUN_LOG_NAME_STEM=6_1_eco_repair_$$round run || exit 1; \
+        [ -f $@ ] && break; \
+    done; \
+    [ -f $@ ] || { echo "ECO repair: no round wrote $@" >&2; exit 1; }
+
 ECO_BASE_bank = $(ECO_ROOT)/build/flow/bank/results/asap7/bank/eco
 ECO_BASE_merge = $(ECO_ROOT)/build/flow/merge/results/asap7/merge/eco
 ECO_BASE_engine = $(ECO_ROOT)/build/flow/engine/results/asap7/engine/checked
@@ -81,7 +101,7 @@ $$($(1)_$(2)_RESULTS)/1_2_yosys.v: $$($(1)_$(2)_WORK)/stamps/$(1)_synth.sha1 $(c
 
 $$(eval $$(call content_stamp,$$($(1)_$(2)_WORK)/stamps/$(1)_eco.sha1,$(ECO_SCRIPTS)))
 $$(eval $$(call content_stamp,$$($(1)_$(2)_WORK)/stamps/$(1)_repair.sha1,$(ECO_REPAIR_SCRIPTS),,\
-    margin $(ECO_EXIT_MARGIN_PS_$(2))))
+    margin $(ECO_EXIT_MARGIN_PS_$(2)) hold $(ECO_EXIT_HOLD_MARGIN_PS_$(2)) rounds in sessions))
 
 $$($(1)_$(2)_RESULTS)/6_0_eco.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2)_BASE)/6_final.gds \
         $$($(1)_$(2)_WORK)/stamps/$(1)_eco.sha1 $(call ECO_TOP_VIEWS,$(1),$(2))
@@ -95,10 +115,10 @@ $$($(1)_$(2)_RESULTS)/6_0_eco.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2
 	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 
 $$($(1)_$(2)_RESULTS)/6_1_fill.odb: $$($(1)_$(2)_RESULTS)/6_0_eco.odb $$($(1)_$(2)_WORK)/stamps/$(1)_repair.sha1
-	$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) ECO_EXIT_MARGIN_PS=$(ECO_EXIT_MARGIN_PS_$(2)) \
+	$$(call ECO_REPAIR_ROUNDS,$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) \
+	    ECO_EXIT_MARGIN_PS=$(ECO_EXIT_MARGIN_PS_$(2)) ECO_EXIT_HOLD_MARGIN_PS=$(ECO_EXIT_HOLD_MARGIN_PS_$(2)) \
 	    ECO_SDC=$$($(1)_$(2)_SOURCE)/constraints/$(2)/$(2).sdc \
-	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl ECO_EXTRACT=$(ECO_ROOT)/flow/partition/eco_extract.tcl \
-	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco_repair run
+	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl ECO_EXTRACT=$(ECO_ROOT)/flow/partition/eco_extract.tcl)
 
 $$($(1)_$(2)_RESULTS)/6_final.gds: $$($(1)_$(2)_RESULTS)/6_1_fill.odb
 	$$($(1)_$(2)_ORFS) do-6_report do-gds
@@ -154,10 +174,9 @@ $(ENGINE_CHECKED)/6_1_fill.odb: $(ENGINE_HOLD)/6_final.gds $(ENGINE_STAMPS)/chec
 	mkdir -p $(ENGINE_CHECKED)
 	$(ENGINE_ORFS) FLOW_VARIANT=checked ECO_SOURCE=$(ENGINE_HOLD) \
 	    RUN_SCRIPT=$(ECO_ROOT)/flow/engine/check_prepare.tcl RUN_LOG_NAME_STEM=6_0_check_prepare run
-	$(ENGINE_ORFS) FLOW_VARIANT=checked ECO_SOURCE=$(ENGINE_HOLD) ECO_EXIT_MARGIN_PS=$(ENGINE_CHECK_MARGIN_PS) \
-	    ECO_SDC=$(ECO_ROOT)/constraints/engine/engine.sdc \
-	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl ECO_EXTRACT=$(ECO_ROOT)/flow/partition/eco_extract.tcl \
-	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco_repair run
+	$(call ECO_REPAIR_ROUNDS,$(ENGINE_ORFS) FLOW_VARIANT=checked ECO_SOURCE=$(ENGINE_HOLD) \
+	    ECO_EXIT_MARGIN_PS=$(ENGINE_CHECK_MARGIN_PS) ECO_SDC=$(ECO_ROOT)/constraints/engine/engine.sdc \
+	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl ECO_EXTRACT=$(ECO_ROOT)/flow/partition/eco_extract.tcl)
 $(ENGINE_CHECKED)/6_final.gds: $(ENGINE_CHECKED)/6_1_fill.odb
 	$(ENGINE_ORFS) FLOW_VARIANT=checked do-6_report do-gds
 	$(call ENGINE_CHECK_TRACKS,../checked/6_final.odb)

@@ -1,10 +1,25 @@
 # Timing repair of a functional ECO on its routed wires. Each round extracts
 # the routed database, repairs setup and hold on the changed logic alone,
 # legalizes with the rest locked and routes again what it changed, until
-# both slacks reach the level's exit margin or three rounds are spent.
+# both slacks reach the level's exit margins or three rounds are spent.
+#
+# Each round runs in its own session (ECO_REPAIR_ROUND, 1 to 3, from
+# flow/Makefile.eco), from the routed database and the changed nets that the
+# round before it wrote. Run in one session, crossed_quote's top stopped at
+# the start of its second round's setup repair with RSZ-0074 (no global
+# route tree for eco_net_568, found route to 1 pins, expected 2), in the
+# release 1.1 build; the same repair, in a new session on that round's
+# database, ran through (three trial sessions, setup repaired to +24.4 ps on
+# estimates). The session that ends the repair fills and writes the result.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(RESULTS_DIR)/6_0_eco.odb
+set round [expr {[env_var_exists_and_non_empty ECO_REPAIR_ROUND] ? $::env(ECO_REPAIR_ROUND) : 1}]
+if {$round < 1 || $round > 3} { error "ECO repair: round $round is not 1, 2 or 3" }
+if {$round == 1} {
+    log_cmd read_db $::env(RESULTS_DIR)/6_0_eco.odb
+} else {
+    log_cmd read_db $::env(OBJECTS_DIR)/eco_repair_[expr {$round - 1}].odb
+}
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
     source $::env(LAYER_PARASITICS_FILE)
 } else {
@@ -17,7 +32,11 @@ source $::env(PROJECT_ROOT)/flow/partition/delay_cells.tcl
 source $::env(ECO_PROCS)
 
 set changed {}
-set listing [open $::env(RESULTS_DIR)/6_0_eco_nets.txt]
+if {$round == 1} {
+    set listing [open $::env(RESULTS_DIR)/6_0_eco_nets.txt]
+} else {
+    set listing [open $::env(OBJECTS_DIR)/eco_repair_changed_[expr {$round - 1}].txt]
+}
 while {[gets $listing name] >= 0} { dict set changed $name 1 }
 close $listing
 
@@ -50,9 +69,8 @@ proc eco_extract {label} {
         set ::eco_sdc_read 1
     }
     eco_slack $label
-    set margin $::eco_exit_margin
-    return [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $margin &&
-                  [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $margin}]
+    return [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::eco_exit_margin &&
+                  [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::eco_exit_hold_margin}]
 }
 
 # A partition's repair ends only at a margin. Its paths read 4 to 6 ps worse
@@ -64,7 +82,16 @@ proc eco_extract {label} {
 # every level 10, the top too, so that a revised top keeps room for a later
 # change.
 set ::eco_exit_margin [expr {[env_var_exists_and_non_empty ECO_EXIT_MARGIN_PS] ? $::env(ECO_EXIT_MARGIN_PS) : 0}]
-puts "ECO repair ends at a slack of $::eco_exit_margin"
+
+# ECO_EXIT_HOLD_MARGIN_PS (default: the exit margin) sets the hold side
+# apart. A revised top starts from the checked base, which ends at 5 ps
+# (ENGINE_CHECK_MARGIN_PS) and leaves untouched links between 5 and 10 ps:
+# with 10 ps on both sides, exact_match's top spent three rounds on one of
+# them (u_egress_output.egress_tdata[143] to egress_tdata[117]/SI, +7.92 ps
+# in each) and changed no cell.
+set ::eco_exit_hold_margin [expr {[env_var_exists_and_non_empty ECO_EXIT_HOLD_MARGIN_PS] ?
+                                  $::env(ECO_EXIT_HOLD_MARGIN_PS) : $::eco_exit_margin}]
+puts "ECO repair round $round ends at a setup slack of $::eco_exit_margin and a hold slack of $::eco_exit_hold_margin"
 
 # The router can stop with DRT-1231 (a pin with no access point) on a net
 # whose wires were kept beside the repair. Each such net is routed again
@@ -104,7 +131,8 @@ proc eco_free_failing {sides release} {
     upvar changed changed
     set freed {}
     foreach side $sides {
-        foreach path_end [find_timing_paths -path_delay $side -slack_max $::eco_exit_margin -group_path_count 10000 \
+        set margin [expr {$side eq "min" ? $::eco_exit_hold_margin : $::eco_exit_margin}]
+        foreach path_end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 10000 \
                               -endpoint_path_count 1 -unique_paths_to_endpoint] {
             set sta_net [get_nets -quiet -of_objects [get_property $path_end endpoint]]
             if {$sta_net eq ""} continue
@@ -126,6 +154,21 @@ proc eco_free_failing {sides release} {
     return $freed
 }
 
+# Signal nets with two or more pins and no wires. Repair's trial moves, undone,
+# can leave a net without its wires: exact_match's top lost those of _02037_
+# (egress_tdata[143] to egress_tdata[117]/SI) in a round that changed no
+# cell, and its sign-off found the net without parasitics and -1.6 ps of
+# hold on it at FF.
+proc eco_open_nets {} {
+    set open {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { dict set open [$net getName] $net }
+    }
+    return $open
+}
+
 set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 
 # Setup is repaired to twice the exit margin, as the partitions' flow margin
@@ -136,12 +179,14 @@ set setup_margin [expr {max($setup_margin, 2 * $::eco_exit_margin)}]
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 set route_args [list -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-set report [open $::env(REPORTS_DIR)/eco_repair.rpt w]
-set totals {added 0 moved 0 resized 0 rerouted 0}
+set report [open $::env(REPORTS_DIR)/eco_repair.rpt [expr {$round == 1 ? "w" : "a"}]]
 
-for {set round 1} {$round <= 3} {incr round} {
-    if {[eco_extract routed_$round]} break
-
+# This session's round. The repair ends at the exit margins, after a round
+# that changed nothing, or after the third round; otherwise the next round
+# follows in a new session.
+set ends 1
+set rounds_run [expr {$round - 1}]
+if {![eco_extract routed_$round]} {
     set freed [llength [eco_free_failing {min max} 0]]
     puts "ECO round $round endpoint nets freed $freed"
     puts $report "round $round endpoint nets freed $freed"
@@ -216,38 +261,74 @@ for {set round 1} {$round <= 3} {incr round} {
             dict set changed [$net getName] 1
         }
     }
-    # a round that changed no cell leaves the wires as they are, and the
-    # next round would repair the same paths again
-    if {![llength $changed_insts]} {
+    # nets that repair left without wires are routed again with the rest
+    set opened {}
+    dict for {name net} [eco_open_nets] {
+        if {![dict exists $touched $name]} { dict set opened $name $net }
+    }
+    puts "ECO round $round nets without wires after repair [dict size $opened]"
+    puts $report "round $round nets without wires after repair [dict size $opened]"
+
+    if {![llength $changed_insts] && ![dict size $opened]} {
+        # a round that changed nothing leaves the wires as they are, and the
+        # next round would repair the same paths again
         puts "ECO round $round changed no cell, repair ends"
         puts $report "round $round changed no cell, repair ends"
         log_cmd global_route -end_incremental
-        break
-    }
+    } else {
+        set beside [eco_beside $changed_insts $touched]
+        eco_unroute $touched
+        eco_unroute $beside
+        set rerouted [expr {[dict size $touched] + [dict size $beside] + [dict size $opened]}]
+        foreach line [list "round $round cells added $added" "round $round cells moved $moved" \
+                          "round $round cells resized $resized" "round $round nets rerouted $rerouted" \
+                          "round $round nets rerouted, changed [dict size $touched]"] {
+            puts "ECO $line"
+            puts $report $line
+        }
+        flush $report
 
-    set beside [eco_beside $changed_insts $touched]
-    eco_unroute $touched
-    eco_unroute $beside
-    set rerouted [expr {[dict size $touched] + [dict size $beside]}]
-    foreach line [list "round $round cells added $added" "round $round cells moved $moved" \
-                      "round $round cells resized $resized" "round $round nets rerouted $rerouted" \
-                      "round $round nets rerouted, changed [dict size $touched]"] {
-        puts "ECO $line"
-        puts $report $line
+        log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_repair_congestion_$round.rpt
+        eco_detailed_route $::env(REPORTS_DIR)/eco_repair_route_drc_$round.rpt $route_args
+        write_db $::env(OBJECTS_DIR)/eco_repair_$round.odb
+        set rounds_run $round
+        if {$round < 3} {
+            set listing [open $::env(OBJECTS_DIR)/eco_repair_changed_$round.txt w]
+            foreach name [lsort [dict keys $changed]] { puts $listing $name }
+            close $listing
+            set ends 0
+        } else {
+            eco_extract routed_final
+        }
     }
-    foreach {key value} [list added $added moved $moved resized $resized rerouted $rerouted] {
+}
+if {!$ends} {
+    close $report
+    puts "ECO round $round ends; round [expr {$round + 1}] runs in a new session"
+    exit
+}
+
+# The whole repair's totals, from the rounds' lines in the report.
+puts $report "rounds run $rounds_run"
+close $report
+set totals {added 0 moved 0 resized 0 rerouted 0}
+set listing [open $::env(REPORTS_DIR)/eco_repair.rpt]
+while {[gets $listing line] >= 0} {
+    if {[regexp {^round \d+ cells (added|moved|resized) (\d+)$} $line -> key value] ||
+        [regexp {^round \d+ nets (rerouted) (\d+)$} $line -> key value]} {
         dict incr totals $key $value
     }
-    flush $report
-
-    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_repair_congestion_$round.rpt
-    eco_detailed_route $::env(REPORTS_DIR)/eco_repair_route_drc_$round.rpt $route_args
-    write_db $::env(OBJECTS_DIR)/eco_repair_$round.odb
 }
-if {$round > 3} { eco_extract routed_final }
-puts $report "rounds run [expr {min($round, 4) - 1}]"
+close $listing
+set report [open $::env(REPORTS_DIR)/eco_repair.rpt a]
 dict for {key value} $totals { puts $report "cells or nets $key $value" }
 close $report
+
+# no signal net leaves the repair without wires
+set open [eco_open_nets]
+if {[dict size $open]} {
+    error "ECO repair: [dict size $open] signal nets have no wires: [lrange [dict keys $open] 0 9]"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_repair_antennas.log
 
 filler_placement $::env(FILL_CELLS)
