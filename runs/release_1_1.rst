@@ -637,6 +637,72 @@ three) and crossed_quote's top repair (round 1). Not started: both revised
 tops' GDS, views and sign-off, the checks, the hand-off views and the
 ``--release`` round.
 
+Second start: continuation on 4b061e2
+-------------------------------------
+
+The working session ended at about 12:05 with the command running; the
+machine and ``/var/cache/aje-r11`` stayed. Its log shows what the last
+minutes did:
+
+* exact_match's top repair ended its third round with "changed no cell"
+  and went on to its GDS (11:52) and its sign-off run, which was cut off
+  after its checks of parasitics and timing had failed: net ``_02037_``
+  (``u_egress_output.egress_tdata[143]/QN`` to
+  ``egress_tdata[117]/SI``) had no parasitics at any corner, and hold at
+  FF read -1.557 ps on that link, in both modes. The repaired database
+  (``exact_match/6_final.def``) holds the net with no wires; after round
+  2 (``eco_repair_2.odb``) it had them, and no signal net of two or more
+  pins was without wires. Round 3's hold repair tried the link, undid
+  its move, and left the net's wires destroyed; its estimate then read
+  the link at +10.15 ps. A round that changed no cell ended the repair
+  without routing, so nothing routed the net again.
+* crossed_quote's top repair stopped at the start of its second round's
+  setup repair with ``RSZ-0074``: "Failed to build tree from global
+  routes for pin 'eco_cell_568/Y' and net 'eco_net_568' ... found route
+  to 1 pins, expected 2", and make stopped the revision (exit 2).
+
+Five trial sessions (``/var/cache/aje-probe/s3``, two threads each)
+opened crossed_quote's round-1 database (``eco_repair_1.odb``) with the
+round's SPEF and ran round 2's setup repair as the script does: as
+written, with a global route started and ended first, and with the
+placement estimate and SPEF read again after the incremental route
+started; two more did the same after resizing ``eco_cell_568`` and back
+under an incremental route. All five started from -6.73 ps, the round's
+own figure, ran through and repaired setup to +24.37 ps (the first three)
+and +26.00 ps (the last two) on estimates; none reproduced the stop, so the stop comes from
+state that the first round leaves in its session, and its cause in the
+router was not read further.
+
+Changes (commit 4b061e2), to the repair's inputs only
+(``flow/partition/eco_repair.tcl``, ``flow/Makefile.eco``):
+
+* Each repair round runs in its own session, from the routed database
+  and the changed-net list that the round before it wrote
+  (``ECO_REPAIR_ROUND``; logs ``6_1_eco_repair_1.log`` to ``_3``). The
+  session that ends the repair fills and writes ``6_1_fill.odb``.
+* After each round's repair, signal nets of two or more pins that have no
+  wires are routed again with the round's changes, and a round that
+  changed no cell still routes them. The repair stops with an error if
+  any such net is left at its end. That check, run on exact_match's
+  repaired top above, found ``_02037_`` and would have stopped.
+* A revised top's repair ends hold at 5 ps, where the checked base ends
+  (``ECO_EXIT_HOLD_MARGIN_PS_engine``); setup keeps 10 ps at every level,
+  and the partitions keep 10 ps on both sides.
+
+``eco_repair.tcl`` is an input of the top's check and of every revision's
+repair, so the continuation makes those again, with every stage after
+them: the top's check, GDS and sign-off; exact_match's partition repairs,
+GDS, views and sign-off; both revised tops from their patch and route.
+``make -n`` with the release command planned those and nothing before
+them. The command continued at 12:20:43 in a clean clone of 4b061e2
+(``/work/r12``) on the same build folder, log ``/var/cache/aje-r11-c2.log``.
+
+The top's check, run again, found in its first round what had made its
+second round necessary in both starts: one net left without wires by an
+undone move ("nets without wires after repair 1"), the scan link that the
+first start's check had read at +7.9 ps or more on the round's estimate
+and at -0.22 ps once extracted.
+
 Continuing
 ----------
 
