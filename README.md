@@ -329,9 +329,31 @@ Flat timing of the base passed when run by hand on those sign-off runs
 +12.4 ps). The top's power at TT splits into 160.1 mW of partitions,
 37.31 mW of egress macros, 2.75 mW of clock tree, 0.11 mW of hold cells
 and 2.68 mW of other logic. The top's rows are committed in
-`runs/signoff.csv`; the partitions' rows equal the committed ones. Not
-yet built: both revised tops (their repair was running), their sign-off,
-the checks and hand-off views of the build, and the `--release` round.
+`runs/signoff.csv`; the partitions' rows equal the committed ones.
+
+The working session ended at about 12:05 with both revised tops in their
+repair, and the build folder stayed. Both had stopped: exact_match's top
+repair left one net without wires in a round that changed no cell
+(`_02037_`, a scan link), and its sign-off failed on it (no parasitics,
+-1.6 ps of hold at FF); crossed_quote's top repair stopped in its second
+round with RSZ-0074 (no global route tree for a net), which five trial
+sessions from that round's database did not reproduce. Commit 4b061e2
+changes the repair's inputs only: each round runs in its own session,
+nets left without wires are routed again and the repair stops if any is
+left, and a revised top ends hold repair at 5 ps, where the checked base
+ends (setup keeps 10 ps). The same command continued on the build folder
+at 12:20:43 UTC in a clean clone of 4b061e2. It made again the stages
+that read the repair script and all stages after them: the top's check
+and sign-off, exact_match's partition repairs, views and sign-off, and
+both revised tops from their patch and route. The top's check found the
+same kind of unwired net in its first round (the scan link that its
+second round then repaired, as in both starts). exact_match's partitions
+signed off again with rows equal to the committed ones; the top signed
+off again (SIGNOFF PASS, 14:46) with setup +43.54 ps at SS (+43.48 ps
+before), 414,279 um of wire (414,275), and its other rows and its hold
+cells by class unchanged. Not yet built when this was written: the
+revised tops' sign-off, the checks and hand-off views of the build, and
+the `--release` round.
 The build takes about 8 h 15 min to the end of its first command, and the
 `--release` round about 2 h more (run record "Release 1.1 build", section
 Build time against a working session): it needs its build folder to
@@ -399,15 +421,14 @@ them.
   of 10 ps or more at every base level and flat (+15.5 ps worst, merge);
   top power 202.93 mW against below 203.0 mW; crossed_quote's setup not
   yet measured.
-- A revised top's repair ends only when setup and hold both reach 10 ps,
-  but the base top is checked to 5 ps and meets hold by +7.9 ps on an
-  untouched egress scan link. Each revised top so runs repair rounds on
-  the base's own endpoints (exact_match: 10 hold cells and a detailed
-  route of 1,836 s in round 1, after which the link read +7.92 ps again).
-  Planned fix: a hold exit margin of 5 ps for a revised top, 10 ps kept
-  for setup (run record "Release 1.1 build", section The revised tops'
-  repair and the base's hold). Not made during this build, since it would
-  redo exact_match's partition repairs on a continued build.
+- The cause of RSZ-0074 in crossed_quote's second repair round, in the
+  same session as its first, was not found: five trial sessions from the
+  round's database ran through. Running each round in its own session
+  (commit 4b061e2) avoids the state that the first round leaves, at the
+  cost of loading the database once more per round (about 2 min at the
+  top). The repair's undone trial moves can destroy a net's wires; the
+  repair now routes such nets and stops if one is left, but why the
+  resizer leaves them was not read.
 - crossed_quote's top meets setup at SS by +0.5 ps in release 1.0, in its
   sign-off run and in flat timing (`u_result_check.check_difference[7]`
   to `u_egress_buffer.flags[39]`). Its repair now ends at 10 ps, which
