@@ -714,7 +714,7 @@ Continuation: timeline (UTC)
    * - 12:20:43
      - the command continued in ``/work/r12`` (4b061e2) on
        ``/var/cache/aje-r11``
-   * - 12:38 to 13:07
+   * - 12:20 to 13:07
      - the top's check. Round 1: extraction read hold -1.95 ps and setup
        +43.04 ps, as before; one cell added, one net left without wires
        and routed again (3 nets routed). Round 2, in a new session:
@@ -722,14 +722,14 @@ Continuation: timeline (UTC)
        2 nets routed. Round 3's session: extraction read hold +7.92 ps and
        setup +42.42 ps (+42.24 ps in the second start), and the check
        ended. GDS at 13:12
-   * - 13:03, 13:24
+   * - 12:58:54, 13:21:11
      - exact_match's merge repair ended after one round (extraction 2:
-       setup +18.87 ps, hold +10.26 ps); SIGNOFF PASS (``--record``) at
-       13:24 with rows equal to the committed ones
-   * - 13:24, 13:48
+       setup +18.87 ps, hold +10.26 ps), views at 13:02; SIGNOFF PASS
+       (``--record``) at 13:21:11 with rows equal to the committed ones
+   * - 13:07:10, 13:29:17
      - exact_match's bank repair ended after one round (extraction 2:
-       setup +36.75 ps, hold +12.83 ps); SIGNOFF PASS (``--record``) at
-       about 13:48, rows equal to the committed ones
+       setup +36.75 ps, hold +12.83 ps), views at 13:10; SIGNOFF PASS
+       (``--record``) at 13:29:17, rows equal to the committed ones
    * - 13:59 to 14:05
      - exact_match's top patch and route ended (13:59); its repair's first
        extraction read setup +65.96 ps and hold +7.92 ps, over both exit
@@ -739,11 +739,12 @@ Continuation: timeline (UTC)
      - the top's hold cells by class (``runs/scripts/hold_census.sh`` on
        the new checked database): 2,509, class by class as before; the
        slacks after repair moved by up to 0.2 ps
-   * - 14:46
-     - the top SIGNOFF PASS (``--record``): setup +43.54 ps at SS (+43.48
+   * - 14:34:42
+     - the top SIGNOFF PASS (``--record``, started 13:12): setup +43.54 ps at SS (+43.48
        before), hold +7.92 ps at FF, 202.93 mW, 414,279 um of wire
-       (414,275 before); its other rows unchanged. crossed_quote's top
-       repair round 1 had freed 44 endpoint nets (59 with the 10 ps hold
+       (414,275 before); its other rows unchanged
+   * - 14:46
+     - crossed_quote's top patch and route had ended; its repair round 1 had freed 44 endpoint nets (59 with the 10 ps hold
        exit), added 99 cells, resized 93 and routed 1,524 nets again
 
 Continuing
