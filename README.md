@@ -349,7 +349,7 @@ both revised tops from their patch and route. The top's check found the
 same kind of unwired net in its first round (the scan link that its
 second round then repaired, as in both starts). exact_match's partitions
 signed off again with rows equal to the committed ones; the top signed
-off again (SIGNOFF PASS, 14:46) with setup +43.54 ps at SS (+43.48 ps
+off again (SIGNOFF PASS, 14:34) with setup +43.54 ps at SS (+43.48 ps
 before), 414,279 um of wire (414,275), and its other rows and its hold
 cells by class unchanged. Not yet built when this was written: the
 revised tops' sign-off, the checks and hand-off views of the build, and
