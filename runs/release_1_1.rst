@@ -743,9 +743,41 @@ Continuation: timeline (UTC)
      - the top SIGNOFF PASS (``--record``, started 13:12): setup +43.54 ps at SS (+43.48
        before), hold +7.92 ps at FF, 202.93 mW, 414,279 um of wire
        (414,275 before); its other rows unchanged
-   * - 14:46
-     - crossed_quote's top patch and route had ended; its repair round 1 had freed 44 endpoint nets (59 with the 10 ps hold
-       exit), added 99 cells, resized 93 and routed 1,524 nets again
+   * - 14:36:27, 15:40:08
+     - crossed_quote's top patch and route ended (14:36:27); repair to
+       15:40:08. Round 1: extraction read setup -209.34 ps and hold
+       -57.66 ps at the added cone; it freed 44 endpoint nets (59 with the
+       10 ps hold exit), repaired setup to +21.5 ps on estimates with 94
+       resized cells, then hold with 37 cells, added 99 cells, resized 93
+       and routed 1,524 nets again. Round 2, in a new session:
+       extraction read setup -22.11 ps
+       (``u_egress_buffer.quote_word[1].u_regfile.u_macro/wdata_in[33]``)
+       and hold +5.58 ps. Its setup repair ran through; where the first
+       build's second round had stopped with RSZ-0074 on ``eco_net_568``,
+       this session's resizer warned RSZ-0075 (no buffered net for the
+       drivers ``eco_cell_568/Y`` and ``u_result_check.check_quote[22]/QN``)
+       and went on. It resized 18 cells (setup +20.4 ps on estimates),
+       added one hold cell and routed 324 nets again. Round 3's session:
+       extraction read setup +13.66 ps and hold +5.59 ps, over both exit
+       margins, and the repair ended. Totals: 100 cells added, 111
+       resized, 1,848 nets routed again. GDS at 15:45:33 and its sign-off
+       run started
+   * - 15:32:10
+     - exact_match's top SIGNOFF PASS (``--record``): setup +67.0 ps at SS,
+       hold +7.92 ps at FF, 203.09 mW at TT, 16,860 placed cells; against
+       the base 37 cells added, 15 removed, 2 resized, none moved
+       (release 1.0: setup +29.1 ps, hold +18.0 ps, 203.20 mW)
+   * - 15:47 to 15:56
+     - flat timing of exact_match (``scripts/checks/flat_timing.tcl`` by
+       hand on the three sign-off runs, ``FLAT_TIMING_WORK`` of its own):
+       PASS; setup +14.7 ps at SS (``scan_in[0]`` to
+       ``u_bank0/port_tag[0]/SI``), hold +0.6 ps at FF from the block's
+       input ``ref_tdata[148]`` into ``u_merge/u_reference.port_tdata[148]``
+       (release 1.0: +31.4 and +2.3 ps); bank to top +13.0 ps at FF. Flat
+       timing of the base, run the same way on the new sign-off runs
+       (14:47 to 14:57): PASS, setup +17.7 ps at SS on the same scan-in
+       path (+20.2 ps in the second start), hold +3.6 ps inside merge,
+       bank to top +12.3 ps
 
 Continuing
 ----------
