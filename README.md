@@ -351,9 +351,18 @@ second round then repaired, as in both starts). exact_match's partitions
 signed off again with rows equal to the committed ones; the top signed
 off again (SIGNOFF PASS, 14:34) with setup +43.54 ps at SS (+43.48 ps
 before), 414,279 um of wire (414,275), and its other rows and its hold
-cells by class unchanged. Not yet built when this was written: the
-revised tops' sign-off, the checks and hand-off views of the build, and
-the `--release` round.
+cells by class unchanged. exact_match's top then met both exit margins at
+its first extraction (setup +65.96 ps, hold +7.92 ps), repaired nothing,
+and signed off (SIGNOFF PASS, 15:32) with setup +67.0 ps at SS, hold
++7.92 ps at FF, 203.09 mW and 16,860 placed cells. crossed_quote's top
+repair ran its three rounds in three sessions without a stop and ended at
+setup +13.66 ps and hold +5.59 ps on its extraction (15:40); its sign-off
+was running when this was written. Flat timing, run by hand on the new
+sign-off runs, passed for the base (setup +17.7 ps at SS, hold +3.6 ps at
+FF) and for exact_match (setup +14.7 ps, hold +0.6 ps at FF from the
+block input `ref_tdata[148]` into merge). Not yet done: crossed_quote's
+top sign-off, the checks and hand-off views of the build, and the
+`--release` round.
 The build takes about 8 h 15 min to the end of its first command, and the
 `--release` round about 2 h more (run record "Release 1.1 build", section
 Build time against a working session): it needs its build folder to
