@@ -308,8 +308,10 @@ Before and after
 ----------------
 
 Release 1.0 from its run records ("Release 1.0 build"; "Hold cells and
-power of release 1.0"); release 1.1 from this record, first start and
-second start.
+power of release 1.0"); release 1.1 from this record: first start,
+second start to 12:00, and the second start continued on 4b061e2 (section
+Second start: continuation on 4b061e2), which made the top's check, every
+revision's repair and all after them again.
 
 .. list-table::
    :header-rows: 1
@@ -318,48 +320,59 @@ second start.
      - release 1.0
      - release 1.1, first start
      - release 1.1, second start
+     - release 1.1, continued on 4b061e2
    * - hold cells, bank (input, macro data, macro address, macro enable,
        scan, register to register)
      - 1,560 (328, 340, 18, 9, 355, 510)
      - 1,560, the same netlist (``cmp``)
      - 1,560 (328, 340, 18, 9, 355, 510)
+     - not made again
    * - hold cells, merge (same classes)
      - 3,075 (910, 706, 45, 5, 425, 984)
      - 3,075, the same netlist (``cmp``)
      - 3,075 (910, 706, 45, 5, 425, 984)
+     - not made again
    * - hold cells, top (input, macro data, macro address, macro enable,
        scan, register to register, from partition, block input)
      - 6,740 (358, 839, 19, 1, 3,376, 1,131, 905, 111)
      - 2,509 (54, 751, 12, 1, 149, 708, 780, 54)
      - 2,509 (54, 751, 12, 1, 149, 708, 780, 54)
+     - 2,509, class by class the same
    * - top power at TT, sign-off (partitions, egress macros, clock tree,
        hold cells, other)
      - 203.04 mW (160.1, 37.31, 2.76, 0.23, 2.66)
      - not measured (its sign-off run did not end)
      - 202.93 mW (160.1, 37.31, 2.75, 0.11, 2.68)
+     - 202.93 mW, the same split
    * - setup at SS, base: bank, merge, top; flat
      - +35.4, +15.5, +19.4; +28.3 ps
      - +35.4, +15.5, +43.5 (timing step; verdict not in); +20.2 ps
      - +35.4, +15.5, +43.5; +20.2 ps
+     - +35.4, +15.5, +43.5; +17.7 ps
    * - hold, worst corner, base: bank, merge, top; flat
      - +9.2, +7.6, +19.7; +3.6 ps (bank to top +13.6 ps)
      - +9.2, +7.6, +7.9 (timing step); +3.6 ps (bank to top +12.4 ps)
      - +9.2, +7.6, +7.9; +3.6 ps (bank to top +12.4 ps)
+     - +9.2, +7.6, +7.9; +3.6 ps (bank to top +12.3 ps)
    * - exact_match: setup bank, merge, top; flat / hold the same
      - +36.7, +15.0, +29.1; +31.4 / +12.8, +10.3, +18.0; +2.3 ps
      - partitions +36.7, +15.0 / +12.8, +10.3 ps; top and flat not yet
      - partitions +36.7, +15.0 / +12.8, +10.3 ps; top and flat not yet
+     - +36.7, +15.0, +67.0; +14.7 / +12.8, +10.3, +7.9; +0.6 ps
    * - crossed_quote top: setup; flat / hold; flat
      - +0.5; +0.5 / +16.8; +3.6 ps
      - not yet
-     - not yet
+     - stopped in its repair (RSZ-0074)
+     - +13.7 (timing step); flat not yet / +5.6 (timing step); flat not yet
    * - placed cells: bank, merge, top (base)
      - 16,627; 21,711; 21,061
      - 16,627; 21,711; top not yet
      - 16,627; 21,711; 16,838
+     - 16,627; 21,711; 16,838
    * - layout from start to the last layout stage; whole first command;
        ``--release`` round
      - 6 h 22 min; 8 h 38 min (one stop); 2 h 06 min
+     - not yet
      - not yet
      - not yet
 
