@@ -48,48 +48,48 @@ engine,hold_slack_ns,0.007921
 engine,max_delays_ns,7.9984
 engine,period_ns,1.176
 engine,power_mw,202.932
-engine,setup_slack_ns,0.043479
+engine,setup_slack_ns,0.043542
 engine,synth_cells,11651
 engine,timed_endpoints,20328
-engine,wire_length_um,414275
+engine,wire_length_um,414279
 engine-crossed_quote-layout,bench_cycles,5258
 engine-crossed_quote-layout,bench_latency_cycles,19
 engine-crossed_quote-layout,bench_throughput_rpc,1
 engine-crossed_quote-layout,bench_workload_end_ns,3981.3
 engine-crossed_quote-layout,bench_workload_start_ns,466.3
-engine-crossed_quote-layout,cell_area_um2,3284.8
+engine-crossed_quote-layout,cell_area_um2,2859.47
 engine-crossed_quote-layout,core_area_um2,99584.3
 engine-crossed_quote-layout,die_area_um2,100232
 engine-crossed_quote-layout,die_aspect,1.6
 engine-crossed_quote-layout,excepted_endpoints,1048
 engine-crossed_quote-layout,exceptions,10
-engine-crossed_quote-layout,hold_slack_ns,0.016798
+engine-crossed_quote-layout,hold_slack_ns,0.005586
 engine-crossed_quote-layout,max_delays_ns,7.9984
 engine-crossed_quote-layout,period_ns,1.176
-engine-crossed_quote-layout,power_mw,203.157
-engine-crossed_quote-layout,setup_slack_ns,0.000544
+engine-crossed_quote-layout,power_mw,203.047
+engine-crossed_quote-layout,setup_slack_ns,0.013662
 engine-crossed_quote-layout,synth_cells,12039
 engine-crossed_quote-layout,timed_endpoints,20338
-engine-crossed_quote-layout,wire_length_um,451766
+engine-crossed_quote-layout,wire_length_um,447269
 engine-exact_match-layout,bench_cycles,5258
 engine-exact_match-layout,bench_latency_cycles,19
 engine-exact_match-layout,bench_throughput_rpc,1
 engine-exact_match-layout,bench_workload_end_ns,3981.3
 engine-exact_match-layout,bench_workload_start_ns,466.3
-engine-exact_match-layout,cell_area_um2,3190.53
+engine-exact_match-layout,cell_area_um2,2764.88
 engine-exact_match-layout,core_area_um2,99584.3
 engine-exact_match-layout,die_area_um2,100232
 engine-exact_match-layout,die_aspect,1.6
 engine-exact_match-layout,excepted_endpoints,1044
 engine-exact_match-layout,exceptions,10
-engine-exact_match-layout,hold_slack_ns,0.018047
+engine-exact_match-layout,hold_slack_ns,0.00792
 engine-exact_match-layout,max_delays_ns,7.9984
 engine-exact_match-layout,period_ns,1.176
-engine-exact_match-layout,power_mw,203.198
-engine-exact_match-layout,setup_slack_ns,0.029087
+engine-exact_match-layout,power_mw,203.088
+engine-exact_match-layout,setup_slack_ns,0.067004
 engine-exact_match-layout,synth_cells,11625
 engine-exact_match-layout,timed_endpoints,20328
-engine-exact_match-layout,wire_length_um,418149
+engine-exact_match-layout,wire_length_um,414764
 merge,bench_cycles,5258
 merge,bench_latency_cycles,19
 merge,bench_throughput_rpc,1
