@@ -363,7 +363,7 @@ revision's repair and all after them again.
      - +0.5; +0.5 / +16.8; +3.6 ps
      - not yet
      - stopped in its repair (RSZ-0074)
-     - +13.7 (timing step); flat not yet / +5.6 (timing step); flat not yet
+     - +13.7; flat not yet / +5.6; flat not yet
    * - placed cells: bank, merge, top (base)
      - 16,627; 21,711; 21,061
      - 16,627; 21,711; top not yet
@@ -791,6 +791,20 @@ Continuation: timeline (UTC)
        (14:47 to 14:57): PASS, setup +17.7 ps at SS on the same scan-in
        path (+20.2 ps in the second start), hold +3.6 ps inside merge,
        bank to top +12.3 ps
+   * - 17:24:21
+     - crossed_quote's top SIGNOFF PASS (``--record``, 1 h 39 min): setup
+       +13.66 ps at SS (release 1.0: +0.5 ps), hold +5.59 ps at FF,
+       203.05 mW at TT, 17,819 placed cells, 447,269 um of wire; against
+       the base 1,827 cells added, 846 removed, 32 resized and 5 moved.
+       Every level's rows then came back with ``make records``
+       (``scripts/record_rows.py restore`` on the folder's record files)
+       and are committed (44e9f53): the four partitions' rows unchanged,
+       the top's setup and wire, both revised tops' new figures
+   * - 17:24 on
+     - the command's checks: floorplan at every base level, reset
+       cross-check, targets and scan shift through the base and
+       exact_match's partitions had passed by 17:29; flat timing and the
+       revised tops' scan shift were running
 
 Continuing
 ----------

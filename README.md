@@ -314,7 +314,10 @@ release 1.0 and signed off with its figures (SIGNOFF PASS, `--record`);
 the top reached its checked database, and its sign-off's timing step read
 +43.5 ps of setup at SS and +7.9 ps of hold at FF. The second start
 repeated every figure that the first start had reached. By 11:39 UTC
-(5 h 10 min after its start) it had signed off, with `--record`:
+(5 h 10 min after its start) it had signed off, with `--record`, the
+first five rows below; the continuation on 4b061e2 (next paragraphs)
+signed off the top, exact_match's partitions again, and both revised
+tops, the last two rows:
 
 | level | verdict | setup at SS (ps) | hold, worst corner (ps) | placed cells | power at TT (mW) | hold cells |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -323,6 +326,8 @@ repeated every figure that the first start had reached. By 11:39 UTC
 | engine (top) | SIGNOFF PASS | +43.5 | +7.9 | 16,838 | 202.93 | 2,509 |
 | exact_match bank | SIGNOFF PASS | +36.7 | +12.8 | 17,188 | 25.62 | 1,566 |
 | exact_match merge | SIGNOFF PASS | +15.0 | +10.3 | 21,639 | 57.76 | 3,084 |
+| exact_match engine (top), continued | SIGNOFF PASS | +67.0 | +7.9 | 16,860 | 203.09 | |
+| crossed_quote engine (top), continued | SIGNOFF PASS | +13.7 | +5.6 | 17,819 | 203.05 | |
 
 Flat timing of the base passed when run by hand on those sign-off runs
 (setup +20.2 ps at SS, hold +3.6 ps at FF inside merge, bank to top
@@ -356,12 +361,16 @@ its first extraction (setup +65.96 ps, hold +7.92 ps), repaired nothing,
 and signed off (SIGNOFF PASS, 15:32) with setup +67.0 ps at SS, hold
 +7.92 ps at FF, 203.09 mW and 16,860 placed cells. crossed_quote's top
 repair ran its three rounds in three sessions without a stop and ended at
-setup +13.66 ps and hold +5.59 ps on its extraction (15:40); its sign-off
-was running when this was written. Flat timing, run by hand on the new
-sign-off runs, passed for the base (setup +17.7 ps at SS, hold +3.6 ps at
-FF) and for exact_match (setup +14.7 ps, hold +0.6 ps at FF from the
-block input `ref_tdata[148]` into merge). Not yet done: crossed_quote's
-top sign-off, the checks and hand-off views of the build, and the
+setup +13.66 ps and hold +5.59 ps on its extraction (15:40), and signed
+off (SIGNOFF PASS, 17:24) with setup +13.7 ps at SS (release 1.0:
++0.5 ps), hold +5.6 ps at FF, 203.05 mW, 17,819 placed cells and 5 base
+cells moved. Every level of the base and both revisions is signed off
+with `--record`, and the rows are committed (`runs/signoff.csv`). Flat
+timing, run by hand on the new sign-off runs, passed for the base (setup
++17.7 ps at SS, hold +3.6 ps at FF) and for exact_match (setup +14.7 ps,
+hold +0.6 ps at FF from the block input `ref_tdata[148]` into merge).
+Not yet done when this was written: the end of the command's checks
+(crossed_quote's flat timing among them) and hand-off views, and the
 `--release` round.
 The build takes about 8 h 15 min to the end of its first command, and the
 `--release` round about 2 h more (run record "Release 1.1 build", section
