@@ -428,17 +428,19 @@ them.
 ## Open
 
 - Release 1.1 is not made: its build from empty (section Release 1.1)
-  had not ended when this was written; the first start's build folder
-  was lost with its machine, and the second start ran from 06:28:50 UTC.
-  Done in it: the base's three levels and exact_match's partitions signed
-  off (SIGNOFF PASS, `--record`); flat timing of the base passing by hand
-  (setup +20.2 ps, hold +3.6 ps, bank to top +12.4 ps). Not done: both
-  revised tops and their sign-off, the checks and hand-off views of the
-  build, the `--release` round. Targets so far: top hold cells 2,509
-  against at most 3,400; bank and merge unchanged (1,560, 3,075); setup
-  of 10 ps or more at every base level and flat (+15.5 ps worst, merge);
-  top power 202.93 mW against below 203.0 mW; crossed_quote's setup not
-  yet measured.
+  had signed off all seven levels with `--record` (SIGNOFF PASS; rows
+  committed) and was running its checks and hand-off views when this was
+  written; the `--release` round has not run. It ran from 06:28:50 UTC,
+  stopped with the working session at about 12:05, and continued at
+  12:20:43 on commit 4b061e2 on the same build folder. Targets so far,
+  all met: top hold cells 2,509 against at most 3,400; bank and merge
+  unchanged (1,560, 3,075); setup of 10 ps or more at every level of the
+  base and both revisions (+13.7 ps worst, crossed_quote's top) and in
+  flat timing of the base and exact_match (+14.7 ps worst, by hand);
+  hold at or above 0 everywhere measured; top power 202.93 mW against
+  below 203.0 mW. Not yet measured: crossed_quote's flat timing. Thin:
+  exact_match's flat hold, +0.6 ps at FF from the block input
+  `ref_tdata[148]` into merge, and the top's power margin (0.07 mW).
 - The cause of RSZ-0074 in crossed_quote's second repair round, in the
   same session as its first, was not found: five trial sessions from the
   round's database ran through. Running each round in its own session
@@ -447,11 +449,13 @@ them.
   top). The repair's undone trial moves can destroy a net's wires; the
   repair now routes such nets and stops if one is left, but why the
   resizer leaves them was not read.
-- crossed_quote's top meets setup at SS by +0.5 ps in release 1.0, in its
-  sign-off run and in flat timing (`u_result_check.check_difference[7]`
-  to `u_egress_buffer.flags[39]`). Its repair now ends at 10 ps, which
-  has not been run. If the margin cannot reach the path, its cone's depth
-  and placement against the egress buffer are the causes to read.
+- crossed_quote's top met setup at SS by +0.5 ps in release 1.0; with
+  its repair ending at 10 ps it meets it by +13.7 ps in the release 1.1
+  build, on the regfile write data that its cone feeds
+  (`u_egress_buffer.quote_word[1].u_regfile.u_macro/wdata_in`). Its
+  first repair round read +21.5 ps on estimates and -22.1 ps once routed,
+  after 37 hold cells on the same macro inputs; the estimate-to-route gap
+  on that cone was not read further.
 - The partitions' fast views now carry early clock-to-output arcs
   (section Release 1.1): flat hold from bank to top went from +1.6 ps
   (run h2) to +12.4 ps in the release build. The early views are
