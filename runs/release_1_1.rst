@@ -363,7 +363,7 @@ revision's repair and all after them again.
      - +0.5; +0.5 / +16.8; +3.6 ps
      - not yet
      - stopped in its repair (RSZ-0074)
-     - +13.7; flat not yet / +5.6; flat not yet
+     - +13.7; +13.7 / +5.6; +3.2 ps
    * - placed cells: bank, merge, top (base)
      - 16,627; 21,711; 21,061
      - 16,627; 21,711; top not yet
@@ -800,11 +800,18 @@ Continuation: timeline (UTC)
        (``scripts/record_rows.py restore`` on the folder's record files)
        and are committed (44e9f53): the four partitions' rows unchanged,
        the top's setup and wire, both revised tops' new figures
-   * - 17:24 on
-     - the command's checks: floorplan at every base level, reset
-       cross-check, targets and scan shift through the base and
-       exact_match's partitions had passed by 17:29; flat timing and the
-       revised tops' scan shift were running
+   * - 17:24 to 17:50
+     - the command's checks. Passed by 17:50: floorplan at every base
+       level, reset cross-check, targets, scan shift through the base's
+       three levels, exact_match's partitions and crossed_quote's top,
+       and flat timing of all three. Flat timing of the base and of
+       exact_match read what the runs by hand had read (above). Flat
+       timing of crossed_quote: setup +13.7 ps at SS on its own worst
+       path (``u_result_check.check_quote[22]`` to the regfile's
+       ``wdata_in[38]``), hold +3.2 ps at FF (the block input
+       ``evt_tdata[7]`` into ``u_merge/u_event.port_tdata[7]``), bank to
+       top +11.3 ps at FF. Still running at 17:50: scan shift through
+       exact_match's top, then the hand-off views
 
 Continuing
 ----------

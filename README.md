@@ -369,9 +369,10 @@ with `--record`, and the rows are committed (`runs/signoff.csv`). Flat
 timing, run by hand on the new sign-off runs, passed for the base (setup
 +17.7 ps at SS, hold +3.6 ps at FF) and for exact_match (setup +14.7 ps,
 hold +0.6 ps at FF from the block input `ref_tdata[148]` into merge).
-Not yet done when this was written: the end of the command's checks
-(crossed_quote's flat timing among them) and hand-off views, and the
-`--release` round.
+The command's own checks then passed, flat timing of all three among
+them (crossed_quote: setup +13.7 ps, hold +3.2 ps at FF). Not yet done
+when this was written (17:50 UTC): scan shift through exact_match's top,
+the hand-off views, and the `--release` round.
 The build takes about 8 h 15 min to the end of its first command, and the
 `--release` round about 2 h more (run record "Release 1.1 build", section
 Build time against a working session): it needs its build folder to
@@ -436,9 +437,10 @@ them.
   all met: top hold cells 2,509 against at most 3,400; bank and merge
   unchanged (1,560, 3,075); setup of 10 ps or more at every level of the
   base and both revisions (+13.7 ps worst, crossed_quote's top) and in
-  flat timing of the base and exact_match (+14.7 ps worst, by hand);
+  flat timing of all three (+13.7 ps worst);
   hold at or above 0 everywhere measured; top power 202.93 mW against
-  below 203.0 mW. Not yet measured: crossed_quote's flat timing. Thin:
+  below 203.0 mW. crossed_quote's flat timing passes (+13.7 ps setup,
+  +3.2 ps hold). Thin:
   exact_match's flat hold, +0.6 ps at FF from the block input
   `ref_tdata[148]` into merge, and the top's power margin (0.07 mW).
 - The cause of RSZ-0074 in crossed_quote's second repair round, in the
