@@ -816,11 +816,15 @@ Continuation: timeline (UTC)
 Continuing
 ----------
 
-The build folder of the second start is ``/var/cache/aje-r11``. If it is
-still on the machine, the build continues in a fresh clone of the latest
-commit (which changes no stage input after fd9bb6f) with ``build/`` linked
-to it: first ``make -n signoff`` with the release command, which should
-plan only the stages and runs that were cut off, then the command itself.
-The rows that ``--record`` wrote stay in ``build/status`` and return with
-``make records``. If the folder is lost, as the first start's was, the
-build starts again from empty.
+The build folder is ``/var/cache/aje-r11``; at 17:50 the ``--record``
+command was still making exact_match's top scan-shift check and the
+hand-off views. If the folder is still on the machine, the build
+continues in a fresh clone of the latest commit (after 4b061e2 the commits
+change documents and ``runs/signoff.csv`` only) with ``build/`` linked to
+it: ``make -n signoff`` with the ``--record`` command should plan only the
+cut-off check and views, then the command itself; ``make records`` should
+leave ``runs/signoff.csv`` as committed. Then the ``--release`` round on
+the same build at that commit, the project's checks (``make checks``,
+``make checks-revisions``), the hand-off views that changed, and a dry run
+of the release command that plans nothing. If the folder is lost, the
+build starts again from empty at the latest commit.
