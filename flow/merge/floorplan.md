@@ -69,9 +69,13 @@ those rows without taps.
 The east edge carries 1,102 signal pins in a 70 um band centred on the
 strip. They use every second track of M4 and of M6, so half of each layer's
 tracks in the band stay free for the engine. North to south: `dispatch0_*`
-and `dispatch1_*` to the north banks, then `credit_window`, `credit_slot`,
-`late`, `ready`, `clk_core`, `reset_n`, `scan_en`, `scan_in`, `scan_out` and
-the event bus, then `dispatch2_*` and `dispatch3_*` to the south banks. Each
+and `dispatch2_*` to the north bank row (`u_bank0` in the west column,
+`u_bank2` in the east), then `credit_window`, `credit_slot`, `late`,
+`ready`, `clk_core`, `reset_n`, `scan_en`, `scan_in`, `scan_out` and the
+event bus, then `dispatch3_*` and `dispatch1_*` to the south bank row
+(`u_bank3` east, `u_bank1` west). Each dispatch bus so leaves in the half
+of the band that faces its bank's row, with the bus to the west column
+outermost, and none crosses another bus or the event bus on its way. Each
 dispatch bus runs `valid`, `op`, `set`, `tag`, `ts`, `quote`, `slot`.
 
 Each stream's 259 ingress pins (`tvalid`, `tready`, `tuser`, `tdata`) use
