@@ -297,7 +297,12 @@ $(eval $(call check_rules,flat_timing.crossed_quote,$(STATUS)/signoff.crossed_qu
     FLAT_TIMING_WORK=build/checks/flat_timing/crossed_quote \
         FLAT_TIMING_RUNS="engine=build/signoff/eco/crossed_quote.engine.layout" \
         sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl))
-CHECKS_REVISIONS := $(addprefix scan_shift.,$(REVISION_LAYOUTS)) flat_timing.exact_match flat_timing.crossed_quote
+# four-state reset simulation of each revision's RTL (rtl/ with its patch)
+$(foreach name,$(REVISIONS),$(eval $(call check_rules,reset_xcheck.$(name),,\
+    scripts/checks/reset_xcheck.py scripts/checks/reset_xcheck_top.sv eco/$(name)/rtl.patch $(SIGNOFF_SOURCES),\
+    python3 scripts/checks/reset_xcheck.py --patch eco/$(name)/rtl.patch)))
+CHECKS_REVISIONS := $(addprefix scan_shift.,$(REVISION_LAYOUTS)) $(addprefix reset_xcheck.,$(REVISIONS)) \
+    flat_timing.exact_match flat_timing.crossed_quote
 
 checks-revisions: $(addprefix $(STATUS)/check.,$(CHECKS_REVISIONS))
 	@scripts/verdict.sh $^

@@ -263,6 +263,66 @@ def check_pins(level, rules, report):
     report.add("pin sides", not problems, f"{count} ports, {len(problems)} off their edge", problems)
 
 
+# buses between partitions
+
+def check_bus_halves(level, rules, report):
+    """Each bus named in [LEVEL.bus_halves] ("INSTANCE/PIN_PATTERN" = "TARGET")
+    must leave its instance in the half of the band between the target rows
+    that faces its target's row."""
+    buses = rules.get("bus_halves", {})
+    if not buses:
+        return
+    targets = {}
+    for name in sorted(set(buses.values())):
+        inst = level.block.findInst(name)
+        if inst is None:
+            raise CannotRun(f"there is no instance {name} for [bus_halves]")
+        targets[name] = inst.getBBox()
+    low = min(box.yMin() for box in targets.values())
+    high = max(box.yMax() for box in targets.values())
+    middle_of_rows = (low + high) / 2
+    north = {name for name, box in targets.items() if (box.yMin() + box.yMax()) / 2 > middle_of_rows}
+    south = set(targets) - north
+    if not north or not south:
+        raise CannotRun(f"the instances {' '.join(sorted(targets))} do not stand in two rows")
+    band_low = max(targets[name].yMax() for name in south)
+    band_high = min(targets[name].yMin() for name in north)
+    if band_high <= band_low:
+        raise CannotRun(f"the rows of {' '.join(sorted(targets))} overlap, so there is no band between them")
+    band_middle = (band_low + band_high) / 2
+    span = f"band {level.um(band_low):.3f} to {level.um(band_high):.3f} um, halves meet at {level.um(band_middle):.3f} um"
+    problems, counted = [], 0
+    for bus, target in sorted(buses.items()):
+        if "/" not in bus:
+            raise CannotRun(f"[bus_halves] key {bus!r} is not INSTANCE/PIN_PATTERN")
+        inst_name, pattern = bus.split("/", 1)
+        inst = level.block.findInst(inst_name)
+        if inst is None:
+            raise CannotRun(f"there is no instance {inst_name} for [bus_halves]")
+        row = "north" if target in north else "south"
+        lower, upper = (band_middle, band_high) if row == "north" else (band_low, band_middle)
+        pins = [iterm for iterm in inst.getITerms()
+                if fnmatch.fnmatchcase(iterm.getMTerm().getName(), pattern)
+                and iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
+        if not pins:
+            problems.append(f"{bus} matches no pin")
+            continue
+        counted += len(pins)
+        outside = []
+        for iterm in pins:
+            box = iterm.getBBox()
+            y = (box.yMin() + box.yMax()) / 2
+            if not lower <= y <= upper:
+                outside.append(y)
+        if outside:
+            problems.append(f"{bus}: {len(outside)} of {len(pins)} pins outside the {row} half (y "
+                            f"{level.um(min(outside)):.3f} to {level.um(max(outside)):.3f} um), "
+                            f"toward {target} in the {row} row")
+    report.add("bus halves", not problems,
+               f"{len(buses)} buses, {counted} pins, each in the half of the band facing its target's row ({span})",
+               problems)
+
+
 # routing layers
 
 def check_layers(level, rules, settings, report):
@@ -512,6 +572,7 @@ def main():
     check_utilization(level, rules, stage, growth, report)
     check_macros(level, rules, halo, report)
     check_pins(level, rules, report)
+    check_bus_halves(level, rules, report)
     check_layers(level, rules, settings, report)
     check_scan(level, rules, record, report)
     misses = report.print()

@@ -30,7 +30,7 @@ def run(command, log, cwd, timeout):
 def source_tree(patch, work):
     if patch is None:
         return ROOT
-    tree = work / "patched"
+    tree = work / "rtl_tree"
     if tree.exists():
         shutil.rmtree(tree)
     shutil.copytree(ROOT / "rtl", tree / "rtl")
@@ -51,9 +51,11 @@ def main():
     for tool in ("yosys", "iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise CannotRun(f"{tool} is not on PATH")
-    work = WORK / ("patched_run" if args.patch else "clean")
+    # a patched run works in a folder named after the patch's own folder
+    # (eco/NAME/rtl.patch: NAME), so that revisions can run side by side
+    work = WORK / (args.patch.resolve().parent.name if args.patch else "clean")
     work.mkdir(parents=True, exist_ok=True)
-    tree = source_tree(args.patch, WORK)
+    tree = source_tree(args.patch, work)
 
     models = sorted((tree / "rtl" / "models").glob("*.v"))
     cell = HERE / "ICGx1_ASAP7_75t_R.v"
