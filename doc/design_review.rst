@@ -183,9 +183,11 @@ tops, and rows 37 and 38 from a reading of release 1.0.
        or watermark above it, which 48 bits cannot carry, so it is never
        released and holds the event stream until a core reset.
      - moderate
-     - The all-ones timestamp is reserved for the base and the revisions.
-       Records and watermarks carry at most 2\ :sup:`48`-2, and the
-       revision's text says why.
+     - In the base and the revisions records carry at most
+       2\ :sup:`48`-2, and a watermark may carry 2\ :sup:`48`-1, which ends
+       its stream until a core reset. An event at 2\ :sup:`48`-2 then leaves
+       on a reference watermark at 2\ :sup:`48`-1, and the revision's text
+       says why.
      - specification, section Records and section Revisions; interface,
        section Streams; model test of the largest timestamp
    * - 23
@@ -203,8 +205,7 @@ tops, and rows 37 and 38 from a reading of release 1.0.
        the floor, so the loss branch and its credit cannot be reached.
      - moderate
      - The compare is kept as the rule states it. The specification says
-       that the loss branch is unreachable in the revision and that
-       coverage of the revision excludes it.
+       that the loss branch is unreachable in the revision.
      - specification, section Revisions; model test of the update loss,
        reached only in the base
    * - 25

@@ -337,10 +337,11 @@ Clocks
      - south edge, x = 339.564 um, M5
      - register port and the register-port reset
 
-The two clocks are asynchronous. The only paths between them are the
+The two clocks are asynchronous. Function is specified at these periods,
+at any phase and drift between the two clocks. Both clocks run without
+pause in ``func``, resets included. The only paths between them are the
 register port's request and acknowledge synchronizers and the held address
-and data words inside the block, and no port is timed against both. Both
-clocks must run while a reset is asserted.
+and data words inside the block, and no port is timed against both.
 
 Each partition builds its own tree. The top's tree starts at ``clk_core``
 at the south end of the channel between the bank columns and drives the
@@ -381,7 +382,9 @@ Resets
 pins. Each passes a two-flop synchronizer in its own domain, so both edges
 act synchronously inside. The synchronized core reset reaches each
 partition through one register stage in the top and is registered once more
-in the partition. The two resets can be applied together at power-up.
+in the partition. At power-up both resets are applied, and ``rst_core_n``
+stays low for at least 40 ``clk_core`` cycles after the later of the two
+falls.
 
 .. list-table:: Reset requirements
    :header-rows: 1

@@ -151,7 +151,7 @@ All register-port signals are in the ``clk_reg`` domain.
    * - ``scan_out``
      - out
      - 16
-     - scan chain outputs
+     - scan chain outputs; no function while ``scan_en`` is 0
 
 Streams
 -------
@@ -167,8 +167,10 @@ Each event leaves on egress exactly once, in the order the merge emits events,
 which for sorted streams is their arrival order. A reference leaves nothing on
 egress. A watermark moves only the release rules.
 
-The timestamp 2\ :sup:`48`-1 (all ones) is reserved. Records and watermarks
-must carry at most 2\ :sup:`48`-2.
+Records must carry at most 2\ :sup:`48`-2. A watermark may carry
+2\ :sup:`48`-1 (all ones); that watermark ends its stream, which then sends
+nothing until a core reset. A stream whose records are held takes at least
+64 records before its ``tready`` falls.
 
 Register port
 -------------
@@ -177,18 +179,28 @@ A transfer is a four-phase handshake:
 
 1. The requester sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then
    raises ``reg_req``, holding all of them until ``reg_ack`` rises.
+   ``reg_addr``, ``reg_write`` and ``reg_wdata`` may change in the cycle in
+   which ``reg_req`` rises.
 2. The engine performs the access in ``clk_core`` and raises ``reg_ack``. For
    a read, ``reg_rdata`` is valid from the edge that raises ``reg_ack`` until
-   ``reg_ack`` falls.
+   ``reg_ack`` falls. A read returns the register as it stands in one
+   ``clk_core`` cycle between ``reg_req`` rising and ``reg_ack`` rising.
 3. The requester lowers ``reg_req``, and the engine then lowers ``reg_ack``;
    ``reg_ack`` stays high for as long as ``reg_req`` is held.
    A new transfer starts only after ``reg_ack`` is low.
 
-A transfer takes about 11 ``clk_reg`` cycles with a requester that answers at once. While ``rst_core_n`` holds the
-core in reset no new acknowledge is raised; the access is made after the core
-leaves reset. While ``rst_reg_n`` holds the register side in reset ``reg_ack``
-is low and requests are ignored; a transfer cut by that reset is either made
-in full or not at all, and the requester starts it again.
+Outside a core reset, ``reg_ack`` rises at most 6 ``clk_reg`` cycles after
+``reg_req`` rises and falls at most 6 cycles after ``reg_req`` falls. A
+transfer takes 11 cycles with a requester that answers at once. While
+``rst_core_n`` holds the core in reset no new acknowledge is raised; the
+access is made after the core leaves reset. While ``rst_reg_n`` holds the
+register side in reset ``reg_ack`` is low and requests are ignored. A
+``reg_req`` still high when the reset ends starts a new transfer. A transfer
+cut by that reset is either made in full or not at all, and the requester
+starts it again.
+
+Edges and cycles count rising edges of the clock named, the first edge after
+the pin changes being the 1st.
 
 .. list-table:: Reset timing at the ports
    :header-rows: 1
@@ -200,7 +212,8 @@ in full or not at all, and the requester starts it again.
      - by the 8th ``clk_core`` edge
    * - ``rst_reg_n`` falls to ``reg_ack`` low
      - by the 4th ``clk_reg`` edge
-   * - the same with ``test_mode`` at 1 (synchronizers passed by)
+   * - the same with ``test_mode`` at 1 and ``scan_en`` at 0
+       (synchronizers passed by)
      - two edges sooner than in function
    * - ``rst_core_n`` rises to ``STATUS.READY``
      - 0 for at least 256 cycles, 1 from 310 cycles on
@@ -248,27 +261,27 @@ zero and ignores writes. Every register is reset by the core reset.
      - bit 0 ``READY``: every bank has cleared its store since the last reset
    * - 0x0010
      - ``MATCH_COUNT``
-     - read, write to clear
+     - read; a write of any value clears
      - 0
      - events that left matched
    * - 0x0014
      - ``MISS_COUNT``
-     - read, write to clear
+     - read; a write of any value clears
      - 0
      - events that found no record
    * - 0x0018
      - ``REJECT_COUNT``
-     - read, write to clear
+     - read; a write of any value clears
      - 0
      - events whose record was outside tolerance
    * - 0x001C
      - ``EVICT_COUNT``
-     - read, write to clear
+     - read; a write of any value clears
      - 0
      - records evicted from a bank by a new key
    * - 0x0020
      - ``LATE_COUNT``
-     - read, write to clear
+     - read; a write of any value clears
      - 0
      - records whose timestamp was raised to their stream's floor
 
@@ -297,8 +310,10 @@ Where requests meet
    * - ``LATE_COUNT`` with both streams late in one cycle
      - both are counted
    * - register access during ``rst_core_n``
-     - no acknowledge until the core leaves reset; a write then lands after
-       the reset's clear, a read returns the reset value or later
+     - no new acknowledge until the core leaves reset; a write whose
+       ``reg_ack`` rises before ``rst_core_n`` rises is undone by the reset;
+       a later one lands after the reset's clear; a read returns the reset
+       value or later
    * - ``rst_reg_n`` during a transfer
      - ``reg_ack`` falls; the core finishes its side and lowers its
        acknowledge; the requester repeats the transfer
@@ -350,11 +365,12 @@ above describe the base.
      - events outside tolerance and events with a crossed quote
 
 With ``exact_match`` the ports are unchanged but the order of equal
-timestamps changes, which a requester sees in the rows below. The reserved
-timestamp matters most here, since an event at 2\ :sup:`48`-1 would wait for
-a reference or watermark above it that 48 bits cannot carry, and would hold
-the event stream until a core reset. With ``crossed_quote`` every egress
-record still has exactly one flag set, now among ``egress_tuser[3:0]``.
+timestamps changes, which a requester sees in the rows below. An event at
+2\ :sup:`48`-1 would wait for a reference or watermark above it that 48 bits
+cannot carry, which is why records stop at 2\ :sup:`48`-2; an event at
+2\ :sup:`48`-2 leaves on a reference watermark at 2\ :sup:`48`-1. With
+``crossed_quote`` every egress record still has exactly one flag set, now
+among ``egress_tuser[3:0]``.
 
 .. list-table:: Concurrent requests with ``exact_match``
    :header-rows: 1

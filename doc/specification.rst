@@ -54,10 +54,12 @@ reference are carried nowhere. Prices and sizes are unsigned binary. The
 requirements do not define their encoding, so this is a decision of this
 specification, and its confirmation by the customer is open.
 
-The timestamp 2\ :sup:`48`-1 (all ones) is reserved. Records and watermarks
-carry at most 2\ :sup:`48`-2. The base design handles the reserved value like
-any other, but the ``exact_match`` revision cannot release an event that
-carries it (section Revisions).
+Records carry at most 2\ :sup:`48`-2. A watermark may carry 2\ :sup:`48`-1
+(all ones); that watermark ends its stream, which then sends nothing until a
+core reset. The release compares treat 2\ :sup:`48`-1 like any other value, so
+in the base a reference at 2\ :sup:`48`-2 leaves on an event watermark at
+2\ :sup:`48`-1. The same holds for an event with ``exact_match`` (section
+Exact match).
 
 Stream order
 ~~~~~~~~~~~~
@@ -65,7 +67,8 @@ Stream order
 Each stream keeps a floor: the latest timestamp of any record or watermark it
 has accepted since reset (zero after reset). A record whose timestamp is
 below its stream's floor breaks the stream's order. Its timestamp field is
-replaced by the floor at the ingress stage, and ``LATE_COUNT`` counts it. The
+replaced by the floor at the ingress stage, and ``LATE_COUNT`` counts it
+within 4 ``clk_core`` cycles of the edge that accepts its beat. The
 record is otherwise processed as usual, so every event still leaves on egress,
 and the engine's order stays a function of the two input sequences alone. An
 event whose timestamp was raised leaves with the raised timestamp in its
@@ -562,7 +565,9 @@ asserted. Every clock-gate enable is forced open by its local reset.
    * - item
      - value
    * - minimum ``rst_core_n`` low time
-     - 40 ``clk_core`` cycles (47 ns)
+     - 40 ``clk_core`` cycles (47 ns); at power-up both resets are applied,
+       and ``rst_core_n`` stays low for at least 40 ``clk_core`` cycles after
+       the later of the two falls
    * - minimum ``rst_reg_n`` low time
      - 8 ``clk_reg`` cycles
    * - ``rst_core_n`` rise to the first ingress ``tready``
@@ -584,9 +589,10 @@ covers the register port's request register, which at power-up holds an
 unknown value until the register-port reset has passed its synchronizer and
 reached it: that takes up to three ``clk_reg`` edges (30 ns), and the request
 then needs three ``clk_core`` cycles to cross. A core that left reset earlier
-could act on a request that was never made. 40 cycles (47 ns) leave about
-13 ns of margin. The case was found by the four-state reset simulation with
-both resets applied together at 16 cycles. The register-port reset length covers its synchronizer, the request's
+could act on a request that was never made. Counted from the later of the
+two resets' falls, 40 cycles (47 ns) leave about 13 ns of margin. The case
+was found by the four-state reset simulation with both resets applied
+together at 16 cycles. The register-port reset length covers its synchronizer, the request's
 crossing into ``clk_core`` (up to three core cycles), the core's acknowledge
 falling and its crossing back (three ``clk_reg`` cycles), so a stale
 acknowledge never meets a new request.
@@ -678,8 +684,9 @@ timestamp.
 
 Because an event at T needs a reference head or watermark above T, an event
 at 2\ :sup:`48`-1 could never be released, and the event stream would stay
-held behind it until a core reset. The reserved timestamp (section Records)
-exists for this reason. For the same reason an event at 0 offered alone after
+held behind it until a core reset. Records therefore stop at
+2\ :sup:`48`-2 (section Records), and an event at 2\ :sup:`48`-2 leaves on a
+reference watermark at 2\ :sup:`48`-1. For the same reason an event at 0 offered alone after
 reset is not released until the reference stream's floor passes 0.
 
 The update rule becomes ``update_wins(T, stored_ts) = T >= stored_ts``. The
@@ -695,8 +702,7 @@ With the revision ``update_wins`` is true for every tag hit. References reach
 a bank in stream order and a late one is raised to the floor, so T is never
 below the stored timestamp. The compare is kept because the rule is stated
 that way, but its loss branch, and the credit that a losing update returns,
-cannot be reached. Coverage of the revision excludes that branch for this
-reason.
+cannot be reached.
 
 The eviction order is not part of the rule. On equal timestamps way 0 is
 evicted, even when it holds the record that the previous reference wrote.
