@@ -881,7 +881,11 @@ egress pins. North banks are placed R0 and south banks MX, so every bank's
 port edge faces the spine. Ingress pins are on the west edge, egress on the
 east, the register port on the north, and clocks, resets, test and scan on
 the south, with ``clk_core`` at the south end of the channel between the bank
-columns.
+columns. ``merge``'s east edge carries, north to south, the
+dispatch buses to the north bank row (``u_bank0`` west, ``u_bank2`` east),
+the event bus with clock, credits and test, and the buses to the south row
+(``u_bank3``, ``u_bank1``), so each dispatch bus leaves in the half of the
+spine facing its bank and crosses no other bus.
 
 Partition sizes follow from the utilization targets, counted as standard-cell
 area over the core area less the macro footprints at the routed database, and
