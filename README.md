@@ -21,25 +21,33 @@ are drawn as their abstracts. Their own pictures are
 routed ECO), and the top revised by crossed_quote is
 `doc/images/engine_crossed_quote_routed.png`, all four from release 1.0.
 
-**Status: release 1.0 is made, at commit 76816c0.**
-The base and both revisions give SIGNOFF PASS with `signoff run --release`
-at every level (base bank, merge and engine; exact_match bank, merge and
-engine; crossed_quote engine, on the base partitions), and the project's
-own checks pass on all three: floorplan and scan at every base level, scan
-shift through every chain of every level, four-state reset, flat timing
-across the levels (exact_match's included, on its repaired bank) and
-targets. All of it comes from one build: `make signoff` of commit 3b3cd59
-from an empty build folder, stopped once and continued on the same folder
-with the same command, then `make signoff SIGNOFF_FLAGS=--release` on that
-build at commit 76816c0, which adds to 3b3cd59 only documents and the
-figures that the build recorded (section Release 1.0). The hand-off views
-of the base and both revisions were built in that build. `signoff/pending`
-is empty. RTL freeze: declared at commit 24c451d, with the RTL as last
-changed in commit 7256892; the base RTL has not changed since. Release
-1.1 is not made: the flow changes for it that are committed so far have
-not been built from empty (section Towards release 1.1), so the flow at
-the head of the branch differs from the one that built release 1.0, which
-builds from its own commit. What stays open is listed under Open.
+**Status: release 1.0 is made, at commit 76816c0; the base layout has
+changed since, and the new layout is not yet signed off.**
+Release 1.0's base and both revisions give SIGNOFF PASS with `signoff run
+--release` at every level (base bank, merge and engine; exact_match bank,
+merge and engine; crossed_quote engine, on the base partitions). In that
+build the project's own checks passed: floorplan and scan at every base
+level, scan shift through every chain of every level, four-state reset of
+the base RTL, flat timing across the levels of all three (exact_match's on
+its repaired bank) and targets. The revisions' RTL did not go through the
+four-state reset check in release 1.0. All of it comes from one build:
+`make signoff` of commit 3b3cd59 from an empty build folder, stopped once
+and continued on the same folder with the same command, then `make
+signoff SIGNOFF_FLAGS=--release` on that build at commit 76816c0, which
+adds to 3b3cd59 only documents and the figures that the build recorded
+(section Release 1.0). The hand-off views of the base and both revisions
+were built in that build. `signoff/pending` is empty. RTL freeze: declared
+at commit 24c451d, with the RTL as last changed in commit 7256892; the base
+RTL has not changed since.
+
+Since release 1.0 the flow has changed (section Towards release 1.1), and
+merge's east-edge pins now send each dispatch bus out in the half of the
+spine that faces its bank (section Dispatch pins). The base is therefore
+being laid out again, and each revision made again by its ECO on it, from
+an empty build folder; that build has not ended, and none of its figures
+stand in the tables below. `make checks-revisions` now also runs the
+four-state reset check on each revision's RTL; no build has run it yet.
+Release 1.1 is not made. What stays open is listed under Open.
 
 The figures below are release 1.0's. The base's equal those of runs r1 and
 r8 (earlier builds of the same flow at the same thread counts) in every
@@ -74,7 +82,7 @@ counts.
 | static IR drop | partitions 1.0%, engine 2.0% | bank 0.81%, merge 0.70%, engine 1.93% | sign-off `ir` |
 | DRC, LVS | no class beyond a stock block's | pass at every level | sign-off |
 | scan shift | every chain | passes at every level | `scripts/checks/scan_shift.py` |
-| four-state reset | no control output unknown after reset | passes | `scripts/checks/reset_xcheck.py` |
+| four-state reset | no control output unknown after reset | passes on the base RTL | `scripts/checks/reset_xcheck.py` |
 
 The full targets table is the run record "Targets table".
 
@@ -221,14 +229,49 @@ both: exact_match's worst setup is +31.4 ps at SS inside `u_bank1` and its
 worst hold +2.3 ps at FF inside merge; crossed_quote's worst setup is
 +0.5 ps at SS in the top (`u_result_check` to the egress buffer's flags)
 and its worst hold +3.6 ps at FF inside merge. Scan shift passes through
-every chain of every revised level.
+every chain of every revised level. `make checks-revisions` now also runs
+the four-state reset check on each revision's RTL (`reset_xcheck.py
+--patch eco/NAME/rtl.patch`); both passed when run by hand on commit
+6f9dd7c, outside a build, and no build has run them yet.
+
+## Dispatch pins
+
+merge's east edge carries, north to south, `dispatch0` and `dispatch2` to
+the north bank row (`u_bank0` west, `u_bank2` east), the event bus with
+clock, credits and test, then `dispatch3` and `dispatch1` to the south row
+(`u_bank3` east, `u_bank1` west). Each dispatch bus so leaves in the half
+of the spine that faces its bank and crosses no other bus (commit b8aa887;
+merge's floorplan notes, section Pins). The floorplan check holds this
+(`[engine.bus_halves]` in `scripts/checks/floorplan_rules.toml`). On tops
+placed on early partition views it missed on the earlier order (commit
+7c5b8e4, `dispatch1` and `dispatch2` wholly in the wrong half) and passes
+on this one, and the dispatch nets' wire at placement fell from 119,657 to
+106,961 um, their vertical part from 23,732 to 11,037 um (run record
+"merge's dispatch buses facing their banks"). Release 1.0 and the release
+1.1 build were laid out with the earlier order.
+
+The new layout is built by release 1.0's release command,
+
+    make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 ECO_CORES_bank=4 \
+        ECO_CORES_merge=4 ECO_CORES_engine=6 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record
+
+from an empty build folder, in a clean clone of b8aa887 started at
+00:36:10 UTC on 2026-12-27 (run d1; the clone moved to 2fdf62b at about
+00:50, which changes checks and documents only and planned no stage
+again). The build takes longer than a working session (run record
+"Release 1.1 build", section Build time against a working session), so
+it goes on after this commit; its figures so far:
+
+| level | verdict | setup at SS (ps) | hold, worst corner (ps) | power at TT (mW) | wire (um) |
+| --- | --- | --- | --- | --- | --- |
+| merge | SIGNOFF PASS (02:19) | +69.9 (release 1.0: +15.5) | +7.8 (+7.6) | 57.43 (57.74) | 165,536 (166,353) |
 
 ## Releases
 
 | release | commit | built by | hold cells (bank, merge, top) | power at TT (top, sign-off) | setup at SS (bank, merge, top; flat) | hold, worst corner (bank, merge, top; flat) |
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | 76816c0 | `make signoff` from empty, then `--release` (section Release 1.0) | 1,560, 3,075, 6,740 | 203.0 mW | +35.4, +15.5, +19.4 ps; +28.3 ps | +9.2, +7.6, +19.7 ps; +3.6 ps |
-| 1.1 | not made; building (section Release 1.1) | | | | | |
+| 1.1 | not made (section Release 1.1) | | | | | |
 
 Release 1.0's revisions read, in the same order: exact_match +36.7, +15.0,
 +29.1 ps of setup (flat +31.4 ps) and +12.8, +10.3, +18.0 ps of hold (flat
@@ -275,8 +318,8 @@ Cell counts are sign-off's: synthesis of the level's netlist, and the
 level's placed cells without taps and filler. The project's checks of the
 `--release` round passed on the base and both revisions (`make checks`,
 `make checks-revisions`): floorplan and scan at every base level, scan
-shift through every chain of every level, four-state reset, flat timing of
-the base, exact_match and crossed_quote, and targets.
+shift through every chain of every level, four-state reset of the base
+RTL, flat timing of the base, exact_match and crossed_quote, and targets.
 
 A fresh clone of 76816c0 with `build/` linked to the finished build plans
 nothing for `make -n signoff` with the release command, and a change to
@@ -285,8 +328,11 @@ record "Release 1.0 build", section Resume over the finished build).
 
 ## Release 1.1
 
-Release 1.1 is being built (run record "Release 1.1 build"). The release
-command of release 1.0 first started at 00:35:11 UTC on 2026-12-26 in a
+Release 1.1 is not made. Its build (run record "Release 1.1 build") laid
+out the base with merge's earlier dispatch-pin order, and its folder was
+lost with its machine before its last steps ran, so the figures of this
+section describe that layout and not the one that the flow now builds
+(section Dispatch pins). The release command of release 1.0 first started at 00:35:11 UTC on 2026-12-26 in a
 clean clone of 7a97558 with `build/` linked to an empty folder. That
 build was lost with its machine after its working session ended (about
 06:14 UTC), while the top's sign-off ran; the command started again from
@@ -370,9 +416,9 @@ timing, run by hand on the new sign-off runs, passed for the base (setup
 +17.7 ps at SS, hold +3.6 ps at FF) and for exact_match (setup +14.7 ps,
 hold +0.6 ps at FF from the block input `ref_tdata[148]` into merge).
 The command's own checks then passed, flat timing of all three among
-them (crossed_quote: setup +13.7 ps, hold +3.2 ps at FF). Not yet done
-when this was written (17:50 UTC): scan shift through exact_match's top,
-the hand-off views, and the `--release` round.
+them (crossed_quote: setup +13.7 ps, hold +3.2 ps at FF). Not done before
+the folder was lost: scan shift through exact_match's top, the hand-off
+views, and the `--release` round.
 The build takes about 8 h 15 min to the end of its first command, and the
 `--release` round about 2 h more (run record "Release 1.1 build", section
 Build time against a working session): it needs its build folder to
@@ -428,13 +474,17 @@ them.
 
 ## Open
 
-- Release 1.1 is not made: its build from empty (section Release 1.1)
-  had signed off all seven levels with `--record` (SIGNOFF PASS; rows
-  committed) and was running its checks and hand-off views when this was
-  written; the `--release` round has not run. It ran from 06:28:50 UTC,
-  stopped with the working session at about 12:05, and continued at
-  12:20:43 on commit 4b061e2 on the same build folder. Targets so far,
-  all met: top hold cells 2,509 against at most 3,400; bank and merge
+- The base laid out with merge's dispatch pins facing their banks, and
+  both revisions made again on it, are not signed off: the build from
+  empty (section Dispatch pins) had not ended at landing. The README's
+  figures, the run table's release rows and the integration manual's
+  tables of the routed top (hard instances, pins) come from the layouts
+  with the earlier pin order; the fix moves no partition and no top pin.
+- Release 1.1 is not made: its build on the earlier pin order (section
+  Release 1.1) had signed off all seven levels with `--record` (SIGNOFF
+  PASS; rows committed) and was running its checks and hand-off views
+  when its folder was lost with its machine; the `--release` round never
+  ran. Its targets so far, all met: top hold cells 2,509 against at most 3,400; bank and merge
   unchanged (1,560, 3,075); setup of 10 ps or more at every level of the
   base and both revisions (+13.7 ps worst, crossed_quote's top) and in
   flat timing of all three (+13.7 ps worst);
