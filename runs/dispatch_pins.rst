@@ -96,3 +96,14 @@ The revisions' four-state reset
 The same script, with its work folder now named after the patch's folder,
 still fails on ``tests/faults/egress_valid_no_reset.patch`` with
 ``--core-reset-ns 20`` (``egress_tvalid unknown at 67032 ps``, exit 1).
+
+What the change moves at the top
+---------------------------------
+
+merge's outline, the bank positions and the top's own pins do not depend
+on merge's east-edge order. Every pin shape of the top (3,883 boxes of
+its ports) and the box and orientation of each of its 11 hard instances
+were written out (`runs/scripts/hard_instances_pins.py`) from the top's placed database of the old layout (early
+views, commit 7c5b8e4) and of run d1 (routed views, below), and the two
+lists are equal line for line. The integration manual's tables of hard
+instances and pins therefore hold for both.
