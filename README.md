@@ -11,15 +11,16 @@ forwarding window. The top checks the tolerance and restores event order in a
 
 ![engine, routed](doc/images/engine_routed.png)
 
-The picture is the routed top after its second ECO round (the flow's final
-routing picture, resized by `make readme-picture`; release 1.0, and
-pixel for pixel the same as run r8's): merge is the strip on the west edge,
-the four banks stand in two rows on either side of the spine, and the east
-strip holds the top's own logic and the six egress macros. The partitions
-are drawn as their abstracts. Their own pictures are
-`doc/images/bank_routed.png` and `doc/images/merge_routed.png` (their
-routed ECO), and the top revised by crossed_quote is
-`doc/images/engine_crossed_quote_routed.png`, all four from release 1.0.
+The picture is the routed top after its ECO check, from run d1 (the layout
+of commit b8aa887, with merge's dispatch pins facing their banks; the
+flow's final routing picture, resized as `make readme-picture` does):
+merge is the strip on the west edge, the four banks stand in two rows on
+either side of the spine, and the east strip holds the top's own logic and
+the six egress macros. The partitions are drawn as their abstracts. Their
+own pictures are `doc/images/merge_routed.png` (run d1's routed ECO) and
+`doc/images/bank_routed.png` (release 1.0; bank's layout is unchanged), and
+the top revised by crossed_quote is `doc/images/engine_crossed_quote_routed.png`,
+from release 1.0, on the earlier pin order.
 
 **Status: release 1.0 is made, at commit 76816c0; the base layout has
 changed since, and the new layout is not yet signed off.**
@@ -264,7 +265,9 @@ it goes on after this commit; its figures so far:
 
 | level | verdict | setup at SS (ps) | hold, worst corner (ps) | power at TT (mW) | wire (um) |
 | --- | --- | --- | --- | --- | --- |
+| bank | SIGNOFF PASS (03:48) | +35.4 (release 1.0: +35.4) | +9.2 (+9.2) | 25.59 (25.59) | every figure equal to release 1.0's |
 | merge | SIGNOFF PASS (02:19) | +69.9 (release 1.0: +15.5) | +7.8 (+7.6) | 57.43 (57.74) | 165,536 (166,353) |
+| exact_match merge | SIGNOFF PASS (04:15) | +67.6 (release 1.0: +15.0) | +10.4 (+10.3) | 57.45 (57.76) | 176,483 (178,020) |
 
 ## Releases
 
