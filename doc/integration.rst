@@ -30,6 +30,16 @@ were not compared). The revised tops keep every one of them
 before ``merge`` grew 1.728 um wider; every instance and pin east of it
 has moved east since.
 
+Since commit b8aa887 ``merge``'s east edge sends each dispatch bus out in
+the half of the spine that faces its bank (the specification, section
+Floorplan). That moves no hard instance and no port pin of the block: the
+top placed and routed in run d1 has every port pin box and every hard
+instance box and orientation of the top of commit 7c5b8e4 (run record
+"merge's dispatch buses facing their banks"), and the hard instances and
+the south edge pins below were read again on it and are the same, so the
+tables of hard instances and pins hold for it. Run d1 has not signed off every level yet, and
+the other figures of this manual are the earlier layout's.
+
 Outline
 -------
 

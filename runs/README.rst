@@ -749,6 +749,46 @@ parasitics. A dash means the stage did not produce the figure.
      - -
      - not run
      - 3,061 hold cells and 15 port buffers (one more than h1); flat timing FAIL, hold -5.6 at evt_tdata[61]; bank's ECO unchanged
+   * - d1
+     - b8aa887 (clone moved to 2fdf62b)
+     - bank
+     - the base from an empty folder, merge's dispatch pins facing their banks; sign-off SIGNOFF PASS (``--record``)
+     - +35.4
+     - 0
+     - +9.2
+     - -
+     - 0
+     - every recorded figure equal to the committed row
+   * - d1
+     - b8aa887 (clone moved to 2fdf62b)
+     - merge
+     - as above; sign-off SIGNOFF PASS (``--record``)
+     - +69.9
+     - 0
+     - +7.8
+     - -
+     - 0
+     - 3,449.9; 57.43 mW; 165,536 um of wire
+   * - d1
+     - b8aa887 (clone moved to 2fdf62b)
+     - exact_match merge
+     - revision ECO on d1's merge; sign-off SIGNOFF PASS (``--record``)
+     - +67.6
+     - 0
+     - +10.4
+     - -
+     - 0
+     - 3,437.2; 57.45 mW
+   * - d1
+     - b8aa887 (clone moved to 2fdf62b)
+     - engine
+     - top to its ECO check (no change at its first extraction); floorplan check PASS; sign-off (``--record``) under way at landing, figures of its timing step
+     - +64.2
+     - 0
+     - +6.8
+     - 0 (global route)
+     - 0 (detailed route)
+     - 2,708 hold cells; 400,207 um of wire at detailed route
 
 Records of the runs that decided something are in this folder, by title:
 
@@ -796,6 +836,9 @@ Records of the runs that decided something are in this folder, by title:
   merge's ECO with small hold cells (h4) and with port buffers (h5).
 * "Flat timing of the revised tops": flat timing of both revised tops, exact_match's
   1 ps miss inside a bank, and the partitions' repair margin.
+* "merge's dispatch buses facing their banks": the pin order mended, the
+  floorplan check's new rule before and after the mend, and run d1, the
+  base and both revisions built again from empty on it.
 
 The test command (``bash .ci/run`` with an empty HOME, on a clean clone of
 commit 4f5b4b0) passed in 16 min 43 s: the model's tests, the design files,

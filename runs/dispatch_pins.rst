@@ -107,3 +107,120 @@ were written out (`runs/scripts/hard_instances_pins.py`) from the top's placed d
 views, commit 7c5b8e4) and of run d1 (routed views, below), and the two
 lists are equal line for line. The integration manual's tables of hard
 instances and pins therefore hold for both.
+
+Run d1: the base and the revisions from an empty build folder
+--------------------------------------------------------------
+
+Release 1.0's release command,
+
+.. code-block:: text
+
+   make -j3 signoff PARTITION_CORES=7 ENGINE_THREADS=10 ECO_CORES_bank=4 \
+       ECO_CORES_merge=4 ECO_CORES_engine=6 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record
+
+started at 00:36:10 UTC on 2026-12-27 in a clean clone of b8aa887 with
+``build/`` linked to an empty folder under ``/var/cache`` (the machine was
+new, and the release 1.1 build's folder was gone with the old one). At
+about 00:50 the clone moved to 2fdf62b (checks and documents only; no file
+that a layout stage reads changed). The two early-view runs above ran
+beside it until about 01:25, each with three threads at a lower priority.
+
+Stage ends, ``runs/scripts/stage_times.py /var/cache/aje-b32
+2026-12-27T00:36:10Z`` at 05:10 UTC, stages that had ended only:
+
+.. code-block:: text
+
+   level | stage | ended (UTC) | after start
+   bank | synthesis | 00:37:14 | 0 h 01 min
+   bank | placement | 00:42:58 | 0 h 06 min
+   bank | clock tree | 00:44:44 | 0 h 08 min
+   bank | route | 01:33:03 | 0 h 56 min
+   bank | routed ECO | 02:26:14 | 1 h 50 min
+   bank | views | 02:27:17 | 1 h 51 min
+   merge | synthesis | 00:37:05 | 0 h 00 min
+   merge | placement | 00:42:30 | 0 h 06 min
+   merge | clock tree | 00:44:01 | 0 h 07 min
+   merge | route | 01:14:59 | 0 h 38 min
+   merge | routed ECO | 01:54:14 | 1 h 18 min
+   merge | views | 01:55:26 | 1 h 19 min
+   engine | synthesis | 02:28:09 | 1 h 51 min
+   engine | placement | 02:38:50 | 2 h 02 min
+   engine | clock tree | 02:40:47 | 2 h 04 min
+   engine | route | 03:18:52 | 2 h 42 min
+   engine | GDS | 03:25:05 | 2 h 48 min
+   engine | ECO round 1 | 03:54:50 | 3 h 18 min
+   engine | ECO round 2 | 04:28:48 | 3 h 52 min
+   engine | ECO check | 04:35:28 | 3 h 59 min
+   exact_match bank | synthesis | 00:36:55 | 0 h 00 min
+   exact_match bank | patch and route | 04:19:54 | 3 h 43 min
+   exact_match bank | repair | 05:06:19 | 4 h 30 min
+   exact_match bank | GDS | 05:08:11 | 4 h 32 min
+   exact_match bank | views | 05:09:12 | 4 h 33 min
+   exact_match merge | synthesis | 00:37:33 | 0 h 01 min
+   exact_match merge | patch and route | 03:27:01 | 2 h 50 min
+   exact_match merge | repair | 03:49:38 | 3 h 13 min
+   exact_match merge | GDS | 03:51:35 | 3 h 15 min
+   exact_match merge | views | 03:52:39 | 3 h 16 min
+   crossed_quote engine | synthesis | 04:36:22 | 4 h 00 min
+   bank | sign-off run | 03:48:39 (exit 0) | 3 h 12 min
+   merge | sign-off run | 02:19:23 (exit 0) | 1 h 43 min
+   exact_match.merge | sign-off run | 04:15:35 (exit 0) | 3 h 39 min
+
+The partitions reached their views in 1 h 19 min (merge) and 1 h 51 min
+(bank; 1 h 28 min in the release 1.1 build's second start, without side
+runs), and the top its checked database in 3 h 59 min (3 h 40 min there).
+
+bank signed off with every recorded figure equal to the committed row: its
+netlist and layout are release 1.0's. merge signed off at +69.9 ps of
+setup at SS (release 1.0: +15.5 ps), with the block input
+``evt_tdata[27]`` into ``u_event.port_tdata[27]`` as its worst path; why
+its routed ECO now leaves the ingress paths this much slack was not read.
+exact_match's merge signed off at +67.6 ps (release 1.0: +15.0 ps).
+
+The top:
+
+* global route: 432,102 um, no overflow on any layer (M4 19.2%, M6 15.4%
+  of their resources used); detailed route 400,207 um, 0 violations;
+  before the ECO rounds setup +48.4 ps and hold -14.2 ps (the flow's
+  report).
+* ECO round 1: 197 endpoints under the hold margin, 100 hold buffers, 207
+  cells added, resized or moved and 409 nets routed again; DRT-1231 did
+  not occur. Round 2: 11 cells, 22 nets.
+* ECO check: its first extraction read +61.61 ps of setup and +6.82 ps of
+  hold, over both exit margins (5 ps), so it changed nothing.
+* floorplan check on the checked database (``floorplan_check.py engine``,
+  14 rows): PASS, ``bus halves`` included.
+* sign-off (``--record``), started at 04:35:54: its timing step read setup
+  +64.2 ps at SS (release 1.0: +19.4 ps; the release 1.1 build: +43.5 ps)
+  and hold +6.8 ps at SS, +7.1 ps at FF, +10.2 ps at TT, in both modes.
+
+Hold cells, by ``runs/scripts/hold_census.sh`` on the checked top and on
+merge's routed ECO (instances named ``hold<N>``): top 2,708 (the release
+1.1 build: 2,509; release 1.0: 6,740), merge 3,131 (3,075). Every class
+ends at +9.7 ps or more at FF:
+
+.. code-block:: text
+
+   engine         cells  mixed endpoints   before_ps  before<0    after_ps   after<0
+   macro_data       444      2       359       -82.1       323       +10.2         0
+   macro_address     12      6        42       -53.0        12       +35.6         0
+   macro_enable       0      0         8        -7.8         1       +14.1         0
+   scan             148      9       136       -55.5       109       +12.4         0
+   reg2reg         1016      4       643       -23.3       110       +13.9         0
+   from_partition  1036      0       854       -36.6       847        +9.7         0
+   chip_input        52      0        63       -69.0        56       +13.2         0
+   total           2708     21      2105
+
+   merge          cells  mixed endpoints   before_ps  before<0    after_ps   after<0
+   input            859      0       466       -64.0       461       +14.6         0
+   macro_data       721     14       455       -53.2       455       +13.2         0
+   macro_address     41     11        96       -43.6        56       +21.6         0
+   macro_enable       5      2        16        -5.1         4       +23.0         0
+   scan             441     25       472       -44.8       125       +13.5         0
+   reg2reg         1064     17      1801       -10.2        10       +14.7         0
+   clock_gate         0      0         8      +141.4         0      +141.4         0
+   total           3131     69      3314
+
+At this record's commit the top's sign-off run, exact_match's bank
+sign-off and both revised tops were still running; the checks after
+sign-off, the hand-off views and the ``--release`` round had not started.

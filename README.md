@@ -257,17 +257,27 @@ The new layout is built by release 1.0's release command,
         ECO_CORES_merge=4 ECO_CORES_engine=6 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record
 
 from an empty build folder, in a clean clone of b8aa887 started at
-00:36:10 UTC on 2026-12-27 (run d1; the clone moved to 2fdf62b at about
-00:50, which changes checks and documents only and planned no stage
-again). The build takes longer than a working session (run record
-"Release 1.1 build", section Build time against a working session), so
-it goes on after this commit; its figures so far:
+00:36:10 UTC on 2026-12-27 (run d1, run record "merge's dispatch buses
+facing their banks"). At about 00:50 the clone moved to 2fdf62b, which
+changes checks and documents only, none of them read by a layout stage.
+The build takes longer than a working session (run record "Release 1.1
+build", section Build time against a working session) and goes on after
+this commit. What it had reached:
 
-| level | verdict | setup at SS (ps) | hold, worst corner (ps) | power at TT (mW) | wire (um) |
+| level | state | setup at SS (ps) | hold, worst corner (ps) | power at TT (mW) | hold cells |
 | --- | --- | --- | --- | --- | --- |
-| bank | SIGNOFF PASS (03:48) | +35.4 (release 1.0: +35.4) | +9.2 (+9.2) | 25.59 (25.59) | every figure equal to release 1.0's |
-| merge | SIGNOFF PASS (02:19) | +69.9 (release 1.0: +15.5) | +7.8 (+7.6) | 57.43 (57.74) | 165,536 (166,353) |
-| exact_match merge | SIGNOFF PASS (04:15) | +67.6 (release 1.0: +15.0) | +10.4 (+10.3) | 57.45 (57.76) | 176,483 (178,020) |
+| bank | SIGNOFF PASS (03:48), every recorded figure equal to the committed row | +35.4 | +9.2 | 25.59 | 1,560 (1,560) |
+| merge | SIGNOFF PASS (02:19) | +69.9 (release 1.0: +15.5) | +7.8 (+7.6) | 57.43 (57.74) | 3,131 (3,075) |
+| engine (top) | checked database (04:35); sign-off run under way, figures of its timing step | +64.2 (+19.4) | +6.8 (+19.7) | not yet | 2,708 (6,740) |
+| exact_match merge | SIGNOFF PASS (04:15) | +67.6 (+15.0) | +10.4 (+10.3) | 57.45 (57.76) | |
+| exact_match bank | routed and repaired (05:09), sign-off not ended | | | | |
+| exact_match top, crossed_quote top | patch and route not ended | | | | |
+
+The top's floorplan check passes on its checked database, the new
+`bus halves` rule included. Not yet run in this build: the revised tops,
+the project's checks after sign-off (`make checks`, `make
+checks-revisions`, the revisions' four-state reset among them), the
+hand-off views and the `--release` round.
 
 ## Releases
 
