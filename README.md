@@ -549,14 +549,15 @@ them.
   of bank's 1,205 and 142 of merge's 1,716 endpoints miss without them),
   but removing them lowers utilization, which sits at 45.8% and 48.1%
   against 46% and 48% +-0.5, and was not tried.
-- merge's setup is +15.5 ps at SS because the routed ECO adds an
+- In release 1.0's layout merge's setup is +15.5 ps at SS because the routed ECO adds an
   `HB4xp67` (about 145 ps at SS) on an ingress bit that is a few
   picoseconds under its hold margin (run record "merge's setup slack
   between runs e6 and r8"). The smallest delay cell fixes it at the cost
   of 33 more cells (run h4), and a `BUFx2` by each input pin under the
   margin takes setup to +97.3 ps at the cost of one more cell and a
   5.6 ps hold miss in flat timing on `evt_tdata[61]` (run h5). Neither was applied; a port buffer sized to each
-  input's shortfall is the next form to try.
+  input's shortfall is the next form to try. Run d1's merge reads +69.9 ps
+  on the same kind of ingress path; why was not read.
 - The revisions' ECO routes stay slow. The router's first two passes take
   the whole die apart and route it again on any change (a probe on the
   unchanged bank made 87 violations of its own), so exact_match's bank
