@@ -162,28 +162,10 @@ each run's rows of `runs/signoff.csv` are kept beside its status
 a new checkout keeps the rows of the runs made before the stop without
 signing those levels off again (`make records` writes them back alone).
 
-The test command passed on a clean clone of commit c0d6549 with an empty
-HOME and `SIGNOFF_JOBS=2` in 858 s (Runs, the run table). Later commits
-change the ECO scripts, the revision bench and the revisions' sign-off
-configurations. It passed on a clean clone of commit 965fbcd with
-`SIGNOFF_JOBS=4` in 499 s, on a clean clone of commit 8bafdc0 (which
-holds the Makefile's stamp and ordering fixes) with `SIGNOFF_JOBS=4` in
-867 s, beside a full build on the same machine, and on a clean clone of
-commit 01feab0 (the ECO repair's exit margin, flat timing of the
-revisions) in 596 s, and on a clean clone of commit dfe603d (the revised
-tops' own make) in 484 s. It passed on a clean clone of commit 3b3cd59, the
-release build's commit (the resumable build and the bench's freed-slot
-step), in 601 s beside that build, and on a clean clone of commit 76816c0,
-the release commit, in 603 s beside the release's `--release` round,
-and on a clean clone of commit ed04734, which records the release, in
-565 s. It passed on a clean clone of commit 7401d7f, which holds the
-top's new hold margins and the revised tops' exit margin, in 576 s, and
-on a clean clone of commit 0da5896 in 572 s. It passed on a clean clone
-of commit 1680e56, which holds the early fast views and the top's ECO
-check, in 833 s beside the release 1.1 build, and on a clean clone of
-commit 8292d12 in about 23 min and on a clean clone of commit 3fef95c
-in 722 s, both beside the second start of that build; later commits
-change documents only.
+The test command passed with an empty HOME and `SIGNOFF_JOBS=4` on a
+clean clone of commit dc76fb2 in 855 s, beside run d1 on the same
+machine; later commits change documents only. Earlier passes are listed
+at the end of the run table (`runs/README.rst`).
 
 ## Layout
 
