@@ -913,6 +913,11 @@ passed on a clean clone of commit 7401d7f in 576 s and on a clean clone of
 commit 0da5896 in 572 s, the first beside run h5's ECO routes on the same machine. Later
 commits change documents only.
 
+The test command (``bash .ci/run`` with an empty HOME) passed on a clean
+clone of commit 1680e56 in 833 s beside the release 1.1 build, and on
+clean clones of commit 8292d12 in about 23 min and of commit 3fef95c in
+722 s, both beside that build's second start.
+
 The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4)
 passed on a clean clone of commit 4dc73c8 in 849 s and on a clean clone
 of commit dc76fb2 in 855 s, each beside run d1 on the same machine. Later
