@@ -781,6 +781,16 @@ parasitics. A dash means the stage did not produce the figure.
      - 3,437.2; 57.45 mW
    * - d1
      - b8aa887 (clone moved to 2fdf62b)
+     - exact_match bank
+     - revision ECO on d1's bank; sign-off SIGNOFF PASS (``--record``)
+     - +36.7
+     - 0
+     - +12.8
+     - -
+     - 0
+     - every recorded figure equal to the committed row
+   * - d1
+     - b8aa887 (clone moved to 2fdf62b)
      - engine
      - top to its ECO check (no change at its first extraction); floorplan check PASS; sign-off (``--record``) under way at landing, figures of its timing step
      - +64.2

@@ -175,7 +175,9 @@ netlist and layout are release 1.0's. merge signed off at +69.9 ps of
 setup at SS (release 1.0: +15.5 ps), with the block input
 ``evt_tdata[27]`` into ``u_event.port_tdata[27]`` as its worst path; why
 its routed ECO now leaves the ingress paths this much slack was not read.
-exact_match's merge signed off at +67.6 ps (release 1.0: +15.0 ps).
+exact_match's merge signed off at +67.6 ps (release 1.0: +15.0 ps), and
+exact_match's bank at 05:33:49 with every recorded figure equal to the
+committed row.
 
 The top:
 
@@ -221,6 +223,7 @@ ends at +9.7 ps or more at FF:
    clock_gate         0      0         8      +141.4         0      +141.4         0
    total           3131     69      3314
 
-At this record's commit the top's sign-off run, exact_match's bank
-sign-off and both revised tops were still running; the checks after
+At this record's commit (05:40 UTC) the top's sign-off run (in its DRC,
+85 of its windows done) and both revised tops (crossed_quote's past its
+patch and route at 05:20) were still running; the checks after
 sign-off, the hand-off views and the ``--release`` round had not started.

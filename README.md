@@ -252,7 +252,7 @@ this commit. What it had reached:
 | merge | SIGNOFF PASS (02:19) | +69.9 (release 1.0: +15.5) | +7.8 (+7.6) | 57.43 (57.74) | 3,131 (3,075) |
 | engine (top) | checked database (04:35); sign-off run under way, figures of its timing step | +64.2 (+19.4) | +6.8 (+19.7) | not yet | 2,708 (6,740) |
 | exact_match merge | SIGNOFF PASS (04:15) | +67.6 (+15.0) | +10.4 (+10.3) | 57.45 (57.76) | |
-| exact_match bank | routed and repaired (05:09), sign-off not ended | | | | |
+| exact_match bank | SIGNOFF PASS (05:33), every recorded figure equal to the committed row | +36.7 | +12.8 | 25.62 | |
 | exact_match top, crossed_quote top | patch and route not ended | | | | |
 
 The top's floorplan check passes on its checked database, the new
@@ -470,11 +470,16 @@ them.
 ## Open
 
 - The base laid out with merge's dispatch pins facing their banks, and
-  both revisions made again on it, are not signed off: the build from
-  empty (section Dispatch pins) had not ended at landing. The README's
-  figures, the run table's release rows and the integration manual's
-  tables of the routed top (hard instances, pins) come from the layouts
-  with the earlier pin order; the fix moves no partition and no top pin.
+  both revisions made again on it, are not wholly signed off: the build
+  from empty (run d1, section Dispatch pins) had signed off bank, merge
+  and exact_match's partitions when this was written, and the top's
+  sign-off run and both revised tops were still running; the checks
+  after sign-off (the revisions' four-state reset and the new bus rule
+  among them), the hand-off views and the `--release` round had not
+  started. `runs/signoff.csv`, the targets table and the release tables
+  hold the earlier pin order's figures. The integration manual's tables
+  of hard instances and pins hold for both layouts (the fix moves no
+  partition and no top pin); its other figures are the earlier layout's.
 - Release 1.1 is not made: its build on the earlier pin order (section
   Release 1.1) had signed off all seven levels with `--record` (SIGNOFF
   PASS; rows committed) and was running its checks and hand-off views
