@@ -45,8 +45,9 @@ Since release 1.0 the flow has changed (section Towards release 1.1), and
 merge's east-edge pins now send each dispatch bus out in the half of the
 spine that faces its bank (section Dispatch pins). The base is therefore
 being laid out again, and each revision made again by its ECO on it, from
-an empty build folder; that build has not ended, and none of its figures
-stand in the tables below. `make checks-revisions` now also runs the
+an empty build folder (run d1); that build has not ended, and its
+figures so far stand only in section Dispatch pins, not in the targets,
+cell count, revision or release tables. `make checks-revisions` now also runs the
 four-state reset check on each revision's RTL; no build has run it yet.
 Release 1.1 is not made. What stays open is listed under Open.
 
