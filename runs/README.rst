@@ -792,13 +792,13 @@ parasitics. A dash means the stage did not produce the figure.
    * - d1
      - b8aa887 (clone moved to 2fdf62b)
      - engine
-     - top to its ECO check (no change at its first extraction); floorplan check PASS; sign-off (``--record``) under way at landing, figures of its timing step
+     - top to its ECO check (no change at its first extraction); floorplan check PASS; sign-off SIGNOFF PASS (``--record``)
      - +64.2
      - 0
      - +6.8
      - 0 (global route)
      - 0 (detailed route)
-     - 2,708 hold cells; 400,207 um of wire at detailed route
+     - 2,708 hold cells; 202.67 mW; 400,244 um of wire
 
 Records of the runs that decided something are in this folder, by title:
 

@@ -223,7 +223,8 @@ ends at +9.7 ps or more at FF:
    clock_gate         0      0         8      +141.4         0      +141.4         0
    total           3131     69      3314
 
-At this record's commit (05:40 UTC) the top's sign-off run (in its DRC,
-85 of its windows done) and both revised tops (crossed_quote's past its
+The top signed off at 06:17:36 (SIGNOFF PASS, ``--record``): setup
++64.2 ps at SS, hold +6.8 ps, 202.67 mW at TT, 400,244 um of
+wire. At this record's commit both revised tops (crossed_quote's past its
 patch and route at 05:20) were still running; the checks after
 sign-off, the hand-off views and the ``--release`` round had not started.

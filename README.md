@@ -23,7 +23,9 @@ the top revised by crossed_quote is `doc/images/engine_crossed_quote_routed.png`
 from release 1.0, on the earlier pin order.
 
 **Status: release 1.0 is made, at commit 76816c0; the base layout has
-changed since, and the new layout is not yet signed off.**
+changed since. The new base gives SIGNOFF PASS at bank, merge and the top
+(run d1, `--record`), exact_match's partitions too; the revised tops and
+the checks after sign-off on it are not done.**
 Release 1.0's base and both revisions give SIGNOFF PASS with `signoff run
 --release` at every level (base bank, merge and engine; exact_match bank,
 merge and engine; crossed_quote engine, on the base partitions). In that
@@ -251,7 +253,7 @@ this commit. What it had reached:
 | --- | --- | --- | --- | --- | --- |
 | bank | SIGNOFF PASS (03:48), every recorded figure equal to the committed row | +35.4 | +9.2 | 25.59 | 1,560 (1,560) |
 | merge | SIGNOFF PASS (02:19) | +69.9 (release 1.0: +15.5) | +7.8 (+7.6) | 57.43 (57.74) | 3,131 (3,075) |
-| engine (top) | checked database (04:35); sign-off run under way, figures of its timing step | +64.2 (+19.4) | +6.8 (+19.7) | not yet | 2,708 (6,740) |
+| engine (top) | SIGNOFF PASS (06:17) | +64.2 (+19.4) | +6.8 (+19.7) | 202.67 (203.04) | 2,708 (6,740) |
 | exact_match merge | SIGNOFF PASS (04:15) | +67.6 (+15.0) | +10.4 (+10.3) | 57.45 (57.76) | |
 | exact_match bank | SIGNOFF PASS (05:33), every recorded figure equal to the committed row | +36.7 | +12.8 | 25.62 | |
 | exact_match top, crossed_quote top | patch and route not ended | | | | |
@@ -473,8 +475,8 @@ them.
 - The base laid out with merge's dispatch pins facing their banks, and
   both revisions made again on it, are not wholly signed off: the build
   from empty (run d1, section Dispatch pins) had signed off bank, merge
-  and exact_match's partitions when this was written, and the top's
-  sign-off run and both revised tops were still running; the checks
+  exact_match's partitions and the top when this was written, and both
+  revised tops were still running; the checks
   after sign-off (the revisions' four-state reset and the new bus rule
   among them), the hand-off views and the `--release` round had not
   started. `runs/signoff.csv`, the targets table and the release tables
