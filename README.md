@@ -474,7 +474,7 @@ them.
 
 - The base laid out with merge's dispatch pins facing their banks, and
   both revisions made again on it, are not wholly signed off: the build
-  from empty (run d1, section Dispatch pins) had signed off bank, merge
+  from empty (run d1, section Dispatch pins) had signed off bank, merge,
   exact_match's partitions and the top when this was written, and both
   revised tops were still running; the checks
   after sign-off (the revisions' four-state reset and the new bus rule
