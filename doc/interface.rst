@@ -189,8 +189,9 @@ A transfer is a four-phase handshake:
    ``reg_ack`` stays high for as long as ``reg_req`` is held.
    A new transfer starts only after ``reg_ack`` is low.
 
-Outside a core reset, ``reg_ack`` rises at most 6 ``clk_reg`` cycles after
-``reg_req`` rises and falls at most 6 cycles after ``reg_req`` falls. A
+Outside a core reset, ``reg_ack`` rises by the 6th ``clk_reg`` edge after
+``reg_req`` rises, or by the 7th edge after ``rst_reg_n`` rises if that is
+later, and falls by the 6th edge after ``reg_req`` falls. A
 transfer takes 11 cycles with a requester that answers at once. While
 ``rst_core_n`` holds the core in reset no new acknowledge is raised; the
 access is made after the core leaves reset. While ``rst_reg_n`` holds the
