@@ -69,6 +69,17 @@ ECO_TOP_ARGS = MAKE_TRACKS=$(ECO_ROOT)/flow/engine/tracks.tcl \
 ECO_TOP_VIEWS = $(if $(filter engine,$(2)),$(or $(BANK_VIEWS),$(ECO_PARTITION_VIEWS_$(1))/bank)/bank.gds \
     $(or $(MERGE_VIEWS),$(ECO_PARTITION_VIEWS_$(1))/merge)/merge.gds)
 
+# A revised top's repair reads each input into a partition at its flat
+# hold slack, as the base's check does (below): timed flat on the checked
+# base top, whose input nets the revisions leave as they are, with the
+# partitions that the revision is built on. $(1) the base top's results
+# folder, $(2) revision, $(3) the table to write.
+ECO_TOP_FLAT_SCRIPTS = $(ECO_ROOT)/flow/engine/flat_hold.tcl $(ECO_ROOT)/flow/engine/check.sdc
+ECO_TOP_FLAT_HOLD = FLAT_HOLD_TOP=$(1) \
+    FLAT_HOLD_BANK=$(or $(BANK_VIEWS),$(ECO_PARTITION_VIEWS_$(2))/bank) \
+    FLAT_HOLD_MERGE=$(or $(MERGE_VIEWS),$(ECO_PARTITION_VIEWS_$(2))/merge) \
+    FLAT_HOLD_TABLE=$(3) FLAT_HOLD_THREADS=2 sta -no_init -no_splash -exit $(ECO_ROOT)/flow/engine/flat_hold.tcl
+
 # A level's synthesis reads only the patched tree's RTL, constraints and
 # flow settings, so a change to the bench or the cases leaves it done.
 ECO_SYNTH_SOURCES := $(addprefix $(ECO_ROOT)/,$(sort $(shell cd $(ECO_ROOT) && find rtl constraints -type f))) \
@@ -100,7 +111,8 @@ $$($(1)_$(2)_RESULTS)/1_2_yosys.v: $$($(1)_$(2)_WORK)/stamps/$(1)_synth.sha1 $(c
 	$$($(1)_$(2)_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 $$(eval $$(call content_stamp,$$($(1)_$(2)_WORK)/stamps/$(1)_eco.sha1,$(ECO_SCRIPTS)))
-$$(eval $$(call content_stamp,$$($(1)_$(2)_WORK)/stamps/$(1)_repair.sha1,$(ECO_REPAIR_SCRIPTS),,\
+$$(eval $$(call content_stamp,$$($(1)_$(2)_WORK)/stamps/$(1)_repair.sha1,$(ECO_REPAIR_SCRIPTS) \
+    $(if $(filter engine,$(2)),$(ECO_TOP_FLAT_SCRIPTS)),,\
     margin $(ECO_EXIT_MARGIN_PS_$(2)) hold $(ECO_EXIT_HOLD_MARGIN_PS_$(2)) rounds in sessions))
 
 $$($(1)_$(2)_RESULTS)/6_0_eco.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2)_BASE)/6_final.gds \
@@ -115,9 +127,11 @@ $$($(1)_$(2)_RESULTS)/6_0_eco.odb: $$($(1)_$(2)_RESULTS)/1_2_yosys.v $$($(1)_$(2
 	    RUN_SCRIPT=$(ECO_ROOT)/flow/partition/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 
 $$($(1)_$(2)_RESULTS)/6_1_fill.odb: $$($(1)_$(2)_RESULTS)/6_0_eco.odb $$($(1)_$(2)_WORK)/stamps/$(1)_repair.sha1
+	$(if $(filter engine,$(2)),$(call ECO_TOP_FLAT_HOLD,$$($(1)_$(2)_BASE),$(1),$$($(1)_$(2)_RESULTS)/flat_hold.tsv))
 	$$(call ECO_REPAIR_ROUNDS,$$($(1)_$(2)_ORFS) ECO_SOURCE=$$($(1)_$(2)_BASE) \
 	    ECO_EXIT_MARGIN_PS=$(ECO_EXIT_MARGIN_PS_$(2)) ECO_EXIT_HOLD_MARGIN_PS=$(ECO_EXIT_HOLD_MARGIN_PS_$(2)) \
-	    ECO_SDC=$$($(1)_$(2)_SOURCE)/constraints/$(2)/$(2).sdc \
+	    $(if $(filter engine,$(2)),ECO_SDC=$$($(1)_$(2)_SOURCE)/flow/engine/check.sdc \
+	        FLAT_HOLD_TABLE=$$($(1)_$(2)_RESULTS)/flat_hold.tsv,ECO_SDC=$$($(1)_$(2)_SOURCE)/constraints/$(2)/$(2).sdc) \
 	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl ECO_EXTRACT=$(ECO_ROOT)/flow/partition/eco_extract.tcl)
 
 $$($(1)_$(2)_RESULTS)/6_final.gds: $$($(1)_$(2)_RESULTS)/6_1_fill.odb
@@ -163,19 +177,34 @@ $(eval $(call eco_views_rules,exact_match,merge))
 # The margin is half the rounds' 10 ps, so that endpoints that the rounds
 # left a few tenths under 10 ps stay as they are. A check that finds
 # nothing only takes the filler cells out and puts them back.
+#
+# The check also reads each input that runs into a partition at its flat
+# hold slack: flow/engine/flat_hold.tcl times the second round's result
+# flat with the partitions' routed netlists and parasitics, and
+# flow/engine/check.sdc lowers those inputs' minimum delay in the repair by
+# what the top reads better than flat timing (run d1: 60 ingress inputs
+# into merge met hold at the top by +27 ps and missed it flat by up to
+# 7.8 ps, because the port budgets' mean clock arrival is the top's own
+# registers' in the one and every register's in the other).
 ENGINE_CHECK_MARGIN_PS = 5
 ENGINE_CHECKED = $(ECO_ROOT)/build/flow/engine/results/asap7/engine/checked
+ENGINE_FLAT_HOLD = $(ENGINE_CHECKED)/flat_hold.tsv
 .PHONY: engine-checked
 engine-checked: $(ENGINE_CHECKED)/6_final.gds
 $(eval $(call content_stamp,$(ENGINE_STAMPS)/checked.sha1,$(ECO_REPAIR_SCRIPTS) \
-    $(ECO_ROOT)/flow/engine/check_prepare.tcl $(ECO_ROOT)/constraints/engine/engine.sdc,,\
+    $(ECO_ROOT)/flow/engine/check_prepare.tcl $(ECO_ROOT)/constraints/engine/engine.sdc \
+    $(ECO_ROOT)/flow/engine/check.sdc $(ECO_ROOT)/flow/engine/flat_hold.tcl,,\
     margin $(ENGINE_CHECK_MARGIN_PS)))
 $(ENGINE_CHECKED)/6_1_fill.odb: $(ENGINE_HOLD)/6_final.gds $(ENGINE_STAMPS)/checked.sha1
 	mkdir -p $(ENGINE_CHECKED)
+	FLAT_HOLD_TOP=$(ENGINE_HOLD) FLAT_HOLD_BANK=$(VIEWS_ROOT)/bank FLAT_HOLD_MERGE=$(VIEWS_ROOT)/merge \
+	    FLAT_HOLD_TABLE=$(ENGINE_FLAT_HOLD) FLAT_HOLD_THREADS=2 \
+	    sta -no_init -no_splash -exit $(ECO_ROOT)/flow/engine/flat_hold.tcl
 	$(ENGINE_ORFS) FLOW_VARIANT=checked ECO_SOURCE=$(ENGINE_HOLD) \
 	    RUN_SCRIPT=$(ECO_ROOT)/flow/engine/check_prepare.tcl RUN_LOG_NAME_STEM=6_0_check_prepare run
 	$(call ECO_REPAIR_ROUNDS,$(ENGINE_ORFS) FLOW_VARIANT=checked ECO_SOURCE=$(ENGINE_HOLD) \
-	    ECO_EXIT_MARGIN_PS=$(ENGINE_CHECK_MARGIN_PS) ECO_SDC=$(ECO_ROOT)/constraints/engine/engine.sdc \
+	    ECO_EXIT_MARGIN_PS=$(ENGINE_CHECK_MARGIN_PS) ECO_SDC=$(ECO_ROOT)/flow/engine/check.sdc \
+	    FLAT_HOLD_TABLE=$(ENGINE_FLAT_HOLD) \
 	    ECO_PROCS=$(ECO_ROOT)/flow/partition/eco_procs.tcl ECO_EXTRACT=$(ECO_ROOT)/flow/partition/eco_extract.tcl)
 $(ENGINE_CHECKED)/6_final.gds: $(ENGINE_CHECKED)/6_1_fill.odb
 	$(ENGINE_ORFS) FLOW_VARIANT=checked do-6_report do-gds

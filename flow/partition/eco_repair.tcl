@@ -108,8 +108,11 @@ proc eco_detailed_route {drc_report route_args} {
         close $log_file
         set unrouted {}
         foreach {line pin} $pins {
-            set pin [string map {\\ {}} $pin]
+            # The database keeps a name's escapes as the log prints them
+            # (u_egress_buffer.data_record\[54\]$_DFF_P_/SI in crossed_quote's
+            # top, run d1), where a name from the RTL may have none.
             set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
             if {$iterm eq "NULL"} { error "ECO route: pin $pin of DRT-1231 is not in the database" }
             set inst [$iterm getInst]
             dict set unrouted [[$iterm getNet] getName] [$iterm getNet]
