@@ -23,7 +23,9 @@
 # this file.
 #
 # FLAT_HOLD_TABLE  the table of flow/engine/flat_hold.tcl; unset or empty,
-#                  this file is the flow's constraints alone
+#                  this file is the flow's constraints alone. The
+#                  differences are kept in FLAT_HOLD_TABLE.offsets, which
+#                  flat_hold.tcl removes when it writes the table.
 source [file join [file dirname [file normalize [info script]]] .. .. constraints engine engine.sdc]
 
 if {[info exists ::env(FLAT_HOLD_TABLE)] && $::env(FLAT_HOLD_TABLE) ne ""} {
@@ -44,31 +46,65 @@ if {[info exists ::env(FLAT_HOLD_TABLE)] && $::env(FLAT_HOLD_TABLE) ne ""} {
         error "check.sdc: $::env(FLAT_HOLD_TABLE) names no port"
     }
 
-    set partition_pins [get_pins -of_objects [get_cells {u_merge u_bank0 u_bank1 u_bank2 u_bank3}] \
-                            -filter "direction == input"]
+    # The difference is a property of the views against the flat netlist,
+    # not of the input's own wire, so it is measured once, in the first
+    # session that reads the table, on the layout that the table was timed
+    # on, and kept beside the table for the later rounds. Measured again in
+    # each round against the same table, it took back what the round before
+    # had padded: in build f1's first try the top read -7.82 ps again at
+    # its second round, after 125 delay cells.
+    set offsets_file $::env(FLAT_HOLD_TABLE).offsets
+    set offsets [dict create]
+    if {[file exists $offsets_file]} {
+        set channel [open $offsets_file]
+        while {[gets $channel line] >= 0} {
+            if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+                close $channel
+                error "check.sdc: cannot read '$line' in $offsets_file"
+            }
+            dict set offsets {*}$line
+        }
+        close $channel
+        if {[dict size $offsets] != [dict size $flat_slack]} {
+            error "check.sdc: $offsets_file has [dict size $offsets] ports, the table [dict size $flat_slack]"
+        }
+        set measured 0
+    } else {
+        set partition_pins [get_pins -of_objects [get_cells {u_merge u_bank0 u_bank1 u_bank2 u_bank3}] \
+                                -filter "direction == input"]
+        dict for {port by_corner} $flat_slack {
+            # the corner where the port's flat hold slack is least binds
+            set binding ""
+            foreach name $::env(CORNERS) {
+                if {![dict exists $flat_corner_of $name]} {
+                    error "check.sdc: corner $name is neither slow nor fast"
+                }
+                set flat_name [dict get $flat_corner_of $name]
+                if {![dict exists $by_corner $flat_name]} {
+                    error "check.sdc: $port has no flat slack at $flat_name"
+                }
+                if {$binding eq "" ||
+                    [dict get $by_corner $flat_name] < [dict get $by_corner [dict get $flat_corner_of $binding]]} {
+                    set binding $name
+                }
+            }
+            set ends [find_timing_paths -from [get_ports $port] -to $partition_pins -path_delay min \
+                          -scenes $binding -group_path_count 1]
+            if {![llength $ends]} {
+                error "check.sdc: no hold path from $port into a partition at $binding"
+            }
+            dict set offsets $port [expr {[get_property [lindex $ends 0] slack] -
+                                          [dict get $by_corner [dict get $flat_corner_of $binding]]}]
+        }
+        set channel [open $offsets_file w]
+        dict for {port lower} $offsets { puts $channel [list $port $lower] }
+        close $channel
+        set measured 1
+    }
+
     set lowered 0
     set largest 0.0
-    dict for {port by_corner} $flat_slack {
-        # the corner where the port's flat hold slack is least binds
-        set binding ""
-        foreach name $::env(CORNERS) {
-            if {![dict exists $flat_corner_of $name]} {
-                error "check.sdc: corner $name is neither slow nor fast"
-            }
-            set flat_name [dict get $flat_corner_of $name]
-            if {![dict exists $by_corner $flat_name]} {
-                error "check.sdc: $port has no flat slack at $flat_name"
-            }
-            if {$binding eq "" || [dict get $by_corner $flat_name] < [dict get $by_corner [dict get $flat_corner_of $binding]]} {
-                set binding $name
-            }
-        }
-        set ends [find_timing_paths -from [get_ports $port] -to $partition_pins -path_delay min \
-                      -scenes $binding -group_path_count 1]
-        if {![llength $ends]} {
-            error "check.sdc: no hold path from $port into a partition at $binding"
-        }
-        set lower [expr {[get_property [lindex $ends 0] slack] - [dict get $by_corner [dict get $flat_corner_of $binding]]}]
+    dict for {port lower} $offsets {
         if {$lower > 0} {
             # every input into a partition has its budget on clk_core
             if {[string match reg_* $port] || $port in {rst_reg_n scan_in[15]}} {
@@ -79,6 +115,6 @@ if {[info exists ::env(FLAT_HOLD_TABLE)] && $::env(FLAT_HOLD_TABLE) ne ""} {
             set largest [expr {max($largest, $lower)}]
         }
     }
-    puts [format "check.sdc: %d of %d inputs into the partitions read at their flat hold; largest change %.1f ps" \
-              $lowered [dict size $flat_slack] $largest]
+    puts [format "check.sdc: %d of %d inputs into the partitions read at their flat hold; largest change %.1f ps (%s)" \
+              $lowered [dict size $flat_slack] $largest [expr {$measured ? "measured" : "read from [file tail $offsets_file]"}]]
 }

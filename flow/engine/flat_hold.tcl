@@ -106,6 +106,8 @@ foreach input $inputs {
 set threads [expr {[info exists ::env(FLAT_HOLD_THREADS)] ? $::env(FLAT_HOLD_THREADS) : 2}]
 set table $::env(FLAT_HOLD_TABLE)
 file mkdir [file dirname $table]
+# the differences that flow/engine/check.sdc measured on the last table
+file delete -force $table.offsets
 
 # one sta a mode and corner, all four at once
 set ::env(FLAT_HOLD_SESSION) 1
