@@ -228,3 +228,17 @@ The top signed off at 06:17:36 (SIGNOFF PASS, ``--record``): setup
 wire. At this record's commit both revised tops (crossed_quote's past its
 patch and route at 05:20) were still running; the checks after
 sign-off, the hand-off views and the ``--release`` round had not started.
+
+The same command went on at 06:49 UTC on the same folder, in a clean clone
+of e682b4e (documents only since 2fdf62b). It planned exact_match's top
+from its report and GDS and crossed_quote's top from its repair, then the
+checks and the views. Beside it, a second clone of the same commit ran the
+checks after sign-off and the hand-off views of the base and of
+exact_match's partitions. Every base check passed but flat timing, which
+missed hold by 7.8 ps at FF on 60 ingress inputs into merge, and both
+revisions' four-state reset checks passed (run record "Inputs into merge
+at their flat hold"). crossed_quote's top repair stopped in its first
+round's route at DRT-1231, on a pin name that the recovery could not find
+(same record). The run was stopped at 07:28 UTC, with exact_match's top in
+sign-off, because the repair of the inputs changes the top's check and
+everything built on it; build f1 goes on from a copy of this folder.

@@ -38,20 +38,20 @@ engine,bench_latency_cycles,19
 engine,bench_throughput_rpc,1
 engine,bench_workload_end_ns,3981.3
 engine,bench_workload_start_ns,466.3
-engine,cell_area_um2,2762.75
+engine,cell_area_um2,2786.02
 engine,core_area_um2,99584.3
 engine,die_area_um2,100232
 engine,die_aspect,1.6
 engine,excepted_endpoints,1044
 engine,exceptions,10
-engine,hold_slack_ns,0.007921
+engine,hold_slack_ns,0.007055
 engine,max_delays_ns,7.9984
 engine,period_ns,1.176
-engine,power_mw,202.932
-engine,setup_slack_ns,0.043542
+engine,power_mw,202.673
+engine,setup_slack_ns,0.063902
 engine,synth_cells,11651
 engine,timed_endpoints,20328
-engine,wire_length_um,414279
+engine,wire_length_um,400230
 engine-crossed_quote-layout,bench_cycles,5258
 engine-crossed_quote-layout,bench_latency_cycles,19
 engine-crossed_quote-layout,bench_throughput_rpc,1
@@ -95,32 +95,32 @@ merge,bench_latency_cycles,19
 merge,bench_throughput_rpc,1
 merge,bench_workload_end_ns,3981.3
 merge,bench_workload_start_ns,466.3
-merge,cell_area_um2,3457.63
+merge,cell_area_um2,3449.91
 merge,core_area_um2,9068.06
 merge,die_area_um2,9680.19
 merge,excepted_endpoints,0
 merge,exceptions,2
-merge,hold_slack_ns,0.007591
+merge,hold_slack_ns,0.007816
 merge,period_ns,1.176
-merge,power_mw,57.7381
-merge,setup_slack_ns,0.015526
+merge,power_mw,57.4306
+merge,setup_slack_ns,0.06991
 merge,synth_cells,15785
 merge,timed_endpoints,23790
-merge,wire_length_um,166353
+merge,wire_length_um,165536
 merge-exact_match-layout,bench_cycles,5258
 merge-exact_match-layout,bench_latency_cycles,19
 merge-exact_match-layout,bench_throughput_rpc,1
 merge-exact_match-layout,bench_workload_end_ns,3981.3
 merge-exact_match-layout,bench_workload_start_ns,466.3
-merge-exact_match-layout,cell_area_um2,3446.3
+merge-exact_match-layout,cell_area_um2,3437.16
 merge-exact_match-layout,core_area_um2,9068.06
 merge-exact_match-layout,die_area_um2,9680.19
 merge-exact_match-layout,excepted_endpoints,0
 merge-exact_match-layout,exceptions,2
-merge-exact_match-layout,hold_slack_ns,0.010255
+merge-exact_match-layout,hold_slack_ns,0.010435
 merge-exact_match-layout,period_ns,1.176
-merge-exact_match-layout,power_mw,57.7589
-merge-exact_match-layout,setup_slack_ns,0.014956
+merge-exact_match-layout,power_mw,57.4515
+merge-exact_match-layout,setup_slack_ns,0.06764
 merge-exact_match-layout,synth_cells,15535
 merge-exact_match-layout,timed_endpoints,23790
-merge-exact_match-layout,wire_length_um,178020
+merge-exact_match-layout,wire_length_um,176483
