@@ -14,31 +14,22 @@ registers are given in the specification and in the interface
 specification. This manual gives what chip integration needs to place and
 connect the block.
 
-The base block and both functional revisions are signed off at every level
-in release 1.0 (the README, section Release 1.0, names the runs). The open
-items are listed at the end of this manual.
-
-Placement, pin and supply figures below are read from the signed-off top of
-run r8 (commit 0374980, its second ECO round) and partition figures from
-r8's routed ECO databases, by an odb session on those databases, unless a
-table names another build. Release 1.0 builds the same base: its hand-off
-LEF, netlist and Liberty views of every base level are byte for byte those
-of r8, and its SPEF and SDC differ only in the date line (compared with
-``md5sum`` and ``diff`` on 2026-12-25; the GDS files, which carry dates,
-were not compared). The revised tops keep every one of them
-(section Revisions). Earlier editions gave the positions of commit d1f37dd,
-before ``merge`` grew 1.728 um wider; every instance and pin east of it
-has moved east since.
-
-Since commit b8aa887 ``merge``'s east edge sends each dispatch bus out in
-the half of the spine that faces its bank (the specification, section
-Floorplan). That moves no hard instance and no port pin of the block: the
-top placed and routed in run d1 has every port pin box and every hard
-instance box and orientation of the top of commit 7c5b8e4 (run record
-"merge's dispatch buses facing their banks"), and the hard instances and
-the south edge pins below were read again on it and are the same, so the
-tables of hard instances and pins hold for it. Run d1 has not signed off every level yet, and
-the other figures of this manual are the earlier layout's.
+The figures of this manual are those of build f1 (the README, sections
+Status and Open, say what it has signed off and what is open), unless a
+table names another build: supply, clock and drop figures from the sign-off
+runs of f1's top (its checked ECO database) and partitions (their routed
+ECO databases), and placement and scan figures from those databases. The
+tables of hard instances and pins were read on the top of run r8. On run
+d1's top the hard instances and the south edge pins were read again and
+are the same, and every port pin box and every hard instance box and
+orientation equals that of the top of commit 7c5b8e4; f1's top has every
+one of them as d1's (``runs/scripts/hard_instances_pins.py`` on both
+databases, compared with ``diff``). Since commit b8aa887 ``merge``'s east edge sends
+each dispatch bus out in the half of the spine that faces its bank (the
+specification, section Floorplan); that moves no hard instance and no port
+pin of the block. Release 1.0 (commit 76816c0) was laid out with the
+earlier dispatch-pin order; the README, section Releases, gives its
+figures.
 
 Outline
 -------
@@ -259,7 +250,7 @@ has a VDD strap 1.0 um east of it. The first pair is VSS at x = 1.632 to
 392.032 um and VDD at 393.032 to 394.632 um. The chip's grid connects to
 these straps.
 
-.. list-table:: Straps above M6 (``flow/engine/pdn.tcl``, counts from run r8)
+.. list-table:: Straps above M6 (``flow/engine/pdn.tcl``, counts from build f1's top)
    :header-rows: 1
 
    * - layer
@@ -459,7 +450,7 @@ buffers. A chain of odd length therefore returns the complement of what was
 shifted in. Chains 0 to 13 are the partitions' own chains, wired in the RTL
 straight from the top's ports to the partitions' scan ports. The top
 stitches chains 14 and 15 from its own flip-flops, one chain for each
-clock. The lengths are those of run r8's routed databases
+clock. The lengths are those of build f1's routed databases
 (``scan_chains.tsv`` of each level).
 
 .. list-table:: Scan chains
@@ -541,6 +532,17 @@ a register near the mean arrival of the block's registers, not from the
 clock pin. A chip register on the far side of a port sees the stated budget
 only when it is clocked at that mean arrival, and any difference between
 the two arrivals comes out of its side.
+
+The hand-off constraints name one register as that reference
+(``-reference_pin``), the one nearest the mean arrival of the top's own
+registers at SS, as sign-off of the top takes it (at each corner it takes
+the register nearest that corner's mean); the partitions are abstracts
+there. Taken over every register of the block, partitions
+included, the mean comes earlier: at FF, 321.6 ps against 352.8 ps from
+the clock pin in run d1. The flow repairs the inputs that run into a
+partition to meet hold against that earlier mean too, as flat timing
+reads them (the README, section Inputs into the partitions at their flat
+hold), so the block meets the budgets against either reading.
 
 .. list-table:: Port budgets in ``func``
    :header-rows: 1

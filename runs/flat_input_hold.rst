@@ -172,8 +172,8 @@ at SS, hold +7.1 ps (SS; +7.2 ps at FF), 202.67 mW at TT, 17,157 placed
 cells (run d1: 17,032), 2,833 hold cells (d1: 2,708), 400,230 um of wire,
 1.93% of static drop. Its partitions are run d1's (bank and merge signed
 off in d1, every figure unchanged), and exact_match's partitions, made
-again because their repair script changed, signed off at 08:02 (merge)
-and 09:10 (bank) with every recorded figure equal to run d1's.
+again because their repair script changed, signed off at 07:56 (merge)
+and 09:00 (bank) with every recorded figure equal to run d1's.
 
 The project's checks of the base, run at 10:20 in the clone of 98c2895
 with the build's ``SIGNOFF_FLAGS`` and ``CHECKS_ONLY=1`` (``make -k checks``
