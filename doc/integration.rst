@@ -218,15 +218,15 @@ supply strap, pin, or a pin or obstruction of a partition or macro.
 ``flow/engine/check_tracks.tcl`` checks this on a database given by
 ``CHECK_ODB`` and fails if the track grid offers a reserved track or any M7
 shape covers one. The flow runs it after the floorplan, routing, finishing
-and the ECO. On the signed-off top of run r8 it reports the lines below;
-on exact_match's revised top the same, and on crossed_quote's the same but
-620 signal shapes (both run by hand on their final databases, on
-2026-12-24):
+and the ECO. On the signed-off top of build f1 (its checked ECO
+database) it reports the lines below. The revised tops of build f1 are not
+built yet; on release 1.0's, it reported 234 signal shapes on the base and
+on exact_match, 620 on crossed_quote, and the other lines the same.
 
 .. code-block:: text
 
    M7 tracks: 4172
-   M7 signal shapes: 234
+   M7 signal shapes: 177
    M7 supply shapes: 93926
    M7 supply straps between tracks: 0
    reserved M7 tracks: clear
@@ -299,7 +299,7 @@ block, counted from an ideal supply at the M9 straps. The drop of the
 chip's own grid up to those straps is in none of these figures, and the
 chip must budget it separately.
 
-.. list-table:: Static drop (full sign-off run r1)
+.. list-table:: Static drop (sign-off runs of build f1)
    :header-rows: 1
 
    * - level
@@ -309,15 +309,15 @@ chip must budget it separately.
    * - ``bank``
      - 1.0%
      - 0.81%
-     - ECO database, commit 61aca04
+     - routed ECO database
    * - ``merge``
      - 1.0%
      - 0.70%
-     - ECO database, commit 61aca04
+     - routed ECO database
    * - ``engine`` top
      - 2.0%
      - 1.93%
-     - second ECO round, commit 8514cc1
+     - checked ECO database
 
 Clocks
 ------
@@ -356,25 +356,25 @@ top's port registers to 5% of the period (58.8 ps) around the mean
 arrival. The partitions' timing views carry their insertion as clock tree
 path arcs.
 
-.. list-table:: Insertion delay and skew at SS (full sign-off run r1)
+.. list-table:: Insertion delay and skew at SS (sign-off runs of build f1)
    :header-rows: 1
 
    * - level
      - mean insertion at the registers
      - skew
      - port skew
-   * - ``bank`` (commit 61aca04)
+   * - ``bank``
      - 273 ps
      - 45 ps
      - 22 ps
-   * - ``merge`` (commit 61aca04)
-     - 274 ps
-     - 80 ps
-     - 37 ps
-   * - ``engine`` top (commit 8514cc1)
-     - 560 ps
-     - 92 ps
-     - 47 ps
+   * - ``merge``
+     - 264 ps
+     - 65 ps
+     - 32 ps
+   * - ``engine`` top
+     - 549 ps
+     - 49 ps
+     - 35 ps
 
 Resets
 ------
@@ -617,8 +617,7 @@ which then has 3,837 flip-flops where the base has 3,835 (read from each
 top's ``scan_chains.tsv``), so loading every chain takes 3,837 shift cycles
 there. Placement,
 timing and drop figures in this manual are of the base unless a table names
-a revision; the revisions' own are in the README, section Revisions (both
-revised tops: 1.93% of static drop and 203.2 mW at TT on the workload).
+a revision; the revisions' own are in the README, section Revisions.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -725,11 +724,10 @@ evaluated to a number. Port budgets refer to a register's clock pin
 
 The top's clock insertion is several hundred picoseconds (section Clocks),
 so an input's hold constraint in the top's Liberty views is large and
-positive. In the base views of runs r1, r8 and release 1.0 (``make
-views`` on the second ECO round's database), ``egress_tready`` has a hold
-constraint of 359 ps at SS, 294 ps at TT and 276 ps at FF. The revised
-tops' views of release 1.0 give 368, 300 and 279 ps (exact_match) and 372,
-304 and 281 ps (crossed_quote). The chip must launch the block's inputs
+positive. In the base views of build f1 (``make views`` on the checked
+ECO database), ``egress_tready`` has a hold constraint of 404 ps at SS,
+324 ps at TT and 281 ps at FF (rising data; 400, 318 and 276 ps falling).
+The revised tops' views of build f1 are not built yet. The chip must launch the block's inputs
 from a clock that is skewed to match, as the port budgets describe.
 
 Typical-only SRAM models
@@ -753,11 +751,18 @@ cells, since the flow allows empty cells for ``fake.*``.
 Open items
 ----------
 
-Release 1.0 signs off the base and both revisions at every level
-(``signoff run --release`` passes on base bank, merge and engine,
-exact_match bank, merge and engine, and crossed_quote engine), and the
-project's own checks pass on all three, flat timing across the levels
-included. ``signoff/pending`` is empty. These items remain open:
+Build f1 signs off the base at every level and exact_match's partitions
+(``signoff run --record``), and the project's checks of the base pass:
+floorplan and scan at every level, scan shift through every chain, flat
+timing across the levels and the targets. The four-state reset check
+passes on the base RTL and on both revisions' patched RTL, and scan shift
+on exact_match's partitions. Neither revised top is signed off in build f1,
+and their scan shift, flat timing and views have not run (the README,
+sections Status and Revisions). Release 1.0 signed off the base and both
+revisions at every level with ``signoff run --release``, on the earlier
+dispatch-pin order; its checks ran on all three designs but for the
+revisions' four-state reset, which it did not run. ``signoff/pending`` is
+empty. These items remain open:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -767,10 +772,16 @@ included. ``signoff/pending`` is empty. These items remain open:
    * - price encoding
      - unsigned assumed by the specification (section Records), customer
        confirmation open
-   * - crossed_quote, setup margin
-     - the revised top meets setup at SS with +0.5 ps, in its own sign-off
-       run and in flat timing (path from ``u_result_check`` to the egress
-       buffer's flags), inside the setup uncertainty of 35 ps and the 5%
-       derates that every level applies (section Port budgets); a chip
-       clock with more jitter than that uncertainty covers eats into it
-       first
+   * - revised tops on build f1
+     - not signed off: exact_match's top was in its repair, and
+       crossed_quote's top repair stopped in its second round with
+       RSZ-0074 (the README, section Revisions); crossed_quote's top met
+       setup at SS by +0.5 ps in release 1.0 and by +13.7 ps in the release
+       1.1 build, and its margin on build f1's base is not measured yet
+   * - inputs into the partitions
+     - the top's own runs read them against the mean arrival of the top's
+       registers, flat timing against that of every register, 31 ps earlier
+       at FF; the flow repairs them to their flat hold (section Port
+       budgets), and the thinnest flat hold of the base, +0.8 ps at SS,
+       is on ``scan_in[14]`` into a top register, which that repair does
+       not cover

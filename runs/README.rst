@@ -799,6 +799,56 @@ parasitics. A dash means the stage did not produce the figure.
      - 0 (global route)
      - 0 (detailed route)
      - 2,708 hold cells; 202.67 mW; 400,244 um of wire
+   * - d1
+     - e682b4e (continued on the same folder)
+     - base, checks
+     - checks after sign-off, in a second clone beside the run: all pass but flat timing, FAIL (60 ingress inputs into merge under 0 at FF)
+     - +23.5 (flat)
+     - 0
+     - -7.8 (flat)
+     - -
+     - -
+     - run record "Inputs into merge at their flat hold"; both revisions' four-state reset PASS
+   * - d1
+     - e682b4e
+     - crossed_quote engine
+     - revision repair round 1: stopped in its route at DRT-1231, the pin name not found
+     - -148.9 (routed_1)
+     - -
+     - -45.4 (routed_1)
+     - -
+     - not run
+     - run stopped at 07:28 with exact_match's top in sign-off; superseded by f1
+   * - f1
+     - cd4d594, then 98c2895 (copy of d1's folder)
+     - engine
+     - ECO check with the inputs into the partitions at their flat hold; sign-off SIGNOFF PASS (``--record``); base checks PASS
+     - +63.9
+     - 0
+     - +7.1
+     - -
+     - 0
+     - 2,833 hold cells (125 for the inputs); 202.67 mW; 400,230 um of wire; flat timing hold +0.8 (SS)
+   * - f1
+     - 98c2895
+     - exact_match bank, merge
+     - repair made again (its script changed); sign-off SIGNOFF PASS (``--record``)
+     - +36.7, +67.6
+     - 0
+     - +12.8, +10.4
+     - -
+     - 0
+     - every recorded figure equal to d1's
+   * - f1
+     - 98c2895
+     - crossed_quote engine
+     - revision repair round 2: stopped at RSZ-0074 in setup repair
+     - -2.44 (routed_2)
+     - -
+     - +6.44 (routed_2)
+     - -
+     - not run
+     - 47 cells added in round 1
 
 Records of the runs that decided something are in this folder, by title:
 
@@ -849,6 +899,9 @@ Records of the runs that decided something are in this folder, by title:
 * "merge's dispatch buses facing their banks": the pin order mended, the
   floorplan check's new rule before and after the mend, and run d1, the
   base and both revisions built again from empty on it.
+* "Inputs into merge at their flat hold": run d1's flat-timing miss on the
+  ingress inputs, its cause in the port budgets' mean clock arrival, the
+  top's check that repairs those inputs to their flat hold, and build f1.
 
 The test command (``bash .ci/run`` with an empty HOME, on a clean clone of
 commit 4f5b4b0) passed in 16 min 43 s: the model's tests, the design files,
@@ -932,3 +985,8 @@ The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4)
 passed on a clean clone of commit 4dc73c8 in 849 s and on a clean clone
 of commit dc76fb2 in 855 s, each beside run d1 on the same machine. Later
 commits change documents only.
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4)
+passed on a clean clone of commit cd4d594 in 1,432 s and on a clean clone
+of commit 98c2895 in 2,244 s, both at nice 10 beside build f1 on the same
+machine. Later commits change documents only.
