@@ -203,8 +203,9 @@ at the end of the run table (`runs/README.rst`).
 Each revision is built by its functional ECO stage on the base's routed
 databases of the same build: the partitions' routed ECO and the top's ECO
 check. crossed_quote changes only the top, so its partitions are the
-base's. The figures are sign-off's, from build f1's `--record` runs
-(printed by `runs/scripts/release_table.py`); moved cells stand against
+base's. The figures are sign-off's, read from the reports of build f1's
+`--record` runs (the figures that `runs/scripts/release_table.py` prints;
+the script stops on the revised tops' missing reports); moved cells stand against
 the specification's limit of 200 per level, and nets rerouted is
 sign-off's count.
 
@@ -336,6 +337,9 @@ Each of these is in the flow that builds f1; none was in release 1.0.
   timing and hand-off views have not run either. crossed_quote's top
   needs a mend of the repair's RSZ-0074 stop, and the mend makes every ECO
   stage again.
+- `runs/signoff.csv` holds build f1's rows for the five levels that it
+  has signed off; the revised tops' rows are still those of the release
+  1.1 build, on the earlier pin order.
 - The repair script is one file for every ECO stage, so a change made for
   one of them (the revised tops) makes all of them again: the base top's
   check and sign-off and exact_match's partitions, about 4 h.
