@@ -240,6 +240,12 @@ In release 1.0 crossed_quote's top met setup by +0.5 ps; with the
 revised tops' repair ending at 10 ps it met it by +13.7 ps in the release
 1.1 build. Its margin on the new base is not measured yet.
 
+Every ECO script and patch in `eco/` and `flow/` runs in the build; the
+new dispatch-pin order made none of them unneeded. `runs/trials/` holds
+trial patches and scripts that the build does not run; each names, in its
+header or in the run record "The top's hold repair on routed
+parasitics", the runs that used it.
+
 Both revisions' four-state reset checks pass on their patched RTL
 (`reset_xcheck.py --patch eco/NAME/rtl.patch`, in `make checks-revisions`):
 run d1's checks ran them, and build f1 keeps their results, since their
