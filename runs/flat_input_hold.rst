@@ -194,3 +194,36 @@ The ingress inputs no longer bind. The thinnest row, +0.8 ps at SS, is a
 block input into a top register (``scan_in[14]`` to the egress output's
 chain), which the check stage's table does not cover: it holds the inputs
 into the partitions only. The same row read +1.1 ps in run d1.
+
+crossed_quote's repair at RSZ-0074
+----------------------------------
+
+crossed_quote's top in build f1: patch and route from 08:41, repair round
+1 from its extraction (setup -148.9 ps, hold -45.4 ps; 47 cells added),
+round 2 in a new session from its extraction (setup -2.44 ps, hold
++6.44 ps). The round's setup repair (``-sequence vt_swap,sizeup,buffer``)
+failed to rebuffer ``eco_cell_568/Y`` ten times and
+``u_result_check.check_quote[65]$_DFF_P_/QN`` once (RSZ-0075), then
+stopped:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_result_check.check_difference\[25\]$_DFF_P_/QN' and net '_02978_' at grid (267615, 154755): found route to 1 pins, expected 2
+
+Two trials ran round 2 again from f1's round-1 database, in a scratch
+variant (``cqtrial``) of the same work folder, through the ORFS ``run``
+target with the round's own settings and a copy of the repair script:
+
+* a full ``global_route -allow_congestion`` before the incremental start:
+  the same RSZ-0075 warnings and the same RSZ-0074, on the same net;
+* setup repair with ``-sequence vt_swap,sizeup`` from round 2 on: the round
+  ran through (30 cells resized, 2 hold cells added, 12 nets left without
+  wires by the resizer routed again with the rest, 581 nets rerouted), and
+  round 3, run the same way, read +23.04 ps of setup and +6.23 ps of hold
+  at its extraction, over both exit margins.
+
+The second form is in ``flow/partition/eco_repair.tcl`` since the commit
+after this record's first f1 entries. It changes the script that every ECO
+stage reads, so the next build makes again the base top's check and
+sign-off, exact_match's partition repairs and sign-off, and both revised
+tops.

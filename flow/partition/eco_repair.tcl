@@ -228,6 +228,16 @@ if {![eco_extract routed_$round]} {
     # cell's other pins, which the database refuses (ODB-0372), so repair
     # sizes and buffers.
     set moves "vt_swap,sizeup,buffer"
+    # From the second round on it only sizes. There, on routed wires,
+    # crossed_quote's top failed to rebuffer eco_cell_568/Y (RSZ-0075) and
+    # stopped with RSZ-0074 (no global route tree for _02978_, "found route
+    # to 1 pins, expected 2") in build f1, as it had in the release 1.1
+    # build; a full global route first did not avoid it. Sized only, the
+    # same round ran through, and the third round's extraction read +23.0 ps
+    # of setup and +6.2 ps of hold (trial from f1's round-1 database, run
+    # record "Inputs into merge at their flat hold"). The first round keeps
+    # the buffer, which the patched cones need.
+    if {$round > 1} { set moves "vt_swap,sizeup" }
     repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin \
         -repair_tns 100 -max_passes 20 -sequence $moves
     set late [eco_free_failing min 1]
