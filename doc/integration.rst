@@ -773,9 +773,10 @@ empty. These items remain open:
      - unsigned assumed by the specification (section Records), customer
        confirmation open
    * - revised tops on build f1
-     - not signed off: exact_match's top was in its repair, and
+     - not signed off: exact_match's top was in sign-off, and
        crossed_quote's top repair stopped in its second round with
-       RSZ-0074 (the README, section Revisions); crossed_quote's top met
+       RSZ-0074, which a later commit mends in a trial that no build has
+       run yet (the README, section Revisions); crossed_quote's top met
        setup at SS by +0.5 ps in release 1.0 and by +13.7 ps in the release
        1.1 build, and its margin on build f1's base is not measured yet
    * - inputs into the partitions

@@ -222,8 +222,8 @@ target with the round's own settings and a copy of the repair script:
   round 3, run the same way, read +23.04 ps of setup and +6.23 ps of hold
   at its extraction, over both exit margins.
 
-The second form is in ``flow/partition/eco_repair.tcl`` since the commit
-after this record's first f1 entries. It changes the script that every ECO
+The second form is in ``flow/partition/eco_repair.tcl`` since commit
+c7408db. It changes the script that every ECO
 stage reads, so the next build makes again the base top's check and
 sign-off, exact_match's partition repairs and sign-off, and both revised
 tops.

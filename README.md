@@ -30,8 +30,9 @@ rule included, scan shift through every chain, flat timing across the
 levels and the targets; the four-state reset check passes on the base RTL
 and on each revision's patched RTL, and scan shift on exact_match's
 partitions. Neither revised top is signed off in build f1: exact_match's top was in
-its repair at this commit, and crossed_quote's top repair stopped in its
-second round with RSZ-0074 (section Revisions). Their scan shift, flat
+sign-off at this commit, and crossed_quote's top repair stopped in its
+second round with RSZ-0074, which commit c7408db mends in a trial but no
+build has run (section Revisions). Their scan shift, flat
 timing and hand-off views have not run. The hand-off views of the base and of
 exact_match's partitions are built. `signoff/pending` is empty. Release
 1.0 (commit 76816c0, on the earlier pin order) is the last release
@@ -216,9 +217,11 @@ sign-off's count.
 | exact_match, engine | not signed off in f1 | | | | | | | | |
 | crossed_quote, engine | not signed off in f1 | | | | | | | | |
 
-exact_match's top was in its repair at this commit: its first extraction
-read +61.6 ps of setup and +4.3 ps of hold, under the 5 ps exit margin,
-and its first round added 7 cells; its second read +4.99 ps and added 1.
+exact_match's top was in sign-off at this commit (from 10:52). Its
+repair's first extraction read +61.6 ps of setup and +4.3 ps of hold,
+under the 5 ps exit margin, and its first round added 7 cells; its second
+read +4.99 ps and added 1; its third read +61.65 ps and +5.02 ps and ended
+the repair.
 
 crossed_quote's top repair stopped in its second round. Its first round
 read -148.9 ps of setup and -45.4 ps of hold on the patched and routed
@@ -231,10 +234,15 @@ global route tree for net `_02978_` at
 pins, expected 2"). The same error stopped this top's second round in the
 release 1.1 build, in the session that had run the first round, on
 `eco_net_568`, a net that the same patch adds; running each round in its own session
-did not avoid it here. The repair script is read by every ECO stage (the
-partitions' revisions, the base top's check and the revised tops), so a
-mend makes all of them again: about 4 h before the revised tops' sign-off.
-{CQ_TRIAL}
+did not avoid it here. From f1's round-1 database, a round 2 with a full
+global route first stopped the same way, and a round 2 whose setup repair
+only sizes (`vt_swap,sizeup`) ran through; its round 3 read +23.0 ps of
+setup and +6.2 ps of hold at extraction, over both exit margins. Since
+commit c7408db the repair sizes only from its second round on. Build f1
+ran the repair script of 98c2895, without that change; the script is read
+by every ECO stage (the partitions' revisions, the base top's check and
+the revised tops), so the next build makes all of them again, about 4 h
+before the revised tops' sign-off.
 
 In release 1.0 crossed_quote's top met setup by +0.5 ps; with the
 revised tops' repair ending at 10 ps it met it by +13.7 ps in the release
@@ -340,9 +348,9 @@ Each of these is in the flow that builds f1; none was in release 1.0.
 
 - The design is not signed off: in build f1 neither revised top has
   signed off (section Revisions), so the revisions' scan shift, flat
-  timing and hand-off views have not run either. crossed_quote's top
-  needs a mend of the repair's RSZ-0074 stop, and the mend makes every ECO
-  stage again.
+  timing and hand-off views have not run either. The mend of
+  crossed_quote's RSZ-0074 stop (commit c7408db) has run only as a trial;
+  the build with it, which makes every ECO stage again, has not run.
 - `runs/signoff.csv` holds build f1's rows for the five levels that it
   has signed off; the revised tops' rows are still those of the release
   1.1 build, on the earlier pin order.
