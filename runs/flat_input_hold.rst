@@ -227,3 +227,13 @@ c7408db. It changes the script that every ECO
 stage reads, so the next build makes again the base top's check and
 sign-off, exact_match's partition repairs and sign-off, and both revised
 tops.
+
+Build f2
+--------
+
+Build f2 is a copy (``cp -a``) of f1's folder taken at 11:19 UTC, while
+f1's make signed off exact_match's top, with the trial variant removed,
+and the same command at ``nice -n 5`` in a clean clone of cc03af3 from
+11:20:18 UTC. ``make -n`` planned the top's check and everything after it,
+exact_match's partition repairs and sign-offs, and both revised tops, and
+no base partition's sign-off.

@@ -50,6 +50,12 @@ partition repairs (run record "Inputs into merge at their flat hold",
 section Build f1). The stages kept from d1 read no file that those commits
 change.
 
+Build f2 goes on from a copy of f1's folder, with the same command, in a
+clean clone of cc03af3 from 11:20 UTC, so that the mend of commit c7408db
+is built: it makes again the top's check and sign-off, exact_match's
+partitions and both revised tops. It had signed off nothing when this was
+written, and it needs its folder to outlive the working session.
+
 
 ## Targets and results
 
