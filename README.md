@@ -280,8 +280,12 @@ netlists and parasitics, func and shift at SS and FF), and its repair reads
 each such input at its flat slack (`flow/engine/check.sdc`: the input's
 minimum delay lowered by what the top reads better, measured once at the
 corner that binds). A revised top's repair does the same with the
-partitions that it is built on. Run record "Inputs into merge at their
-flat hold" gives the paths, the cause and the repair's trials.
+partitions that it is built on. In build f1 the check padded 125 inputs
+with delay cells, and flat timing of the base passes, every input into a
+partition at +6.2 ps of hold or more at FF. The thinnest row, +0.8 ps at
+SS, is a block input into a top register (`scan_in[14]`), which the
+repair does not cover. Run record "Inputs into merge at their flat hold"
+gives the paths, the cause and the repair's trials.
 
 ## Dispatch pins
 
