@@ -166,9 +166,9 @@ a new checkout keeps the rows of the runs made before the stop without
 signing those levels off again (`make records` writes them back alone).
 
 The test command passed with an empty HOME and `SIGNOFF_JOBS=4` on a
-clean clone of commit dc76fb2 in 855 s, beside run d1 on the same
-machine; later commits change documents only. Earlier passes are listed
-at the end of the run table (`runs/README.rst`).
+clean clone of commit cc03af3 in 2,097 s, at nice 10 beside builds f1
+and f2 on the same machine; later commits change documents only. Earlier
+passes are listed at the end of the run table (`runs/README.rst`).
 
 ## Layout
 
