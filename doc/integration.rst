@@ -751,14 +751,15 @@ cells, since the flow allows empty cells for ``fake.*``.
 Open items
 ----------
 
-Build f1 signs off the base at every level and exact_match's partitions
-(``signoff run --record``), and the project's checks of the base pass:
+Build f1 signs off the base at every level and exact_match at every
+level (``signoff run --record``), and the project's checks of the base pass:
 floorplan and scan at every level, scan shift through every chain, flat
 timing across the levels and the targets. The four-state reset check
 passes on the base RTL and on both revisions' patched RTL, and scan shift
-on exact_match's partitions. Neither revised top is signed off in build f1,
-and their scan shift, flat timing and views have not run (the README,
-sections Status and Revisions). Release 1.0 signed off the base and both
+on exact_match's partitions. crossed_quote's top is not signed off in
+build f1, and the revised tops' scan shift, flat timing and views had not
+ended when this was written (the README, sections Status and
+Revisions). Release 1.0 signed off the base and both
 revisions at every level with ``signoff run --release``, on the earlier
 dispatch-pin order; its checks ran on all three designs but for the
 revisions' four-state reset, which it did not run. ``signoff/pending`` is
@@ -773,8 +774,7 @@ empty. These items remain open:
      - unsigned assumed by the specification (section Records), customer
        confirmation open
    * - revised tops on build f1
-     - not signed off: exact_match's top was in sign-off, and
-       crossed_quote's top repair stopped in its second round with
+     - crossed_quote's top is not signed off: its repair stopped in its second round with
        RSZ-0074, which a later commit mends in a trial that no build has
        run yet (the README, section Revisions); crossed_quote's top met
        setup at SS by +0.5 ps in release 1.0 and by +13.7 ps in the release

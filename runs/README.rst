@@ -849,6 +849,16 @@ parasitics. A dash means the stage did not produce the figure.
      - -
      - not run
      - 47 cells added in round 1
+   * - f1
+     - 98c2895
+     - exact_match engine
+     - revision ECO on the checked base, three repair rounds; sign-off SIGNOFF PASS (``--record``)
+     - +63.8
+     - 0
+     - +7.0
+     - -
+     - 0
+     - 47 cells added, 0 moved, 15 removed; 202.83 mW
 
 Records of the runs that decided something are in this folder, by title:
 

@@ -228,6 +228,12 @@ stage reads, so the next build makes again the base top's check and
 sign-off, exact_match's partition repairs and sign-off, and both revised
 tops.
 
+exact_match's top repaired in three rounds (hold +4.34, +4.99, then
++5.02 ps at extraction; 7 and 1 cells) and signed off at 12:26 (SIGNOFF
+PASS, ``--record``): setup +63.8 ps at SS, hold +7.0 ps, 202.83 mW, 17,189
+placed cells; 47 cells added, none moved, 15 removed, 356 nets rerouted.
+Its scan shift and flat timing were running when this was written.
+
 Build f2
 --------
 

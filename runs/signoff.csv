@@ -76,20 +76,20 @@ engine-exact_match-layout,bench_latency_cycles,19
 engine-exact_match-layout,bench_throughput_rpc,1
 engine-exact_match-layout,bench_workload_end_ns,3981.3
 engine-exact_match-layout,bench_workload_start_ns,466.3
-engine-exact_match-layout,cell_area_um2,2764.88
+engine-exact_match-layout,cell_area_um2,2789.12
 engine-exact_match-layout,core_area_um2,99584.3
 engine-exact_match-layout,die_area_um2,100232
 engine-exact_match-layout,die_aspect,1.6
 engine-exact_match-layout,excepted_endpoints,1044
 engine-exact_match-layout,exceptions,10
-engine-exact_match-layout,hold_slack_ns,0.00792
+engine-exact_match-layout,hold_slack_ns,0.006957
 engine-exact_match-layout,max_delays_ns,7.9984
 engine-exact_match-layout,period_ns,1.176
-engine-exact_match-layout,power_mw,203.088
-engine-exact_match-layout,setup_slack_ns,0.067004
+engine-exact_match-layout,power_mw,202.829
+engine-exact_match-layout,setup_slack_ns,0.063797
 engine-exact_match-layout,synth_cells,11625
 engine-exact_match-layout,timed_endpoints,20328
-engine-exact_match-layout,wire_length_um,414764
+engine-exact_match-layout,wire_length_um,400708
 merge,bench_cycles,5258
 merge,bench_latency_cycles,19
 merge,bench_throughput_rpc,1

@@ -24,16 +24,16 @@ it.
 
 **Status: not signed off.** Build f1 (commit 98c2895; merge's dispatch
 pins facing their banks) gives SIGNOFF PASS with `--record` for bank,
-merge and the top, and for exact_match's bank and merge. Every project
+merge and the top, and for exact_match's bank, merge and top. Every project
 check of the base passes: floorplan and scan at every level, the bus-halves
 rule included, scan shift through every chain, flat timing across the
 levels and the targets; the four-state reset check passes on the base RTL
 and on each revision's patched RTL, and scan shift on exact_match's
-partitions. Neither revised top is signed off in build f1: exact_match's top was in
-sign-off at this commit, and crossed_quote's top repair stopped in its
-second round with RSZ-0074, which commit c7408db mends in a trial but no
-build has run (section Revisions). Their scan shift, flat
-timing and hand-off views have not run. The hand-off views of the base and of
+partitions. crossed_quote's top is not signed off: its repair stopped in its second
+round with RSZ-0074, which commit c7408db mends in a trial that no build
+has run (section Revisions). exact_match's top signed off at 12:26 UTC;
+its scan shift, flat timing and hand-off views were running at this
+commit, and crossed_quote's have not run. The hand-off views of the base and of
 exact_match's partitions are built. `signoff/pending` is empty. Release
 1.0 (commit 76816c0, on the earlier pin order) is the last release
 (section Releases). RTL freeze: declared at commit 24c451d, with the RTL
@@ -220,11 +220,12 @@ sign-off's count.
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | exact_match, bank | SIGNOFF PASS | +36.7 | +12.8 | 17,188 | 1,238 | 0 | 1 | 677 | 5,566 |
 | exact_match, merge | SIGNOFF PASS | +67.6 | +10.4 | 21,652 | 745 | 0 | 0 | 831 | 4,381 |
-| exact_match, engine | not signed off in f1 | | | | | | | | |
+| exact_match, engine | SIGNOFF PASS | +63.8 | +7.0 | 17,189 | 47 | 0 | 0 | 15 | 356 |
 | crossed_quote, engine | not signed off in f1 | | | | | | | | |
 
-exact_match's top was in sign-off at this commit (from 10:52). Its
-repair's first extraction read +61.6 ps of setup and +4.3 ps of hold,
+exact_match's top signed off at 12:26 (`--record`, sign-off from 10:52):
+setup +63.8 ps at SS, hold +7.0 ps, 202.83 mW at TT, 1.93% of static
+drop. Its repair's first extraction read +61.6 ps of setup and +4.3 ps of hold,
 under the 5 ps exit margin, and its first round added 7 cells; its second
 read +4.99 ps and added 1; its third read +61.65 ps and +5.02 ps and ended
 the repair.
@@ -356,14 +357,15 @@ Each of these is in the flow that builds f1; none was in release 1.0.
 
 ## Open
 
-- The design is not signed off: in build f1 neither revised top has
-  signed off (section Revisions), so the revisions' scan shift, flat
-  timing and hand-off views have not run either. The mend of
+- The design is not signed off: in build f1 crossed_quote's top has not
+  signed off (section Revisions), so its scan shift, flat timing and
+  hand-off views have not run, and exact_match's top's were running at
+  this commit. The mend of
   crossed_quote's RSZ-0074 stop (commit c7408db) has run only as a trial;
   the build with it, which makes every ECO stage again, has not run.
-- `runs/signoff.csv` holds build f1's rows for the five levels that it
-  has signed off; the revised tops' rows are still those of the release
-  1.1 build, on the earlier pin order.
+- `runs/signoff.csv` holds build f1's rows for the six levels that it
+  has signed off; crossed_quote's top's rows are still those of the
+  release 1.1 build, on the earlier pin order.
 - The repair script is one file for every ECO stage, so a change made for
   one of them (the revised tops) makes all of them again: the base top's
   check and sign-off and exact_match's partitions, about 4 h.
