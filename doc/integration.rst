@@ -757,8 +757,8 @@ floorplan and scan at every level, scan shift through every chain, flat
 timing across the levels and the targets. The four-state reset check
 passes on the base RTL and on both revisions' patched RTL, and scan shift
 on exact_match's partitions. crossed_quote's top is not signed off in
-build f1, and the revised tops' scan shift, flat timing and views had not
-ended when this was written (the README, sections Status and
+build f1; exact_match's flat timing passes, and the revised tops' scan
+shift and views had not ended when this was written (the README, sections Status and
 Revisions). Release 1.0 signed off the base and both
 revisions at every level with ``signoff run --release``, on the earlier
 dispatch-pin order; its checks ran on all three designs but for the

@@ -232,7 +232,10 @@ exact_match's top repaired in three rounds (hold +4.34, +4.99, then
 +5.02 ps at extraction; 7 and 1 cells) and signed off at 12:26 (SIGNOFF
 PASS, ``--record``): setup +63.8 ps at SS, hold +7.0 ps, 202.83 mW, 17,189
 placed cells; 47 cells added, none moved, 15 removed, 356 nets rerouted.
-Its scan shift and flat timing were running when this was written.
+Its flat timing passed (``flat_timing: PASS``): worst hold +3.6 ps at SS
+(``scan_in[14]`` into the top), +6.4 ps at FF (``evt_tdata[190]`` into
+merge), worst setup +23.8 ps at SS. Its scan shift was running when this
+was written.
 
 Build f2
 --------

@@ -31,9 +31,11 @@ levels and the targets; the four-state reset check passes on the base RTL
 and on each revision's patched RTL, and scan shift on exact_match's
 partitions. crossed_quote's top is not signed off: its repair stopped in its second
 round with RSZ-0074, which commit c7408db mends in a trial that no build
-has run (section Revisions). exact_match's top signed off at 12:26 UTC;
-its scan shift, flat timing and hand-off views were running at this
-commit, and crossed_quote's have not run. The hand-off views of the base and of
+has run (section Revisions). exact_match's top signed off at 12:26 UTC
+and its flat timing passes (worst hold +3.6 ps at SS, +6.4 ps at FF on
+`evt_tdata[190]` into merge; setup +23.8 ps); its scan shift and hand-off
+views were running at this commit, and crossed_quote's checks have not
+run. The hand-off views of the base and of
 exact_match's partitions are built. `signoff/pending` is empty. Release
 1.0 (commit 76816c0, on the earlier pin order) is the last release
 (section Releases). RTL freeze: declared at commit 24c451d, with the RTL
@@ -359,8 +361,8 @@ Each of these is in the flow that builds f1; none was in release 1.0.
 
 - The design is not signed off: in build f1 crossed_quote's top has not
   signed off (section Revisions), so its scan shift, flat timing and
-  hand-off views have not run, and exact_match's top's were running at
-  this commit. The mend of
+  hand-off views have not run, and exact_match's top's scan shift and
+  views were running at this commit. The mend of
   crossed_quote's RSZ-0074 stop (commit c7408db) has run only as a trial;
   the build with it, which makes every ECO stage again, has not run.
 - `runs/signoff.csv` holds build f1's rows for the six levels that it
