@@ -23,17 +23,16 @@ ECO_REPAIR_SCRIPTS = $(ECO_ROOT)/flow/partition/eco_repair.tcl $(ECO_ROOT)/flow/
 # Repair of a revised level ends only at this slack (ps). At a partition it
 # covers the 4 to 6 ps by which its paths read worse in flat timing at the
 # top than in its own run (flow/partition/eco_repair.tcl). A revised top
-# ends at the same slack, so that it keeps margin for a later change: at 0,
-# crossed_quote's top ended at +0.5 ps of setup on the cone that it added.
+# ends at the same slack, so that it keeps margin for a later change.
 ECO_EXIT_MARGIN_PS_bank = 10
 ECO_EXIT_MARGIN_PS_merge = 10
 ECO_EXIT_MARGIN_PS_engine = 10
 
 # The hold side of the exit margin. A partition keeps 10 ps for the flat
 # shift. A revised top starts from the checked base, whose check ends at
-# 5 ps of hold (ENGINE_CHECK_MARGIN_PS, below), so it ends there too: at
-# 10 ps exact_match's top spent its three rounds on an untouched base link
-# at +7.92 ps and changed no cell. Setup keeps 10 ps at every level.
+# 5 ps of hold (ENGINE_CHECK_MARGIN_PS, below), so it ends there too;
+# a larger margin would spend its rounds on untouched base links that the
+# check left between 5 and 10 ps. Setup keeps 10 ps at every level.
 ECO_EXIT_HOLD_MARGIN_PS_bank = 10
 ECO_EXIT_HOLD_MARGIN_PS_merge = 10
 ECO_EXIT_HOLD_MARGIN_PS_engine = 5
@@ -165,27 +164,22 @@ $(eval $(call eco_views_rules,exact_match,bank))
 $(eval $(call eco_views_rules,exact_match,merge))
 
 # The top's ECO check. The top's routed ECO rounds (flow/partition/eco.tcl)
-# repair to 10 ps of hold on estimates for the nets that they change, and the
-# second round's routed result was not timed again in the flow: in the
-# release 1.1 build a scan link that its repair had read at +10 ps on the
-# estimate of a changed net came out at -2.0 ps at FF once routed
-# (u_egress_output.egress_tdata[305] to entry[0].word[1]/SI, also -1.3 ps
-# at SS). This stage extracts that result, and repairs what it finds under
-# ENGINE_CHECK_MARGIN_PS, as a revision's repair does (eco_repair.tcl: the
-# failing endpoints' nets alone, hold to ECO_HOLD_MARGIN, everything else
-# held, rounds until setup and hold both reach the margin, three at most).
-# The margin is half the rounds' 10 ps, so that endpoints that the rounds
-# left a few tenths under 10 ps stay as they are. A check that finds
-# nothing only takes the filler cells out and puts them back.
+# repair hold on estimates for the nets that they change, and a changed net
+# can read worse once routed. This stage extracts the routed result and
+# repairs what it finds under ENGINE_CHECK_MARGIN_PS, as a revision's repair
+# does (eco_repair.tcl: the failing endpoints' nets alone, hold to
+# ECO_HOLD_MARGIN, everything else held, rounds until setup and hold both
+# reach the margin, three at most). The margin is half the rounds' 10 ps,
+# so that endpoints that the rounds left a few tenths under 10 ps stay as
+# they are. A check that finds nothing only takes the filler cells out and
+# puts them back.
 #
 # The check also reads each input that runs into a partition at its flat
-# hold slack: flow/engine/flat_hold.tcl times the second round's result
-# flat with the partitions' routed netlists and parasitics, and
-# flow/engine/check.sdc lowers those inputs' minimum delay in the repair by
-# what the top reads better than flat timing (run d1: 60 ingress inputs
-# into merge met hold at the top by +27 ps and missed it flat by up to
-# 7.8 ps, because the port budgets' mean clock arrival is the top's own
-# registers' in the one and every register's in the other).
+# hold slack: flow/engine/flat_hold.tcl times the rounds' result flat with
+# the partitions' routed netlists and parasitics, and flow/engine/check.sdc
+# lowers those inputs' minimum delay in the repair by what the top reads
+# better than flat timing, since the port budgets' mean clock arrival is
+# the top's own registers' at the top and every register's flat.
 ENGINE_CHECK_MARGIN_PS = 5
 ENGINE_CHECKED = $(ECO_ROOT)/build/flow/engine/results/asap7/engine/checked
 ENGINE_FLAT_HOLD = $(ENGINE_CHECKED)/flat_hold.tsv

@@ -4,23 +4,17 @@
 # as flat timing does.
 #
 # The port budgets count from the mean clock arrival at the registers. With
-# the partitions as abstracts, that mean is the top's own registers';
-# timed flat it is every register's, some 31 ps earlier at FF in run d1,
-# so inputs straight into merge met hold at the top and missed it flat
-# (flow/engine/flat_hold.tcl, which writes the table read here). For each
-# port in the table, at the corner of the flow (CORNERS) where its flat
-# slack is least, the top's worst hold slack into a partition pin less the
-# table's flat slack is the amount by which the top reads it better; where
-# positive, it is taken off the port's minimum input delay by a second
-# -min delay (-add_delay keeps the smaller). One delay serves both
-# corners: taken at the slow corner for every port, where the top reads up
-# to 85 ps better than flat, it had the fast corner repair 462 inputs in
-# a trial on run d1's top, against the 60 that miss flat. The other corner
-# then reads the port by the binding corner's difference; the ports' flat
-# hold at SS is 49 ps or more in run d1. The repair then pads the port's net at
-# the top until flat timing meets the check's exit margin too. Sign-off and
-# the hand-off constraints read constraints/engine/engine.sdc by mode, not
-# this file.
+# the partitions as abstracts that mean is the top's own registers'; timed
+# flat it is every register's, which is earlier, so an input into a
+# partition reads better hold at the top than flat. For each port in the
+# table of flow/engine/flat_hold.tcl, at the flow corner (CORNERS) where its
+# flat slack is least, the top's worst hold slack into a partition pin less
+# the flat slack is taken, where positive, off the port's minimum input
+# delay by a second -min delay (-add_delay keeps the smaller). One delay
+# serves both corners, taken at the binding corner, since the slow corner's
+# difference is far larger and would pad inputs that meet hold flat.
+# Sign-off and the hand-off constraints read constraints/engine/engine.sdc
+# by mode, not this file.
 #
 # FLAT_HOLD_TABLE  the table of flow/engine/flat_hold.tcl; unset or empty,
 #                  this file is the flow's constraints alone. The
@@ -46,13 +40,10 @@ if {[info exists ::env(FLAT_HOLD_TABLE)] && $::env(FLAT_HOLD_TABLE) ne ""} {
         error "check.sdc: $::env(FLAT_HOLD_TABLE) names no port"
     }
 
-    # The difference is a property of the views against the flat netlist,
-    # not of the input's own wire, so it is measured once, in the first
-    # session that reads the table, on the layout that the table was timed
-    # on, and kept beside the table for the later rounds. Measured again in
-    # each round against the same table, it took back what the round before
-    # had padded: in build f1's first try the top read -7.82 ps again at
-    # its second round, after 125 delay cells.
+    # The difference belongs to the views against the flat netlist, not to
+    # the input's wire, so it is measured once, in the first session that
+    # reads the table, and kept beside it: measured again in a later round,
+    # it would take back what the earlier rounds padded.
     set offsets_file $::env(FLAT_HOLD_TABLE).offsets
     set offsets [dict create]
     if {[file exists $offsets_file]} {

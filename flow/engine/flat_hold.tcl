@@ -3,13 +3,11 @@
 #
 # The port budgets count from the mean clock arrival at the registers
 # (constraints/engine/engine.sdc). In the top's own sessions the partitions
-# are abstracts, so that mean is the top's own registers'; timed flat, it is
+# are abstracts, so that mean is the top's own registers'; timed flat it is
 # every register's, and the partitions' registers are clocked earlier on
-# average than the top's (321.6 against 352.8 ps at FF in run d1). An input
-# that runs straight into a partition is therefore launched about 31 ps
-# earlier flat than the top's repair assumes, and in run d1 60 of the
-# ingress inputs into merge missed hold at FF by up to 7.8 ps in flat
-# timing while the top's sign-off read +27 ps at the same pins.
+# average than the top's. An input that runs straight into a partition is
+# therefore launched earlier flat than the top's repair assumes, and only
+# flat timing gives its true hold margin.
 #
 # This script writes, for every input port whose paths end inside a
 # partition, its worst hold slack there for each corner, the worst over

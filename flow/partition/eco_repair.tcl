@@ -5,12 +5,9 @@
 #
 # Each round runs in its own session (ECO_REPAIR_ROUND, 1 to 3, from
 # flow/Makefile.eco), from the routed database and the changed nets that the
-# round before it wrote. Run in one session, crossed_quote's top stopped at
-# the start of its second round's setup repair with RSZ-0074 (no global
-# route tree for eco_net_568, found route to 1 pins, expected 2), in the
-# release 1.1 build; the same repair, in a new session on that round's
-# database, ran through (three trial sessions, setup repaired to +24.4 ps on
-# estimates). The session that ends the repair fills and writes the result.
+# round before it wrote, since a repair carried on in one session can stop
+# on a route tree that an earlier round left stale (RSZ-0074). The session
+# that ends the repair fills and writes the result.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set round [expr {[env_var_exists_and_non_empty ECO_REPAIR_ROUND] ? $::env(ECO_REPAIR_ROUND) : 1}]
@@ -108,9 +105,8 @@ proc eco_detailed_route {drc_report route_args} {
         close $log_file
         set unrouted {}
         foreach {line pin} $pins {
-            # The database keeps a name's escapes as the log prints them
-            # (u_egress_buffer.data_record\[54\]$_DFF_P_/SI in crossed_quote's
-            # top, run d1), where a name from the RTL may have none.
+            # The database may keep a name's escapes as the log prints them,
+            # or, for a name from the RTL, none.
             set iterm [$block findITerm $pin]
             if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
             if {$iterm eq "NULL"} { error "ECO route: pin $pin of DRT-1231 is not in the database" }
@@ -228,15 +224,10 @@ if {![eco_extract routed_$round]} {
     # cell's other pins, which the database refuses (ODB-0372), so repair
     # sizes and buffers.
     set moves "vt_swap,sizeup,buffer"
-    # From the second round on it only sizes. There, on routed wires,
-    # crossed_quote's top failed to rebuffer eco_cell_568/Y (RSZ-0075) and
-    # stopped with RSZ-0074 (no global route tree for _02978_, "found route
-    # to 1 pins, expected 2") in build f1, as it had in the release 1.1
-    # build; a full global route first did not avoid it. Sized only, the
-    # same round ran through, and the third round's extraction read +23.0 ps
-    # of setup and +6.2 ps of hold (trial from f1's round-1 database, run
-    # record "Inputs into merge at their flat hold"). The first round keeps
-    # the buffer, which the patched cones need.
+    # From the second round on it only sizes: rebuffering on routed wires
+    # can fail (RSZ-0075) and stop the repair on a net whose route tree it
+    # left incomplete (RSZ-0074). The first round keeps the buffer, which
+    # the patched cones need.
     if {$round > 1} { set moves "vt_swap,sizeup" }
     repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin \
         -repair_tns 100 -max_passes 20 -sequence $moves
