@@ -859,6 +859,16 @@ parasitics. A dash means the stage did not produce the figure.
      - -
      - 0
      - 47 cells added, 0 moved, 15 removed; 202.83 mW
+   * - g1
+     - 9829ac2 (one ``make signoff`` from an empty folder)
+     - all seven levels
+     - running from 13:02:49 UTC on 2026-12-27; not ended at this commit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - run record "Sign-off build g1"
 
 Records of the runs that decided something are in this folder, by title:
 
@@ -911,7 +921,10 @@ Records of the runs that decided something are in this folder, by title:
   base and both revisions built again from empty on it.
 * "Inputs into merge at their flat hold": run d1's flat-timing miss on the
   ingress inputs, its cause in the port budgets' mean clock arrival, the
-  top's check that repairs those inputs to their flat hold, and build f1.
+  top's check that repairs those inputs to their flat hold, and builds f1
+  and f2.
+* "Sign-off build g1": the one ``make signoff`` from an empty folder that
+  is to sign the design off, its command and its progress.
 
 The test command (``bash .ci/run`` with an empty HOME, on a clean clone of
 commit 4f5b4b0) passed in 16 min 43 s: the model's tests, the design files,

@@ -246,3 +246,14 @@ and the same command at ``nice -n 5`` in a clean clone of cc03af3 from
 11:20:18 UTC. ``make -n`` planned the top's check and everything after it,
 exact_match's partition repairs and sign-offs, and both revised tops, and
 no base partition's sign-off.
+
+At 12:13 UTC the kernel's out-of-memory killer ended crossed_quote's
+functional-ECO route at the top (15.4 GB), while build f1's second clone
+ran exact_match's top checks and views on the same machine (``dmesg``).
+The make went on with the rest until the working session ended at about
+12:36 UTC, when exact_match's merge had given SIGNOFF PASS (``--record``)
+and the top's check was in its second repair round (467 of 474 inputs
+into the partitions read at their flat hold, largest change 36.1 ps).
+Nothing else had signed off. Its folder was deleted: build g1, one
+``make signoff`` from an empty folder, takes its place (run record
+"Sign-off build g1").

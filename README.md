@@ -22,174 +22,24 @@ revised by crossed_quote, `doc/images/engine_crossed_quote_routed.png`, is
 release 1.0's, on the earlier dispatch-pin order: build f1 has not built
 it.
 
-**Status: not signed off.** Build f1 (commit 98c2895; merge's dispatch
-pins facing their banks) gives SIGNOFF PASS with `--record` for bank,
-merge and the top, and for exact_match's bank, merge and top. Every project
-check of the base passes: floorplan and scan at every level, the bus-halves
-rule included, scan shift through every chain, flat timing across the
-levels and the targets; the four-state reset check passes on the base RTL
-and on each revision's patched RTL, and scan shift on exact_match's
-partitions. crossed_quote's top is not signed off: its repair stopped in its second
-round with RSZ-0074, which commit c7408db mends in a trial that no build
-has run (section Revisions). exact_match's top signed off at 12:26 UTC
-and its flat timing passes (worst hold +3.6 ps at SS, +6.4 ps at FF on
-`evt_tdata[190]` into merge; setup +23.8 ps); its scan shift and hand-off
-views were running at this commit, and crossed_quote's checks have not
-run. The hand-off views of the base and of
-exact_match's partitions are built. `signoff/pending` is empty. Release
-1.0 (commit 76816c0, on the earlier pin order) is the last release
-(section Releases). RTL freeze: declared at commit 24c451d, with the RTL
-as last changed in commit 7256892; the base RTL has not changed since.
+**Status: not signed off.** The build that is to sign the design off,
+build g1, is one `make signoff` from an empty folder in a clean clone of
+commit 9829ac2 (merge's dispatch pins facing their banks, the top's check
+repairing the inputs into the partitions to their flat hold, the ECO
+repair sizing only from its second round), with the command of section
+Releases at `make -j4`; it started at 13:02 UTC on 2026-12-27 and had not ended at this
+commit (run record "Sign-off build g1"). The figures in the tables below
+are build f1's, a record of the same layout that does not sign the design
+off: f1 is a folder carried across four commits, and its crossed_quote
+top stopped in its repair (run record "Inputs into merge at their flat
+hold", sections Build f1 and Build f2). In f1, bank, merge and the top,
+and exact_match's bank, merge and top gave SIGNOFF PASS with `--record`,
+and every project check of the base passed. `signoff/pending` is empty.
+Release 1.0 (commit 76816c0, on the earlier pin order) is the last
+release (section Releases). RTL freeze: declared at commit 24c451d, with
+the RTL as last changed in commit 7256892; the base RTL has not changed
+since.
 
-Build f1 is one build lineage, continued where its inputs changed: run d1
-started `make signoff` from an empty folder at commit b8aa887 and built
-both partitions and the top to its second ECO round; the same command went
-on at e682b4e, and then, from a copy of that folder, at cd4d594 and
-98c2895, which change the top's ECO check, the revised tops' repair and
-the repair script. The content stamps made again every stage whose inputs
-changed: the top's check and everything after it, and exact_match's
-partition repairs (run record "Inputs into merge at their flat hold",
-section Build f1). The stages kept from d1 read no file that those commits
-change.
-
-Build f2 goes on from a copy of f1's folder, with the same command, in a
-clean clone of cc03af3 from 11:20 UTC, so that the mend of commit c7408db
-is built: it makes again the top's check and sign-off, exact_match's
-partitions and both revised tops. It had signed off nothing when this was
-written, and it needs its folder to outlive the working session.
-
-
-## Targets and results
-
-| target | limit | measured (build f1, base) | source |
-| --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | bank PASS, merge PASS, engine PASS | `signoff run` on each level |
-| core clock, setup at SS | slack >= 0 at 1.176 ns | bank +35.4 ps, merge +69.9 ps, engine +63.9 ps | same |
-| hold, worst corner | slack >= 0 | bank +9.2 ps, merge +7.8 ps, engine +7.1 ps | same |
-| flat timing across the levels | slack >= 0, both corners and modes | every row passes; worst hold +0.8 ps at SS on `scan_in[14]` into the top, +6.2 ps at FF inside merge, bank to top +13.3 ps; worst setup +23.4 ps | `scripts/checks/flat_timing.tcl` |
-| throughput | 1.0 record/cycle | 1.0 | bench, every sign-off run |
-| latency, event beat to egress | 21 cycles | 19 | same |
-| coverage, lines and branches | 90% | passes at every level | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | pass at every level (bank 27 of 30) | sign-off `mutants` |
-| outline | 1.6:1, 100,230 to 100,235 um2 | 400.464 x 250.290 um, 100,232 um2, 1.6000:1 | `targets.py`, sign-off goals |
-| plain channels | <= 12 um | 6.048, 10.584, 6.048 um | `targets.py` |
-| bank utilization (routed) | 46% +- 0.5 | 45.8% | `floorplan_check.py bank` |
-| merge utilization (routed) | 48% +- 0.5 | 47.9% | `floorplan_check.py merge` |
-| pin sides, macro orientation, routing layers, chains, bus halves | as planned | pass at every level | `floorplan_check.py` |
-| SLVT share | <= 32% of cells | 8.4% over the block | `targets.py` |
-| reserved M7 tracks | every third free | clear | `targets.py`, `check_tracks.tcl` |
-| clock insertion at SS | partitions <= 400 ps; top <= 650 ps (derived) | bank 273 ps, merge 264 ps, engine 549 ps | `targets.py` from sign-off |
-| clock skew | recorded | bank 45 ps, merge 65 ps, engine 49 ps | same |
-| port skew at SS | <= 58.8 ps | bank 22 ps, merge 32 ps, engine 35 ps | sign-off `clocks` |
-| clock slew at TT | <= 60 ps | bank 44.9 ps, merge 32.9 ps, engine 28.7 ps | sign-off `clocks` |
-| static IR drop | partitions 1.0%, engine 2.0% | bank 0.81%, merge 0.70%, engine 1.93% | sign-off `ir` |
-| power at TT, workload | recorded | bank 25.59 mW, merge 57.43 mW, engine 202.67 mW (block) | sign-off `power` |
-| DRC, LVS | no class beyond a stock block's | pass at every level | sign-off |
-| scan shift | every chain | passes at every level | `scripts/checks/scan_shift.py` |
-| four-state reset | no control output unknown after reset | passes on the base RTL and on each revision's patched RTL | `scripts/checks/reset_xcheck.py` |
-
-Bank's netlist and layout are release 1.0's: every figure that its
-sign-off records equals release 1.0's row. The full targets table is the
-run record "Targets table".
-
-## Cell counts
-
-| level | planned | synthesis | placed (final database) |
-| --- | --- | --- | --- |
-| bank (each of four) | 25,000 | 14,152 | 16,627 |
-| merge | 18,000 | 15,785 | 21,738 |
-| engine, own logic | 10,000 | 11,651 | 17,157 |
-| block | about 128,000 | 84,044 | 105,403 |
-
-The planned figure assumed banks of 25,000 cells; with the window at its
-deepest accepted depth the block synthesizes to about 84,000 cells, and the
-specification (Latency and throughput) states that size. Placed counts leave
-out taps and filler. Hold cells among them (build f1): bank 1,560, merge
-3,131, top 2,833, of which 125 pad the inputs into merge to their flat
-hold (section Inputs into the partitions at their flat hold). Run d1's
-top, the same layout without those 125, has its 2,708 counted by endpoint
-class in the run record "merge's dispatch buses facing their banks"
-(`runs/scripts/hold_census.sh`).
-
-## Using the repository
-
-The project needs the machine's `signoff` command (the sign-off tool), and
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog,
-OpenROAD and OpenSTA on the path. `make model` also needs Rumur (Debian
-package `rumur`).
-
-The test command, which CI runs through `.ci/run`:
-
-    make test
-
-It runs the reference model's tests, checks that `designs/*.json` are current,
-runs the bench, coverage and mutants of every level, takes `bank` through
-placement and holds it to its floorplan and scan targets, and runs the early
-constraint check of every level. It also builds the two functional
-revisions, `exact_match` and `crossed_quote`, as patched copies of the base,
-runs their model tests and runs the bench of each on its patched RTL.
-`make window-probe`, part of the test command, runs `test=hot_bank` of the
-base and of each revision with a probe of the bank windows
-(Project checks, section Freed window slot).
-
-The revisions are kept as patches in `eco/NAME/` and never change the base's
-files. `make eco-NAME-src` writes the patched tree to `build/eco/NAME/src`;
-after editing that tree, `make eco-NAME-patches` regenerates its cases and
-rewrites the patches. `make eco-function` runs the bench of every revision
-configuration in `signoff/eco/`.
-
-`make signoff` builds every level to GDS (partitions through their routed
-ECO and views, then the top), and each revision's layout by its functional
-ECO on the base's routed databases (`make eco-NAME-LEVEL`). It runs the
-sign-off command on each base level (`signoff/LEVEL.toml`) and on each
-revision's layout (`signoff/eco/NAME/LEVEL.layout.toml`), then the
-project's own checks (`make checks`, and `make checks-revisions` for the
-revisions' scan chains), then the hand-off views of the base and both
-revisions (`make views`). A level that fails does not stop the others,
-but each top is judged after its partitions' runs (its `levels` check
-reads them), and a partition whose run fails stops the tops built on it.
-Each revised top's ECO stage took up to about 18 GB while routing in runs
-x1 and x2, and the two can run at once beside the base top's sign-off. It
-takes several hours; `VIEW_VARIANTS=base` leaves the revisions' views out.
-`build/` is where every result goes; it may be a link to a cache folder.
-A build resumes where it stopped. Every layout stage, every sign-off run
-and every check runs again only when the content of its inputs changes
-(`scripts/stamp.sh`, `flow/Makefile.stamps`), not their dates, so a new
-checkout of the same commit with `build/` linked to a finished build plans
-nothing (`make -n signoff`). A sign-off run or a check that has ended
-leaves its exit status in `build/status/`, is not run again on unchanged
-inputs, and a recorded failure still fails `make`. A stage that was
-stopped halfway starts again from its beginning. If the build folder is
-gone, the build starts again from empty. With `SIGNOFF_FLAGS=--record`,
-each run's rows of `runs/signoff.csv` are kept beside its status
-(`scripts/record_rows.py`) and written back into the checkout's
-`runs/signoff.csv` at the end of `make signoff`, so a build continued on
-a new checkout keeps the rows of the runs made before the stop without
-signing those levels off again (`make records` writes them back alone).
-
-The test command passed with an empty HOME and `SIGNOFF_JOBS=4` on a
-clean clone of commit cc03af3 in 2,097 s, at nice 10 beside builds f1
-and f2 on the same machine; later commits change documents only. Earlier
-passes are listed at the end of the run table (`runs/README.rst`).
-
-## Layout
-
-| folder | content |
-| --- | --- |
-| `doc/` | specification, interface, design review |
-| `rtl/` | SystemVerilog, one folder a level, wrappers in `rtl/common`, macro models in `rtl/models` |
-| `tb/` | the top-level bench, which also tests the partitions where they stand |
-| `model/` | the transaction-level reference model and its tests |
-| `formal/` | Murphi models of the bank pipeline and the level exchange |
-| `constraints/` | SDC by level and mode |
-| `flow/` | ORFS settings and hook scripts by level |
-| `scripts/checks/` | the project's own checks: floorplan and scan, four-state reset, scan shift, flat timing, targets, freed window slot |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `runs/` | the run table and records |
-| `tests/` | test inputs (`cases/`) and fault inputs for the own checks (`faults/`) |
-| `eco/` | the functional revisions as patches on the base, and their design files |
-
-## Revisions
 ## Layout
 
 | folder | content |
@@ -232,36 +82,30 @@ under the 5 ps exit margin, and its first round added 7 cells; its second
 read +4.99 ps and added 1; its third read +61.65 ps and +5.02 ps and ended
 the repair.
 
-crossed_quote's top repair stopped in its second round. Its first round
-read -148.9 ps of setup and -45.4 ps of hold on the patched and routed
-top and added 47 cells (run d1: 50), and its second round's extraction read -2.44 ps of setup and +6.44 ps of
-hold. The round's setup repair then failed to rebuffer the driver
-`eco_cell_568/Y` (RSZ-0075, ten times, and once
-`u_result_check.check_quote[65]$_DFF_P_/QN`) and stopped with RSZ-0074, no
-global route tree for net `_02978_` at
-`u_result_check.check_difference[25]$_DFF_P_/QN` ("found route to 1
-pins, expected 2"). The same error stopped this top's second round in the
-release 1.1 build, in the session that had run the first round, on
-`eco_net_568`, a net that the same patch adds; running each round in its own session
-did not avoid it here. From f1's round-1 database, a round 2 with a full
-global route first stopped the same way, and a round 2 whose setup repair
-only sizes (`vt_swap,sizeup`) ran through; its round 3 read +23.0 ps of
-setup and +6.2 ps of hold at extraction, over both exit margins. Since
-commit c7408db the repair sizes only from its second round on. Build f1
-ran the repair script of 98c2895, without that change; the script is read
-by every ECO stage (the partitions' revisions, the base top's check and
-the revised tops), so the next build makes all of them again, about 4 h
-before the revised tops' sign-off.
-
-In release 1.0 crossed_quote's top met setup by +0.5 ps; with the
-revised tops' repair ending at 10 ps it met it by +13.7 ps in the release
-1.1 build. Its margin on the new base is not measured yet.
+In build f1 crossed_quote's top repair stopped in its second round: its
+first round read -148.9 ps of setup and -45.4 ps of hold on the patched
+and routed top and added 47 cells, and the second round's setup repair
+failed to rebuffer the driver `eco_cell_568/Y` (RSZ-0075) and stopped
+with RSZ-0074, no global route tree for net `_02978_` ("found route to 1
+pins, expected 2"), as the same top's second round had in the release 1.1
+build. A round 2 whose setup repair only sizes (`vt_swap,sizeup`) ran
+through from f1's round-1 database, and its round 3 read +23.0 ps of
+setup and +6.2 ps of hold at extraction. The repair therefore sizes only
+from its second round on (commit c7408db); build g1 is the first build
+with it. In release 1.0 crossed_quote's top met setup by +0.5 ps, and by
++13.7 ps in the release 1.1 build, with the revised tops' repair ending at
+10 ps; its margin on the new base is build g1's to give.
 
 Every ECO script and patch in `eco/` and `flow/` runs in the build; the
 new dispatch-pin order made none of them unneeded. `runs/trials/` holds
-trial patches and scripts that the build does not run; each names, in its
-header or in the run record "The top's hold repair on routed
-parasitics", the runs that used it.
+trial patches and scripts that neither the build nor the test command
+runs. Those of runs h1 to h5 (`egress_clock_advance.patch`,
+`eco_small_hold_cells.patch`, `eco_port_buffers.patch`,
+`partition_eco_trial.sh`, `top_margin_trial.sh`, `macro_pin_slack.tcl`)
+run at commit 5733aeb on run h1's databases (run record "The top's hold
+repair on routed parasitics"); those of the release 1.1 build's revised
+tops (`eco_repair_round_trial.tcl`, `eco_open_nets_check.tcl`) at commit
+4b061e2 on that build's databases (run record "Release 1.1 build").
 
 Both revisions' four-state reset checks pass on their patched RTL
 (`reset_xcheck.py --patch eco/NAME/rtl.patch`, in `make checks-revisions`):
@@ -333,7 +177,7 @@ on the earlier pin order, was lost with its machine before its last steps
 
 ## The flow since release 1.0
 
-Each of these is in the flow that builds f1; none was in release 1.0.
+Each of these is in the flow of builds f1 and g1; none was in release 1.0.
 
 - The top repairs hold on sign-off's parasitics: 5 ps before routing,
   10 ps in both routed ECO rounds, the first keeping every untouched
@@ -359,19 +203,22 @@ Each of these is in the flow that builds f1; none was in release 1.0.
 
 ## Open
 
-- The design is not signed off: in build f1 crossed_quote's top has not
-  signed off (section Revisions), so its scan shift, flat timing and
-  hand-off views have not run, and exact_match's top's scan shift and
-  views were running at this commit. The mend of
-  crossed_quote's RSZ-0074 stop (commit c7408db) has run only as a trial;
-  the build with it, which makes every ECO stage again, has not run.
+- The design is not signed off. Build g1 (section Status) had not ended
+  at this commit; until it ends with SIGNOFF PASS at all seven levels and
+  every project check passing, nothing below the Status line is a
+  sign-off. In build f1, whose figures the tables give, crossed_quote's
+  top did not sign off, and its scan shift, flat timing and hand-off
+  views did not run.
 - `runs/signoff.csv` holds build f1's rows for the six levels that it
-  has signed off; crossed_quote's top's rows are still those of the
-  release 1.1 build, on the earlier pin order.
+  signed off; crossed_quote's top's rows are still those of the release
+  1.1 build, on the earlier pin order.
+- The top revised by crossed_quote in `doc/images/` is release 1.0's
+  picture.
 - The repair script is one file for every ECO stage, so a change made for
   one of them (the revised tops) makes all of them again: the base top's
   check and sign-off and exact_match's partitions, about 4 h.
-- Release 1.1 is not made, and no `--release` round has run on build f1.
+- Release 1.1 is not made, and no `--release` round has run on the new
+  dispatch-pin order.
 - The cause of RSZ-0074 in crossed_quote's second repair round of the
   release 1.1 build, in the same session as its first, was not found.
   Running each round in its own session avoids the state that the first
