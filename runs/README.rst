@@ -1015,3 +1015,8 @@ of commit 98c2895 in 2,244 s, both at nice 10 beside build f1 on the same
 machine, and on a clean clone of commit cc03af3 (the ECO repair's mend
 included) in 2,097 s, at nice 10 beside builds f1 and f2. Later commits
 change documents only.
+
+The test command (``bash .ci/run`` with an empty HOME and SIGNOFF_JOBS=4)
+passed on a clean clone of commit 9829ac2 in 778 s, at nice 10 beside
+build g1's partition runs on the same machine. Later commits change
+documents only.

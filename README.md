@@ -40,6 +40,119 @@ release (section Releases). RTL freeze: declared at commit 24c451d, with
 the RTL as last changed in commit 7256892; the base RTL has not changed
 since.
 
+## Targets and results
+
+| target | limit | measured (build f1, base) | source |
+| --- | --- | --- | --- |
+| sign-off verdict | SIGNOFF PASS | bank PASS, merge PASS, engine PASS | `signoff run` on each level |
+| core clock, setup at SS | slack >= 0 at 1.176 ns | bank +35.4 ps, merge +69.9 ps, engine +63.9 ps | same |
+| hold, worst corner | slack >= 0 | bank +9.2 ps, merge +7.8 ps, engine +7.1 ps | same |
+| flat timing across the levels | slack >= 0, both corners and modes | every row passes; worst hold +0.8 ps at SS on `scan_in[14]` into the top, +6.2 ps at FF inside merge, bank to top +13.3 ps; worst setup +23.4 ps | `scripts/checks/flat_timing.tcl` |
+| throughput | 1.0 record/cycle | 1.0 | bench, every sign-off run |
+| latency, event beat to egress | 21 cycles | 19 | same |
+| coverage, lines and branches | 90% | passes at every level | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 control | pass at every level (bank 27 of 30) | sign-off `mutants` |
+| outline | 1.6:1, 100,230 to 100,235 um2 | 400.464 x 250.290 um, 100,232 um2, 1.6000:1 | `targets.py`, sign-off goals |
+| plain channels | <= 12 um | 6.048, 10.584, 6.048 um | `targets.py` |
+| bank utilization (routed) | 46% +- 0.5 | 45.8% | `floorplan_check.py bank` |
+| merge utilization (routed) | 48% +- 0.5 | 47.9% | `floorplan_check.py merge` |
+| pin sides, macro orientation, routing layers, chains, bus halves | as planned | pass at every level | `floorplan_check.py` |
+| SLVT share | <= 32% of cells | 8.4% over the block | `targets.py` |
+| reserved M7 tracks | every third free | clear | `targets.py`, `check_tracks.tcl` |
+| clock insertion at SS | partitions <= 400 ps; top <= 650 ps (derived) | bank 273 ps, merge 264 ps, engine 549 ps | `targets.py` from sign-off |
+| clock skew | recorded | bank 45 ps, merge 65 ps, engine 49 ps | same |
+| port skew at SS | <= 58.8 ps | bank 22 ps, merge 32 ps, engine 35 ps | sign-off `clocks` |
+| clock slew at TT | <= 60 ps | bank 44.9 ps, merge 32.9 ps, engine 28.7 ps | sign-off `clocks` |
+| static IR drop | partitions 1.0%, engine 2.0% | bank 0.81%, merge 0.70%, engine 1.93% | sign-off `ir` |
+| power at TT, workload | recorded | bank 25.59 mW, merge 57.43 mW, engine 202.67 mW (block) | sign-off `power` |
+| DRC, LVS | no class beyond a stock block's | pass at every level | sign-off |
+| scan shift | every chain | passes at every level | `scripts/checks/scan_shift.py` |
+| four-state reset | no control output unknown after reset | passes on the base RTL and on each revision's patched RTL | `scripts/checks/reset_xcheck.py` |
+
+Bank's netlist and layout are release 1.0's: every figure that its
+sign-off records equals release 1.0's row. The full targets table is the
+run record "Targets table".
+
+## Cell counts
+
+| level | planned | synthesis | placed (final database) |
+| --- | --- | --- | --- |
+| bank (each of four) | 25,000 | 14,152 | 16,627 |
+| merge | 18,000 | 15,785 | 21,738 |
+| engine, own logic | 10,000 | 11,651 | 17,157 |
+| block | about 128,000 | 84,044 | 105,403 |
+
+The planned figure assumed banks of 25,000 cells; with the window at its
+deepest accepted depth the block synthesizes to about 84,000 cells, and the
+specification (Latency and throughput) states that size. Placed counts leave
+out taps and filler. Hold cells among them (build f1): bank 1,560, merge
+3,131, top 2,833, of which 125 pad the inputs into merge to their flat
+hold (section Inputs into the partitions at their flat hold). Run d1's
+top, the same layout without those 125, has its 2,708 counted by endpoint
+class in the run record "merge's dispatch buses facing their banks"
+(`runs/scripts/hold_census.sh`).
+
+## Using the repository
+
+The project needs the machine's `signoff` command (the sign-off tool), and
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog,
+OpenROAD and OpenSTA on the path. `make model` also needs Rumur (Debian
+package `rumur`).
+
+The test command, which CI runs through `.ci/run`:
+
+    make test
+
+It runs the reference model's tests, checks that `designs/*.json` are current,
+runs the bench, coverage and mutants of every level, takes `bank` through
+placement and holds it to its floorplan and scan targets, and runs the early
+constraint check of every level. It also builds the two functional
+revisions, `exact_match` and `crossed_quote`, as patched copies of the base,
+runs their model tests and runs the bench of each on its patched RTL.
+`make window-probe`, part of the test command, runs `test=hot_bank` of the
+base and of each revision with a probe of the bank windows
+(Project checks, section Freed window slot).
+
+The revisions are kept as patches in `eco/NAME/` and never change the base's
+files. `make eco-NAME-src` writes the patched tree to `build/eco/NAME/src`;
+after editing that tree, `make eco-NAME-patches` regenerates its cases and
+rewrites the patches. `make eco-function` runs the bench of every revision
+configuration in `signoff/eco/`.
+
+`make signoff` builds every level to GDS (partitions through their routed
+ECO and views, then the top), and each revision's layout by its functional
+ECO on the base's routed databases (`make eco-NAME-LEVEL`). It runs the
+sign-off command on each base level (`signoff/LEVEL.toml`) and on each
+revision's layout (`signoff/eco/NAME/LEVEL.layout.toml`), then the
+project's own checks (`make checks`, and `make checks-revisions` for the
+revisions' scan chains), then the hand-off views of the base and both
+revisions (`make views`). A level that fails does not stop the others,
+but each top is judged after its partitions' runs (its `levels` check
+reads them), and a partition whose run fails stops the tops built on it.
+Each revised top's ECO stage took up to about 18 GB while routing in runs
+x1 and x2, and the two can run at once beside the base top's sign-off. It
+takes several hours; `VIEW_VARIANTS=base` leaves the revisions' views out.
+`build/` is where every result goes; it may be a link to a cache folder.
+A build resumes where it stopped. Every layout stage, every sign-off run
+and every check runs again only when the content of its inputs changes
+(`scripts/stamp.sh`, `flow/Makefile.stamps`), not their dates, so a new
+checkout of the same commit with `build/` linked to a finished build plans
+nothing (`make -n signoff`). A sign-off run or a check that has ended
+leaves its exit status in `build/status/`, is not run again on unchanged
+inputs, and a recorded failure still fails `make`. A stage that was
+stopped halfway starts again from its beginning. If the build folder is
+gone, the build starts again from empty. With `SIGNOFF_FLAGS=--record`,
+each run's rows of `runs/signoff.csv` are kept beside its status
+(`scripts/record_rows.py`) and written back into the checkout's
+`runs/signoff.csv` at the end of `make signoff`, so a build continued on
+a new checkout keeps the rows of the runs made before the stop without
+signing those levels off again (`make records` writes them back alone).
+
+The test command passed with an empty HOME and `SIGNOFF_JOBS=4` on a
+clean clone of commit 9829ac2 in 778 s, at nice 10 beside build g1 on the
+same machine; later commits change documents only. Earlier
+passes are listed at the end of the run table (`runs/README.rst`).
+
 ## Layout
 
 | folder | content |
