@@ -751,19 +751,15 @@ cells, since the flow allows empty cells for ``fake.*``.
 Open items
 ----------
 
-Build f1 signs off the base at every level and exact_match at every
-level (``signoff run --record``), and the project's checks of the base pass:
-floorplan and scan at every level, scan shift through every chain, flat
-timing across the levels and the targets. The four-state reset check
-passes on the base RTL and on both revisions' patched RTL, and scan shift
-on exact_match's partitions. crossed_quote's top is not signed off in
-build f1; exact_match's flat timing passes, and the revised tops' scan
-shift and views had not ended when this was written (the README, sections Status and
-Revisions). Release 1.0 signed off the base and both
-revisions at every level with ``signoff run --release``, on the earlier
-dispatch-pin order; its checks ran on all three designs but for the
-revisions' four-state reset, which it did not run. ``signoff/pending`` is
-empty. These items remain open:
+The block is not signed off. Build g1, one ``make signoff`` from an empty
+folder at one commit, is to sign it off and had not ended when this was
+written (the README, section Status); the figures of this manual are
+build f1's until it ends. In build f1 the base and exact_match gave
+SIGNOFF PASS at every level (``signoff run --record``) and the project's
+checks of the base passed; crossed_quote's top did not sign off. Release
+1.0 signed off the base and both revisions at every level with
+``signoff run --release``, on the earlier dispatch-pin order.
+``signoff/pending`` is empty. These items remain open:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -773,12 +769,12 @@ empty. These items remain open:
    * - price encoding
      - unsigned assumed by the specification (section Records), customer
        confirmation open
-   * - revised tops on build f1
-     - crossed_quote's top is not signed off: its repair stopped in its second round with
-       RSZ-0074, which a later commit mends in a trial that no build has
-       run yet (the README, section Revisions); crossed_quote's top met
+   * - crossed_quote's top on the new pin order
+     - not signed off in build f1, whose repair stopped in its second round
+       with RSZ-0074; the repair now sizes only from its second round on,
+       and build g1 is the first build with it. crossed_quote's top met
        setup at SS by +0.5 ps in release 1.0 and by +13.7 ps in the release
-       1.1 build, and its margin on build f1's base is not measured yet
+       1.1 build
    * - inputs into the partitions
      - the top's own runs read them against the mean arrival of the top's
        registers, flat timing against that of every register, 31 ps earlier
