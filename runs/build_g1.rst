@@ -48,3 +48,62 @@ Progress
      - event
    * - 13:02:49
      - ``make signoff`` started on 9829ac2, empty folder
+   * - 14:10
+     - merge's routed ECO and timing views written; merge's sign-off starts
+   * - 14:29:21
+     - merge: SIGNOFF PASS (``--record``)
+   * - 14:38
+     - the top's floorplan starts on the partitions' views
+   * - 14:52:46
+     - bank: SIGNOFF PASS
+   * - 15:40:19
+     - exact_match's merge: SIGNOFF PASS
+   * - 16:03
+     - the top's ECO check: flat-hold table written; check.sdc reads 467 of 474 inputs into the partitions at their flat hold (largest change 36.1 ps)
+   * - 16:20
+     - the check ends after two rounds: routed_1 setup +61.61, hold -7.82 ps; routed_2 setup +61.55, hold +5.06 ps
+   * - 16:24
+     - the top's sign-off starts; crossed_quote's top starts its functional ECO on the checked top
+   * - 16:55:07
+     - exact_match's bank: SIGNOFF PASS; exact_match's top starts its functional ECO on the checked top and exact_match's partitions
+   * - 17:37:00
+     - the top: SIGNOFF PASS
+   * - 17:36 to 17:49
+     - crossed_quote's top: repair round 2 (sizing only) runs through; routed_2 setup -2.44, hold +6.44 ps; routed_3 setup +23.04, hold +6.23 ps, which ends the repair
+   * - 17:53
+     - crossed_quote's top: sign-off starts
+   * - 18:07
+     - exact_match's top: repair ends after three rounds (routed_1 +61.64 / +4.34, routed_2 +61.63 / +4.99, routed_3 +61.65 / +5.02 ps)
+   * - 18:10
+     - exact_match's top: sign-off starts
+   * - 18:55
+     - the working session ends the build; both revised tops are in sign-off, and the checks and hand-off views have not started
+
+Figures so far
+--------------
+
+Every sign-off that has ended in g1 gives the same figures as build f1's
+run of the same level (``signoff/LEVEL/report.json`` of both folders,
+read with the same script):
+
+.. code-block:: text
+
+   bank                 PASS setup +35.4 hold +9.2  power 25.59 mW  placed 16,627  drop 0.81%
+   merge                PASS setup +69.9 hold +7.8  power 57.43 mW  placed 21,738  drop 0.70%
+   engine               PASS setup +63.9 hold +7.1  power 202.67 mW placed 17,157  drop 1.93%
+   exact_match bank     PASS setup +36.7 hold +12.8 power 25.62 mW  placed 17,188  drop 0.84%
+   exact_match merge    PASS setup +67.6 hold +10.4 power 57.45 mW  placed 21,652  drop 0.70%
+
+The top's check and exact_match's top repair read the same slacks round
+by round as in f1. crossed_quote's top, which stopped at RSZ-0074 in f1,
+ran its three repair rounds; its last extraction (+23.04 ps setup,
++6.23 ps hold) equals the trial from f1's round-1 database.
+
+Continuing
+----------
+
+The build goes on with the same command on the same folder
+(``/var/cache/aje-g1``), in a clean clone of 9829ac2 with ``build/``
+linked to it. ``make -n`` with that command should plan the two revised
+tops' sign-offs, then the checks, ``make records`` and the views, and no
+stage before them.

@@ -27,14 +27,21 @@ build g1, is one `make signoff` from an empty folder in a clean clone of
 commit 9829ac2 (merge's dispatch pins facing their banks, the top's check
 repairing the inputs into the partitions to their flat hold, the ECO
 repair sizing only from its second round), with the command of section
-Releases at `make -j4`; it started at 13:02 UTC on 2026-12-27 and had not ended at this
-commit (run record "Sign-off build g1"). The figures in the tables below
-are build f1's, a record of the same layout that does not sign the design
-off: f1 is a folder carried across four commits, and its crossed_quote
-top stopped in its repair (run record "Inputs into merge at their flat
-hold", sections Build f1 and Build f2). In f1, bank, merge and the top,
-and exact_match's bank, merge and top gave SIGNOFF PASS with `--record`,
-and every project check of the base passed. `signoff/pending` is empty.
+Releases at `make -j4`; it started at 13:02 UTC on 2026-12-27. By 18:55
+UTC it had given SIGNOFF PASS (`--record`) for bank, merge and the top,
+and for exact_match's bank and merge, each with the same figures as build
+f1's run of that level; crossed_quote's top ran its three repair rounds
+(last extraction +23.04 ps setup, +6.23 ps hold), and both revised tops
+were in sign-off when the working session ended the build. The project's
+checks and the hand-off views have not run in g1. The build goes on with
+the same command on the same folder at the same commit (run record
+"Sign-off build g1"). The figures in the tables below are build f1's, a
+record of the same layout that does not sign the design off: f1 is a
+folder carried across four commits, and its crossed_quote top stopped in
+its repair (run record "Inputs into merge at their flat hold", sections
+Build f1 and Build f2). In f1, bank, merge and the top, and exact_match's
+bank, merge and top gave SIGNOFF PASS with `--record`, and every project
+check of the base passed. `signoff/pending` is empty.
 Release 1.0 (commit 76816c0, on the earlier pin order) is the last
 release (section Releases). RTL freeze: declared at commit 24c451d, with
 the RTL as last changed in commit 7256892; the base RTL has not changed
@@ -316,8 +323,9 @@ Each of these is in the flow of builds f1 and g1; none was in release 1.0.
 
 ## Open
 
-- The design is not signed off. Build g1 (section Status) had not ended
-  at this commit; until it ends with SIGNOFF PASS at all seven levels and
+- The design is not signed off. Build g1 (section Status) has signed off
+  five of the seven levels and not yet run the project's checks or the
+  hand-off views; until it ends with SIGNOFF PASS at all seven levels and
   every project check passing, nothing below the Status line is a
   sign-off. In build f1, whose figures the tables give, crossed_quote's
   top did not sign off, and its scan shift, flat timing and hand-off
