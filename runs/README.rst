@@ -862,7 +862,7 @@ parasitics. A dash means the stage did not produce the figure.
    * - g1
      - 9829ac2 (one ``make signoff`` from an empty folder)
      - all seven levels
-     - from 13:02:49 UTC on 2026-12-27; SIGNOFF PASS for bank, merge, engine and exact_match's bank and merge, equal to f1's; revised tops in sign-off at 18:55, when the session ended the build
+     - from 13:02:49 UTC on 2026-12-27; SIGNOFF PASS for bank, merge, engine and exact_match's bank and merge, equal to f1's, and for crossed_quote's top (+23.0 / +7.7 ps); exact_match's top in sign-off at 19:00, when the session ended the build
      - -
      - -
      - -

@@ -76,8 +76,10 @@ Progress
      - exact_match's top: repair ends after three rounds (routed_1 +61.64 / +4.34, routed_2 +61.63 / +4.99, routed_3 +61.65 / +5.02 ps)
    * - 18:10
      - exact_match's top: sign-off starts
-   * - 18:55
-     - the working session ends the build; both revised tops are in sign-off, and the checks and hand-off views have not started
+   * - 18:56
+     - crossed_quote's top: SIGNOFF PASS; setup +23.0 ps at SS, hold +7.7 ps, 202.76 mW, 17,888 placed cells; 1,545 cells added, 6 moved, 32 resized, 814 removed, 4,855 nets rerouted
+   * - 19:00
+     - the working session ends the build; exact_match's top is in sign-off (DRC), and the checks and hand-off views have not started
 
 Figures so far
 --------------
@@ -97,13 +99,22 @@ read with the same script):
 The top's check and exact_match's top repair read the same slacks round
 by round as in f1. crossed_quote's top, which stopped at RSZ-0074 in f1,
 ran its three repair rounds; its last extraction (+23.04 ps setup,
-+6.23 ps hold) equals the trial from f1's round-1 database.
++6.23 ps hold) equals the trial from f1's round-1 database, and its
+sign-off gives SIGNOFF PASS:
+
+.. code-block:: text
+
+   crossed_quote engine PASS setup +23.0 hold +7.7  power 202.76 mW placed 17,888  drop 1.93%
+                        1,545 added, 6 moved (limit 200), 32 resized, 814 removed, 4,855 nets rerouted
+
+In release 1.0 this top met setup by +0.5 ps and in the release 1.1 build
+by +13.7 ps; on the new base it meets it by +23.0 ps.
 
 Continuing
 ----------
 
 The build goes on with the same command on the same folder
 (``/var/cache/aje-g1``), in a clean clone of 9829ac2 with ``build/``
-linked to it. ``make -n`` with that command should plan the two revised
-tops' sign-offs, then the checks, ``make records`` and the views, and no
+linked to it. ``make -n`` with that command should plan exact_match's
+top's sign-off, then the checks, ``make records`` and the views, and no
 stage before them.

@@ -27,12 +27,12 @@ build g1, is one `make signoff` from an empty folder in a clean clone of
 commit 9829ac2 (merge's dispatch pins facing their banks, the top's check
 repairing the inputs into the partitions to their flat hold, the ECO
 repair sizing only from its second round), with the command of section
-Releases at `make -j4`; it started at 13:02 UTC on 2026-12-27. By 18:55
+Releases at `make -j4`; it started at 13:02 UTC on 2026-12-27. By 18:57
 UTC it had given SIGNOFF PASS (`--record`) for bank, merge and the top,
-and for exact_match's bank and merge, each with the same figures as build
-f1's run of that level; crossed_quote's top ran its three repair rounds
-(last extraction +23.04 ps setup, +6.23 ps hold), and both revised tops
-were in sign-off when the working session ended the build. The project's
+for exact_match's bank and merge, each with the same figures as build
+f1's run of that level, and for crossed_quote's top (setup +23.0 ps at
+SS, hold +7.7 ps, 202.76 mW; 1,545 cells added, 6 moved); exact_match's
+top was in sign-off when the working session ended the build. The project's
 checks and the hand-off views have not run in g1. The build goes on with
 the same command on the same folder at the same commit (run record
 "Sign-off build g1"). The figures in the tables below are build f1's, a
@@ -324,7 +324,7 @@ Each of these is in the flow of builds f1 and g1; none was in release 1.0.
 ## Open
 
 - The design is not signed off. Build g1 (section Status) has signed off
-  five of the seven levels and not yet run the project's checks or the
+  six of the seven levels and not yet run the project's checks or the
   hand-off views; until it ends with SIGNOFF PASS at all seven levels and
   every project check passing, nothing below the Status line is a
   sign-off. In build f1, whose figures the tables give, crossed_quote's
